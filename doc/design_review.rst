@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed before any design work against the requirements alone, by working concrete cases through it.
+A second set of cases, found later by reading the plan and the requirements, is listed after the first.
+Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
+Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A noise-like precinct of 64 code-blocks with four points each needs 320 hull entries, but the bank has 256, because every hull point was stored until streaming.
+     - high
+     - The window is applied when each code-block's hull completes and the survivors are written back compacted. Precincts hold at most 48 code-blocks and 256 stored entries, with one word reserved for each later code-block and a flagged limit.
+     - ``limits`` (a precinct that would store more than 256 entries), ``workload`` (noise-like precincts inside the limit), assertion on the bank's fill
+   * - DR-2
+     - A precinct whose last code-block has no point inside the window, or a precinct with no points, never produces a snapshot, so the next precinct waits forever.
+     - high
+     - An end-of-precinct marker always follows the last code-block. The snapshot and the 8-cycle rule count from the marker, and an empty precinct gives zero totals.
+     - ``edges`` (all-below-window last code-block, empty precinct), assertion on the 8-cycle rule
+   * - DR-3
+     - With the rate buffer as two halves, an 8 KB precinct keeping 6.3 KB is still being sent when a short precinct that follows needs its half, and bytes are dropped for about 38 us at a legal rate.
+     - high
+     - The rate buffer is a 16 KB ring in arrival order, freed as the packet builder reads past it. Hull banks are released when the truncation scan has moved the summaries into the tag-tree memory, which holds two precincts. The specification derives the lossless condition.
+     - ``burst`` (a large precinct followed by short ones, inside and beyond the condition)
+   * - DR-4
+     - A reset of one domain alone in mid-traffic leaves the other side of a crossing in a stale state: stale FIFO words read as records, words read twice, or a ring reset flipping the update toggle.
+     - high
+     - Both FIFO sides are held while either reset is asserted. The ring reset clears the core's toggle copy. The core's reset blocks ring writes to the core. Minimum reset lengths cover both sides' synchronizers.
+     - ``reset_core``, ``reset_rx``, ``reset_ring``, ``reset_all``
+   * - DR-5
+     - One dropped word makes the parser take a pass byte as a header and lose framing for good, because ``rx_start`` is not stored in the FIFO.
+     - high
+     - After a drop the receive side resumes at an ``rx_start`` word and passes its FIFO address to the parser through a held register and a toggle. The parser restarts at that word and flags the precinct.
+     - ``overflow``
+   * - DR-6
+     - The bank channels of 60 um with a 20 um halo on each side leave 20 um, while the bank registers need 129% of those rows.
+     - high
+     - A 5 um halo on the pin edges that face a channel, 20 um elsewhere.
+     - floorplan check in CI, placed picture
+   * - DR-7
+     - SRAM inputs need up to 1.05 ns of hold at the slow corner, more than a register's clock-to-output, so about 830 inputs fail hold.
+     - high
+     - SRAM clock pins are fed ahead of the registers, delay cells close what remains and are counted in the size.
+     - hold at both corners in the first full pass
+   * - DR-8
+     - A 6.3 KB packet written at two bytes per cycle fills the 512-byte output FIFO, which drains one byte per core cycle.
+     - medium
+     - The packet builder writes two bytes per cycle while the FIFO has room and stalls on an almost-full flag. The controller models 135 MB/s.
+     - assertion that the FIFO never overflows, ``workload`` output rate
+   * - DR-9
+     - The receive FIFO, 419.95 um wide, does not fit the west strip of 407.8 um with its halos.
+     - medium
+     - The rate-buffer column moves about 75 um east, giving a west strip of about 480 um.
+     - floorplan script and picture
+   * - DR-10
+     - Metal5 straps in standard-cell areas meet only the Metal1 rail beneath them and take Metal5 tracks that the buses need.
+     - medium
+     - Metal1 rails join TopMetal1 by stacked vias, and Metal5 straps are used only over the SRAMs.
+     - grid check, IR run
+   * - DR-11
+     - The compaction pass cannot send a point in every cycle while the stack operations share the bank.
+     - low
+     - The lanes accept a point in every cycle and the compaction pass sends one in every free cycle.
+     - assertion in the lanes
+   * - DR-12
+     - The per-edge pad counts sum to 60, not 68.
+     - low
+     - With supply pads: 24 west, 23 east, 10 north, 11 south.
+     - pad script, pin-order table in the interface description
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - A lost or absent last-code-block flag merges two precincts into one packet, and every later packet is taken for the wrong precinct.
+     - high
+     - Every record header carries the precinct number modulo 4. A change of number closes the open precinct, which is flagged closed by number. Each frame carries its precinct number. A code-block with no passes is sent as an empty record.
+     - ``edges`` (closed by number, empty code-block), ``overflow``
+   * - SR-2
+     - After an overflow, the write pointer can reach the core a cycle before the toggle, so the parser reads the new header as pass data.
+     - high
+     - The write pointer that includes the header word is published two ``rx_clk`` cycles after the toggle and the held address, and the paths are bounded by ``set_max_delay``.
+     - ``overflow``, crossing constraints
+   * - SR-3
+     - A reset from another domain, applied asynchronously, clears a running domain's flops at slightly different times, so a live flop captures a false update or a wrong FIFO state.
+     - high
+     - Resets from other domains act as synchronous clears, synchronized on assertion and release, and the consumer is held off while the clear is active.
+     - ``reset_all`` (resets in each cycle of a transfer between clocks)
+   * - SR-4
+     - After a core-only reset, the configuration depends on whether the number of past updates was odd or even.
+     - medium
+     - The core's reset, brought into the ring clock, clears the ring-side toggle. After a core reset the core runs on reset values until the next ``UPDATE``.
+     - ``reset_core`` (after one and after two updates)

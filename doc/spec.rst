@@ -1,0 +1,521 @@
+Gunnel-RC specification
+=======================
+
+Gunnel-RC is a JPEG 2000 rate-control and Tier-2 packet-builder chip in IHP SG13G2.
+It sits between an industrial camera's Tier-1 coder and its video-link serializer.
+Coding-pass records and pass bytes arrive on a 16-bit forwarded-clock bus at 100 MHz.
+For every pass the chip computes a log-domain rate-distortion slope, keeps the convex hull of each code-block, totals the kept bytes for ``NUM_LANES`` candidate thresholds, picks one threshold per precinct with a leaky-bucket model of the channel buffer, and writes one Tier-2 packet per precinct to a 16-bit forwarded-clock output at 67.5 MHz.
+The core runs at 135 MHz.
+The die is the whole chip, with its pad ring, seal ring and fill.
+
+This document is the reference for the RTL, the reference model and the testbench.
+Ports and ring registers are tabulated in the interface description (doc/interface.rst).
+
+Data path
+---------
+
+A precinct moves through the chip in this order.
+
+=====================  ==================  ====================================================
+Unit                   Clock               Rate
+=====================  ==================  ====================================================
+``rx_link``            ``rx_clk``          one 16-bit word per cycle, never stalled
+``record_parser``      ``core_clk``        one FIFO word per cycle
+``rate_buffer``        ``core_clk``        one 64-bit write every four words
+``slope_unit``         ``core_clk``        one record per four cycles
+``hull_tracker``       ``core_clk``        one compare-and-pop every two cycles
+``threshold_lanes``    ``core_clk``        one hull point per cycle
+``rate_controller``    ``core_clk``        once per precinct, within 8 cycles
+``truncation_scan``    ``core_clk``        one hull entry per cycle
+``packet_builder``     ``core_clk``        two bytes per cycle while the output FIFO has room
+``tx_link``            ``tx_div_clk``      one 16-bit word per cycle
+=====================  ==================  ====================================================
+
+The receive link has no flow control.
+Every word that cannot be stored is dropped, counted and flagged in the packet of the precinct it belonged to.
+The only place where words are lost is the receive FIFO: every unit behind it stalls the unit in front instead of dropping.
+
+Record format
+-------------
+
+A record is a header of four 16-bit words followed by the pass bytes, two to a word.
+The first header word is marked by ``rx_start``.
+Words are taken on every rising edge of ``rx_clk`` with ``rx_valid`` high.
+
+=====  ========  =====================================================================
+Word   Bits      Field
+=====  ========  =====================================================================
+H0     15:14     precinct number ``P``, modulo 4
+H0     13        ``LCB``, last code-block of the precinct
+H0     12        ``LP``, last pass of the code-block
+H0     11        ``E``, empty code-block: a record with no pass
+H0     10:5      code-block index ``CB``, 0 to 47
+H0     4:0       pass index ``PI``, 0 to 31
+H1     15:11     zero bit-planes ``ZBP`` of the code-block
+H1     10:0      pass length ``L`` in bytes, 0 to 2047
+H2     15:0      distortion reduction ``d``, bits 31:16
+H3     15:0      distortion reduction ``d``, bits 15:0
+=====  ========  =====================================================================
+
+The pass bytes follow in ``ceil(L/2)`` words, the earlier byte in bits 15:8.
+The low byte of the last word of an odd-length pass is ignored.
+An empty record (``E`` set) has ``L`` and ``d`` equal to 0, carries no bytes and is sent with ``LP`` set, so that a code-block without passes still reaches the chip with its ``ZBP`` and, where it is the last code-block, with ``LCB``.
+A code-block index gives the code-block's place in the precinct: subband ``CB / 16``, row ``(CB % 16) / 4`` and column ``CB % 4`` of a 4 by 4 grid.
+Code-blocks arrive in increasing index order, each with its passes in order.
+
+Precinct and code-block framing
+-------------------------------
+
+Without a drop, records are framed by their length alone, and ``rx_start`` is not checked.
+Words with ``rx_valid`` low are ignored, whatever ``rx_start`` and the data hold.
+A header acts only once all four of its words have arrived.
+
+The parser keeps the open precinct's number, the open code-block's index, and the highest code-block index seen in the precinct.
+Each record is handled in this order.
+
+1. Precinct framing.
+   A record whose ``P`` differs from the open precinct's closes that precinct and opens a new one.
+   If the closed precinct had not seen ``LCB``, its packet is flagged *closed by number*.
+   After a precinct closes with ``LCB`` and ``LP``, the next record always opens a new precinct, even with the same ``P``.
+   The first record after reset opens a precinct with its own ``P``.
+2. Code-block rejection.
+   A record is rejected when its ``CB`` is above 47, or when it is not above the highest index seen in the precinct and differs from the open code-block's.
+   A rejected record changes no framing beyond step 1: it does not close the open code-block, and its ``LP`` and ``LCB`` are ignored.
+   Its bytes are skipped, not written, and the precinct is flagged *limit*.
+3. Code-block framing.
+   A record whose ``CB`` differs from the open code-block's closes that code-block and opens a new one, whose ``ZBP`` is taken from this record.
+   If the closed code-block had not seen ``LP``, nothing is flagged, and its passes up to that point stand.
+4. Pass acceptance (below).
+5. ``LP`` closes the code-block after the record's bytes.
+   ``LCB`` counts as seen, and with ``LP`` it also closes the precinct.
+   ``LCB`` without ``LP`` does not close the precinct.
+
+An empty record (``E`` set) carries no pass and no data words, whatever ``L`` says, and its ``PI``, ``L`` and ``d`` are ignored.
+On the open code-block it closes that code-block, which keeps its passes.
+
+Passes of one code-block must arrive with ``PI`` equal to 0, 1, 2 and so on.
+A pass is accepted only if all of these hold:
+
+* every earlier pass of its code-block was accepted, and its ``PI`` is the number of accepted passes so far
+* the precinct's accepted bytes, with this pass, are at most 8,192
+* the code-block's accepted bytes, with this pass, are at most 8,191
+* all of its bytes arrive (see Recovery after dropped words)
+
+A pass that breaks one of the first three rules is rejected at its header, its bytes are skipped, and the precinct is flagged *limit*.
+A rejected pass still takes part in the framing of steps 3 and 5.
+It is not passed on, so its code-block keeps the passes accepted before it.
+
+A precinct with no code-block still gives a frame, whose header is the single byte 0x00.
+A precinct that is still open when the input stops gives no frame until a later record closes it.
+
+Recovery after dropped words
+----------------------------
+
+When a word arrives and the receive FIFO is full, or the receive side is in reset, the word is dropped and the drop counter counts it.
+After a drop, and after any reset or clear of the receive FIFO, the receive side drops every word until the next word marked ``rx_start``.
+That word is written into the FIFO as usual, and its FIFO address is held in a register.
+A toggle then tells the core side that this address holds a record header, together with the number of words dropped.
+A new resync waits until the core side has read the previous marked word, because the held address and count are single registers, and words dropped during that wait are counted too.
+After a reset of the receive domain alone, the first word written is marked in the same way, with a count that can be 0.
+The write pointer that includes the header word is published to the core side two ``rx_clk`` cycles after the toggle and the held address, so that the parser always sees the toggle first.
+The paths from the toggle, the held address and the Gray pointer to their first synchronizer stages are bounded by ``set_max_delay``.
+
+The core side of the FIFO marks the word at the held address when it reads it.
+When the parser reads a marked word, it abandons the record in progress and decodes the word as a header.
+Words of the abandoned record that were read before it are written to the rate buffer as pass bytes and count in the code-block's written bytes, but the pass is not accepted.
+The precinct in progress, or the new one if the header opens one, is flagged *receive drop*.
+
+Messages to the slope unit
+--------------------------
+
+The parser sends one message per event, in order.
+
+============  =====================================================================
+Message       Fields
+============  =====================================================================
+``PASS``      ``CB``, ``PI``, ``ZBP``, ``L``, ``d``
+``CB_END``    ``CB``, ``ZBP``, written bytes of the code-block ``W`` (0 to 8,191)
+``P_END``     ``P``, flags (closed by number, receive drop, limit)
+============  =====================================================================
+
+A ``PASS`` is sent after its last byte is written.
+``CB_END`` follows the last message of a code-block, also for a code-block with no accepted pass.
+``P_END`` follows the last ``CB_END`` of a precinct, also for a precinct without code-blocks.
+A code-block's written bytes ``W`` include the bytes of an abandoned pass.
+
+Log and slope
+-------------
+
+The log unit maps an unsigned value ``x`` of up to 32 bits to a 13-bit value ``LOG(x)``.
+For ``x`` of 1 or more, let ``n`` be the position of the leading one (0 to 31) and ``f`` the eight bits that follow it, with zeros below bit 0.
+Then ``LOG(x) = 256 * n + f``.
+``LOG(0)`` is not used.
+
+The slope of a segment with distortion ``D`` (32 bits, unsigned) and length ``R`` (bytes, 13 bits) is a 14-bit value.
+
+=====================  ===========================================
+Case                   ``SLOPE(D, R)``
+=====================  ===========================================
+``D = 0``              0
+``D > 0``, ``R = 0``   16,383
+otherwise              ``LOG(D) - LOG(R) + 4096``
+=====================  ===========================================
+
+The third case lies between 769 and 12,287.
+A larger slope is a better pass.
+The slope unit computes ``SLOPE(d, L)`` for each ``PASS``.
+
+Convex hull
+-----------
+
+For each code-block, the hull tracker keeps the upper convex hull of the points ``(R_i, D_i)``, where ``R_i`` and ``D_i`` are the sums of ``L`` and ``d`` over the first ``i`` accepted passes.
+``R_i`` is at most 8,191 by the acceptance rules.
+``D_i`` saturates at 2^32 - 1.
+The hull is a stack of entries ``(R, D, S, N)``, with ``S`` the slope of the segment that ends at the entry and ``N`` its pass count.
+The origin ``(0, 0)`` lies below the stack's first entry.
+For each accepted pass ``i``:
+
+.. code-block:: text
+
+   (R, D) = (R_i, D_i)
+   loop
+       (Rb, Db) = (R, D) of the top entry, or (0, 0) if the stack is empty
+       S = SLOPE(D - Db, R - Rb)
+       if the stack is not empty and S >= S of the top entry
+           pop the top entry
+       else
+           push (R, D, S, i) and leave the loop
+
+The first comparison of each pass uses the slope unit's ``SLOPE(d, L)`` in place of ``S``, and differs from the pseudo-code only once ``D`` has saturated.
+Comparisons after a pop use the saturated differences.
+Stack slopes strictly decrease from the first entry to the top.
+
+Lane thresholds and levels
+--------------------------
+
+Lane ``k`` (0 to ``NUM_LANES - 1``) holds threshold
+
+``T_k = clamp(base + (k - NUM_LANES / 2) * STEP, 1, 16383)``
+
+so lane 0 has the lowest threshold and keeps the most bytes.
+For an odd ``NUM_LANES``, ``NUM_LANES / 2`` is rounded down.
+The level of a slope ``S`` is the number of lanes with ``T_k <= S``.
+Because the thresholds do not decrease with ``k``, lane ``k`` keeps a point exactly when its level is above ``k``.
+
+Window and survivors
+--------------------
+
+When a code-block closes (``CB_END``), its hull is complete and the tracker applies the window.
+Walking the stack from its first entry, a point survives when its level is at least 1 and the next entry has a lower level or does not exist.
+So each level keeps only its last point, the points above the highest threshold merge into the last of them, and points below the lowest threshold are dropped.
+A code-block keeps at most ``NUM_LANES`` survivors.
+
+The survivors are written back over the stack in order, and broadcast to the lanes in the same pass.
+Each broadcast carries the survivor's ``S`` and ``dR``, its ``R`` less that of the code-block's previous survivor (or less 0 for the first).
+Lane ``k`` adds ``dR`` to its total when ``S >= T_k``.
+A lane total is therefore the sum, over the precinct's code-blocks, of ``R`` at the last survivor that the lane keeps.
+
+The window of the first code-block of a precinct waits until the thresholds for that precinct are valid.
+
+Hull bank entries
+-----------------
+
+Each hull bank (256 words of 48 bits) holds one precinct.
+While a code-block is being built, its stack lies in the words after the entries of the code-blocks before it.
+A stack word holds ``D`` in bits 31:0 and ``R`` in bits 44:32.
+The entries' slopes and pass counts are kept in registers beside the bank.
+
+After the window, each survivor is one stored entry.
+A code-block without survivors stores one null entry, with level 0.
+
+=======  ==========================================================
+Bits     Field of a stored entry
+=======  ==========================================================
+47       last entry of the code-block
+46:42    level (0 for a null entry)
+41:29    ``R``, kept bytes up to this point (0 for a null entry)
+28:24    pass count less one (0 for a null entry)
+23:18    ``CB``
+17:13    ``ZBP``
+12:0     ``W``, written bytes of the code-block
+=======  ==========================================================
+
+A precinct stores at most 256 entries.
+The rule is applied at the push, after the pops: a pass is pushed only while the words of earlier code-blocks, plus the stack after the pops and the new entry, plus one for each code-block index above the current one, stay within 256.
+So a pass that pops always fits.
+A pass that is not pushed for this reason is not part of the hull, nor is any later pass of its code-block, and the precinct is flagged *limit*.
+So every code-block keeps room for its null entry.
+
+End of precinct
+---------------
+
+On ``P_END`` the tracker sends an end-of-precinct marker to the lanes after the last broadcast of the precinct, whether or not the precinct had any points.
+The lanes copy their totals into a snapshot register when the marker arrives and start again from zero on the next cycle.
+The rate controller then picks a lane, updates its model and sets the base for the next precinct.
+The new thresholds are valid at most 8 core cycles after the marker reaches the lanes.
+
+The tracker hands the bank, its entry count and the precinct's flags to the truncation scan, and builds the next precinct in the other bank.
+If the other bank has not been released yet, the tracker stalls.
+
+Rate control
+------------
+
+The controller works on whole bytes, with these configuration registers.
+
+===============  =======  ==========  =============================================================
+Register         Width    Reset       Meaning
+===============  =======  ==========  =============================================================
+``TARGET``       16       3,000       bytes the channel drains per precinct
+``BUCKET``       20       32,768      modeled output buffer size
+``FILL_TARGET``  20       16,384      fullness at which the offset stops changing
+``STEP``         10       64          spacing of the lane thresholds
+``BASE_INIT``    14       7,168       base threshold after reset or an update
+``GAIN``         4        4           right shift of the fullness error
+===============  =======  ==========  =============================================================
+
+The state is the fullness ``F`` (20 bits, unsigned), the offset ``O`` (signed, clamped to -2,048 to 2,047) and the base (14 bits).
+After reset, ``F = 0``, ``O = 0`` and ``base = BASE_INIT``.
+At the end of each precinct, with snapshot totals ``t_k``:
+
+1. The chosen lane ``k*`` is the lowest ``k`` for which ``F + t_k - TARGET <= BUCKET``, or ``NUM_LANES - 1`` if there is none.
+2. ``F = clamp(F + t_k* - TARGET, 0, 2^20 - 1)``.
+3. ``O = clamp(O + ((F - FILL_TARGET) >>> GAIN), -2048, 2047)``, with an arithmetic shift of the signed difference.
+4. ``base = clamp(T_k* + O, 1, 16383)``, using the clamped threshold of the lane chosen in step 1.
+
+Step 1 uses exact signed arithmetic, and step 3 uses the fullness from step 2.
+
+The chosen lane ``k*`` and its threshold go with the precinct to the truncation scan.
+A configuration update is applied at the end of the next precinct that the controller finishes after the update reaches the core, after steps 1 to 4 have run with the old values.
+It then loads the new registers and sets ``F = 0``, ``O = 0`` and ``base = BASE_INIT``.
+This holds for an update written before any traffic too, so the first precinct after reset runs on the reset values and the second on the update.
+After a core reset the controller runs on the reset values until the next update.
+
+Truncation scan
+---------------
+
+The scan reads the released bank's entries in order.
+For each code-block, its kept point is the last entry with a level above ``k*``.
+The code-block is included if it has a kept point, with that point's ``R`` as its kept bytes and its pass count.
+The scan writes two summary words per code-block index 0 to 47 into the tag-tree memory.
+A code-block index that never arrived is written as not received: not included, ``ZBP`` 0 and ``W`` 0.
+The scan also sets the tag-tree node values for the packet.
+It releases the hull bank when it has read the last entry.
+The tag-tree memory has two slots, used by precincts in turn.
+The scan starts a precinct only once the packet builder has accepted the one before it, so that it never writes a slot that the builder is still reading.
+
+=====  =======  ===================================================
+Word   Bits     Summary field
+=====  =======  ===================================================
+A      31       included
+A      30:26    pass count less one
+A      25:21    ``ZBP``
+A      12:0     kept bytes
+B      12:0     written bytes ``W``
+=====  =======  ===================================================
+
+Packet header
+-------------
+
+Each precinct gives one packet with one quality layer, coded as in the JPEG 2000 core coding system (ISO/IEC 15444-1, Annex B, section B.10).
+Header bits are packed most significant bit first.
+
+1. One bit: 1 if any code-block is included, else 0.
+   With 0 the header ends here.
+2. For subband 0, 1 and 2, and for each code-block of the subband's 4 by 4 grid in raster order:
+
+   a. Inclusion: the subband's inclusion tag tree, coded for this leaf with threshold 1.
+      A leaf's value is 0 if the code-block is included and 1 if not.
+   b. If included: the subband's zero bit-plane tag tree, coded for this leaf with threshold ``ZBP + 1``.
+   c. If included: the number of passes ``np``: ``0`` for 1, ``10`` for 2, ``11`` and two bits of ``np - 3`` for 3 to 5, ``1111`` and five bits of ``np - 6`` for 6 to 32.
+   d. If included: the length.
+      ``Lblock`` starts at 3, and ``nb = Lblock + floor(log2(np))``.
+      If the kept bytes need more than ``nb`` bits, send as many 1 bits as the missing bits, then a 0; otherwise send a 0.
+      Then send the kept bytes in ``nb`` plus the missing bits.
+
+3. Pad with 0 bits to a byte boundary.
+
+Each tag tree has 16 leaves, four nodes above them (each over a 2 by 2 group of leaves) and a root.
+A node's value is the least value of its leaves.
+All 48 leaves are coded whenever any code-block is included, those of code-blocks that never arrived too.
+A zero bit-plane leaf of a code-block that is not included takes its ``ZBP`` if it was received, else 0.
+Each node keeps a lower bound ``low`` (0 at the start of the packet) and a ``known`` bit, and a leaf is coded from the root down:
+
+.. code-block:: text
+
+   low = 0
+   for each node on the path, root first
+       if low > node.low then node.low = low else low = node.low
+       while low < threshold
+           if low >= node.value
+               if not node.known
+                   send 1
+                   node.known = 1
+               leave the while loop
+           send 0
+           low = low + 1
+       node.low = low
+
+Bit stuffing: after a header byte of value 0xFF, the next byte carries only seven header bits, below a 0 in its top bit.
+If the last header byte is 0xFF, a 0x00 byte follows it.
+
+The body follows the header: for each included code-block in index order, its kept bytes from the rate buffer.
+A code-block's bytes start in the rate buffer right after the written bytes of the code-block received before it.
+
+Output frame
+------------
+
+Every precinct gives one frame on the transmit port, in precinct order.
+``tx_start`` marks the first word and ``tx_valid`` every word of the frame.
+
+=====  =======  ===============================================================
+Word   Bits     Field
+=====  =======  ===============================================================
+F0     15:14    precinct number ``P``
+F0     13       closed by number
+F0     12       receive drop
+F0     11       limit
+F0     10:6     chosen lane ``k*``
+F0     5:0      0
+F1     15:0     packet length in bytes, header and body
+F2...  15:0     packet bytes, two to a word, the earlier in bits 15:8
+=====  =======  ===============================================================
+
+The limit flag is set by the parser's rules or by the hull's 256-entry rule.
+F1 counts the 0x00 that follows a final 0xFF.
+The last word of an odd-length packet carries 0x00 in bits 7:0.
+Frames follow each other without gaps in precinct order, but a frame can pause between words.
+The packet builder writes the header twice, first only to count its bytes for F1, then into the output FIFO.
+The output FIFO raises almost-full at 248 of its 256 words, and the builder writes at most three words after it.
+
+Lossless operation
+------------------
+
+The receive link has no flow control, so the chip is lossless only while its buffers absorb the difference between the input and the output.
+The input carries at most 200 MB/s of words, headers included, and the output 135 MB/s of frame words.
+The rate controller holds the average with ``TARGET``, and the buffers hold the bursts.
+
+Behind the precinct that the packet builder is sending (``N``), the chip holds:
+
+* precinct ``N+1``, scanned into the second tag-tree slot
+* precinct ``N+2``, in one hull bank, waiting for a tag-tree slot
+* precinct ``N+3``, being built in the other hull bank, up to its last record
+* 256 words in the receive FIFO, 2.56 us at full rate
+
+The rate buffer holds the written bytes of all of them, 16,384 bytes in all.
+A precinct's bytes are freed as the packet builder reads or skips past them.
+
+Let ``W`` be a precinct's written bytes, ``M`` its number of records, ``H`` its header bytes and ``K`` its kept bytes.
+It takes at least ``(W + 8 M)`` bytes at 200 MB/s to arrive, and its frame takes ``(H + K + 4)`` bytes at 135 MB/s to send.
+The chip drops no word when, for every precinct ``N``:
+
+* the frame of ``N`` is sent within the arrival time of ``N+1``, ``N+2`` and ``N+3`` plus 2.56 us
+* ``W`` of ``N`` to ``N+3`` together is at most 16,384 bytes
+
+For example, an 8 KB precinct of 48 code-blocks that keeps 6.3 KB, with a header of about 150 bytes, takes about 48 us to send.
+Three following precincts of 2 KB with 60 records each take 3 x 12.6 us, plus 2.56 us, or 40.4 us, so a fourth short precinct overflows the receive FIFO.
+Three following precincts of 3 KB with 80 records each take 3 x 18.6 us plus 2.56 us, or 58.2 us, and nothing is lost.
+Beyond the condition, the receive FIFO overflows and the recovery of the section above applies.
+
+Clocks
+------
+
+==============  =============================================  =================  ================
+Clock           Source                                         ``func`` period    ``shift`` period
+==============  =============================================  =================  ================
+``core_clk``    pad ``core_clk``                               7.407 ns           40 ns
+``rx_clk``      pad ``rx_clk``, forwarded with the data        10 ns              ``core_clk``
+``ring_clk``    pad ``ring_clk``                               40 ns              ``core_clk``
+``tx_div_clk``  ``core_clk`` divided by two in ``clock_reset``   14.815 ns          ``core_clk``
+``tx_clk``      output port, forwarded copy of ``tx_div_clk``  14.815 ns          not used
+==============  =============================================  =================  ================
+
+``rx_clk`` and ``ring_clk`` are asynchronous to ``core_clk`` and to each other.
+``tx_div_clk`` is synchronous to ``core_clk``, so the output FIFO's pointers cross without synchronizers and are timed as ordinary paths.
+Setup uncertainty is 220 ps and hold uncertainty 50 ps on every clock.
+
+Three crossings carry data between asynchronous clocks, and each is bounded by ``set_max_delay`` with a written reason:
+
+* the receive FIFO, by Gray pointers through two-flop synchronizers, and the held resync address qualified by its toggle
+* configuration from the ring to the core, by held registers qualified by a synchronized update toggle
+* status from the core to the ring, by a held status register qualified by a synchronized capture toggle
+
+Resets
+------
+
+Each domain has its own active-low reset pad.
+A reset is asserted asynchronously in its own domain and released through a two-flop ``reset_sync`` in that domain.
+Where a reset must reach another domain, it is brought across by a two-flop synchronizer and acts there as a synchronous clear, on assertion and release alike, so that no flop of a running domain is cleared at an unrelated time.
+The consumer of a cleared crossing is held off while the clear is active.
+
+==============  ===============================================================================================
+Reset           What it does alone
+==============  ===============================================================================================
+``core_rst_n``  Clears the core and transmit domains.
+                Both sides of the receive FIFO are held, so the receive side drops and counts words until both
+                sides are out of reset.
+                The ring-side update toggle is cleared and ring writes have no effect on the core while the
+                core is in reset; status reads return the values held at the last capture.
+                After the release the core runs on the configuration registers' reset values until the next
+                ``UPDATE``.
+``rx_rst_n``    Clears the receive domain.
+                The read side of the receive FIFO is cleared with it, so both pointers restart together at 0.
+                The parser treats the first record after the release as following a drop.
+``ring_rst_n``  Clears the ring domain and its registers.
+                The core's copy of the update toggle and its synchronizer are cleared with it, so a ring reset
+                never looks like an update.
+                The core keeps the configuration it last took.
+==============  ===============================================================================================
+
+Minimum lengths cover the reset's own synchronizer and the synchronizer that brings it into every domain it clears.
+
+==============  ============  ===========================================================================
+Reset           Minimum       Reason
+==============  ============  ===========================================================================
+``core_rst_n``  200 ns        four ``ring_clk`` cycles for the clear in the ring domain
+``rx_rst_n``    60 ns         four ``rx_clk`` cycles, which also cover four ``core_clk`` cycles
+``ring_rst_n``  200 ns        four ``ring_clk`` cycles for its own synchronizer and the core's clear
+==============  ============  ===========================================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+A record that starts in the first ``rx_clk`` cycle after the receive domain leaves reset is received.
+
+Modes and scan
+--------------
+
+========  =============  ============  ==============================================
+Mode      ``test_mode``  ``scan_en``   Clocks
+========  =============  ============  ==============================================
+``func``  0              0             every clock at its own period
+``shift`` 1              1             ``core_clk`` at 25 MHz on every flop
+========  =============  ============  ==============================================
+
+In test mode, ``clock_mux`` cells select ``core_clk`` for the receive, ring and transmit domains, the reset synchronizers are bypassed, and every clock gate's test enable is held, so that every flop shifts on the core clock pad.
+The design is fully scanned in eight chains, balanced within 10%.
+Chain ``i`` takes its input from ``rx_data[i]`` and drives ``tx_data[i]`` in test mode, so each chain runs from the west edge to the east edge.
+Chains are stitched by placement, cross a clock domain only through a lockup latch, and never end on a synchronizer's first stage.
+
+Timing budgets
+--------------
+
+All budgets are at the slow corner (1.08 V, 125 C) with 5% derate early and late on cells and nets.
+
+A core path has 7.407 ns less 0.22 ns of uncertainty, and about 6.8 ns once the derate is taken, before setup and skew.
+A scan flop adds about 0.18 ns.
+At placement a register-to-register path is held to 5.5 ns of logic and wire, so that the clock tree, scan and repair fit in the rest.
+
+The SRAMs' clock-to-output is 5.2 to 5.3 ns.
+Every SRAM output is therefore registered within about 150 um of its pins before any logic, and the rate buffer's bank read mux is a pipeline stage of its own after the bank output registers.
+Addresses, data and enables are launched from registers placed in front of the macro.
+The SRAM inputs need about 1.0 ns of hold at the slow corner and 0.4 ns at the fast corner, more than a register's clock-to-output.
+The SRAM clock pins are fed from an earlier point of the core tree than the registers, planned at 0.5 to 0.8 ns ahead, which also gives the read path the same margin, and delay cells close what remains.
+
+================  ===========================  =======================================================
+Interface         Budget                       Note
+================  ===========================  =======================================================
+receive inputs    1.0 ns min, 4.5 ns max       against ``rx_clk`` at its pin; hold binds, so the capture registers sit next to the pads on a short ``rx_clk`` tree
+transmit outputs  6.5 ns before ``tx_clk``     setup against the next edge of the forwarded clock at its pin, 8.3 ns after launch; hold at the pin is met by delay on the data side
+ring ports        16 ns in and out             on the 40 ns ring clock
+``shift`` ports   10 ns in and out             on the 40 ns core clock
+================  ===========================  =======================================================
+
+Inputs are modeled at the board by an input transition and outputs by a 5 pF load.

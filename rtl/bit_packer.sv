@@ -1,0 +1,223 @@
+module bit_packer (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_mode,
+
+    input  logic        start,
+    input  logic        first_bit,
+    input  logic        enable,
+
+    input  logic        field_valid,
+    output logic        field_ready,
+    input  logic        field_last,
+    input  logic [2:0]  inclusion_bits,
+    input  logic [1:0]  inclusion_width,
+    input  logic [4:0]  root_zeros,
+    input  logic        root_one,
+    input  logic [4:0]  node_zeros,
+    input  logic        node_one,
+    input  logic [4:0]  leaf_zeros,
+    input  logic        leaf_one,
+    input  logic [30:0] tail_bits,
+    input  logic [4:0]  tail_width,
+
+    output logic [1:0]  byte_count,
+    output logic [7:0]  byte_first,
+    output logic [7:0]  byte_second,
+    output logic        done
+);
+
+  logic        busy;
+  logic        more;
+  logic [31:0] field;
+  logic [5:0]  span;
+  logic [4:0]  taken;
+  logic [7:0]  pending;
+  logic [2:0]  pending_count;
+  logic        stuffed;
+  logic        active;
+  logic        state_clk;
+
+  assign active = busy && enable;
+
+  // next field of the waiting set, in header order
+  logic [4:0]  present;
+  logic [4:0]  waiting;
+  logic [4:0]  pick;
+  logic        pick_final;
+  logic [31:0] next_field;
+  logic [5:0]  next_width;
+
+  assign present[0] = inclusion_width != 2'd0;
+  assign present[1] = root_zeros != 5'd0 || root_one;
+  assign present[2] = node_zeros != 5'd0 || node_one;
+  assign present[3] = leaf_zeros != 5'd0 || leaf_one;
+  assign present[4] = tail_width != 5'd0;
+  assign waiting = field_valid ? present & ~taken : 5'd0;
+  assign pick = waiting & -waiting;
+  assign pick_final = (waiting & ~pick) == 5'd0;
+
+  always_comb begin
+    next_field = '0;
+    next_width = '0;
+    if (pick[0]) begin
+      next_field = {3'(inclusion_bits << (2'd3 - inclusion_width)), 29'd0};
+      next_width = {4'd0, inclusion_width};
+    end else if (pick[1]) begin
+      next_field = root_one ? 32'h8000_0000 >> root_zeros : 32'd0;
+      next_width = {1'b0, root_zeros} + {5'd0, root_one};
+    end else if (pick[2]) begin
+      next_field = node_one ? 32'h8000_0000 >> node_zeros : 32'd0;
+      next_width = {1'b0, node_zeros} + {5'd0, node_one};
+    end else if (pick[3]) begin
+      next_field = leaf_one ? 32'h8000_0000 >> leaf_zeros : 32'd0;
+      next_width = {1'b0, leaf_zeros} + {5'd0, leaf_one};
+    end else if (pick[4]) begin
+      next_field = {tail_bits, 1'b0};
+      next_width = {1'b0, tail_width};
+    end
+  end
+
+  // up to sixteen bits per cycle, pending bits first
+  logic        fits;
+  logic [4:0]  room;
+  logic [4:0]  total;
+  logic [15:0] window;
+  logic [7:0]  first_byte;
+  logic        first_full;
+  logic        first_marker;
+  logic [7:0]  second_raw;
+  logic [7:0]  second_byte;
+  logic        second_full;
+  logic        second_marker;
+  logic        short_pair;
+  logic [7:0]  pending_next;
+  logic [2:0]  pending_count_next;
+  logic [5:0]  span_base;
+  logic [5:0]  span_next;
+  logic        load;
+  logic        drop;
+  logic        flush;
+
+  // span is the remaining field bits plus the pending bits, kept as a register to shorten the field handshake
+  assign fits = span <= 6'd16;
+  assign room = 5'd16 - 5'(pending_count);
+  assign total = fits ? span[4:0] : 5'd16;
+  assign window = {pending, 8'd0} | (field[31:16] >> pending_count);
+
+  // a byte after 0xff carries seven bits below a zero
+  assign first_byte = stuffed ? {1'b0, window[15:9]} : window[15:8];
+  assign first_full = stuffed ? total >= 5'd7 : total >= 5'd8;
+  assign first_marker = !stuffed && first_full && window[15:8] == 8'hff;
+  assign second_raw = stuffed ? window[8:1] : window[7:0];
+  assign second_byte = first_marker ? {1'b0, second_raw[7:1]} : second_raw;
+  assign short_pair = stuffed || first_marker;
+  assign second_full = short_pair ? total >= 5'd15 : total == 5'd16;
+  assign second_marker = second_full && second_byte == 8'hff;
+
+  // the bits left over after the bytes taken, selected rather than shifted
+  always_comb begin
+    if (second_full) begin
+      pending_next = short_pair ? {window[0], 7'd0} : 8'd0;
+      pending_count_next = short_pair ? 3'(total - 5'd15) : 3'd0;
+    end else if (first_full) begin
+      pending_next = stuffed ? window[8:1] : window[7:0];
+      pending_count_next = stuffed ? 3'(total - 5'd7) : 3'(total - 5'd8);
+    end else begin
+      pending_next = window[15:8];
+      pending_count_next = 3'(total);
+    end
+  end
+
+  assign span_base = span + (load ? next_width : 6'd0);
+
+  always_comb begin
+    if (second_full)
+      span_next = short_pair ? span_base - 6'd15 : span_base - 6'd16;
+    else if (first_full)
+      span_next = stuffed ? span_base - 6'd7 : span_base - 6'd8;
+    else
+      span_next = span_base;
+  end
+
+  assign load = active && fits && waiting != 5'd0;
+  assign drop = active && field_valid && waiting == 5'd0;
+  assign field_ready = (load && pick_final) || drop;
+  assign flush = active && !more && span == 6'(pending_count);
+
+  clock_gate state_gate (
+      .clk(clk),
+      .enable(start || active),
+      .test_enable(test_mode),
+      .gclk(state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      more <= 1'b0;
+      field <= '0;
+      span <= '0;
+      taken <= '0;
+      pending <= '0;
+      pending_count <= '0;
+      stuffed <= 1'b0;
+    end else if (start) begin
+      busy <= 1'b1;
+      more <= first_bit;
+      field <= {first_bit, 31'd0};
+      span <= 6'd1;
+      taken <= '0;
+      pending <= '0;
+      pending_count <= '0;
+      stuffed <= 1'b0;
+    end else if (flush) begin
+      busy <= 1'b0;
+      span <= '0;
+      pending <= '0;
+      pending_count <= '0;
+      stuffed <= 1'b0;
+    end else begin
+      if (fits)
+        field <= load ? next_field : 32'd0;
+      else
+        field <= field << room;
+      span <= span_next;
+      if (field_ready)
+        taken <= '0;
+      else if (load)
+        taken <= taken | pick;
+      if (field_ready && field_last)
+        more <= 1'b0;
+      pending <= pending_next;
+      pending_count <= pending_count_next;
+      if (second_full)
+        stuffed <= second_marker;
+      else if (first_full)
+        stuffed <= first_marker;
+    end
+  end
+
+  // header ends on a byte boundary and never on 0xff
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_count <= '0;
+      byte_first <= '0;
+      byte_second <= '0;
+      done <= 1'b0;
+    end else begin
+      done <= flush;
+      if (flush) begin
+        byte_count <= {1'b0, pending_count != 3'd0 || stuffed};
+        byte_first <= stuffed ? {1'b0, pending[7:1]} : pending;
+      end else if (active) begin
+        byte_count <= {second_full, first_full && !second_full};
+        byte_first <= first_byte;
+        byte_second <= second_byte;
+      end else begin
+        byte_count <= '0;
+      end
+    end
+  end
+
+endmodule

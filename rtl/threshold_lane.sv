@@ -1,0 +1,102 @@
+module threshold_lane #(
+    parameter int NUM_LANES = 16,
+    parameter int LANE = 0
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_mode,
+    input  logic        threshold_clk,
+    input  logic        snapshot_clk,
+
+    input  logic [13:0] base,
+    input  logic [9:0]  step,
+
+    input  logic [13:0] probe_slope,
+    output logic        probe_hit,
+
+    input  logic        bc_valid,
+    input  logic [13:0] bc_slope,
+    input  logic [12:0] bc_dr,
+    input  logic        bc_marker,
+
+    output logic [13:0] threshold,
+    output logic [13:0] snapshot
+);
+
+  localparam logic signed [16:0] OFFSET = 17'(LANE - NUM_LANES / 2);
+
+  logic signed [16:0] unclamped;
+  logic [13:0]        threshold_next;
+  logic [13:0]        total;
+  logic               bc_hit;
+  logic               total_enable;
+  logic               total_clk;
+
+  // threshold, loaded through the shared load gate
+  assign unclamped = $signed({3'b000, base}) + OFFSET * $signed({7'b0000000, step});
+
+  always_comb begin
+    if (unclamped < 17'sd1)
+      threshold_next = 14'd1;
+    else if (unclamped > 17'sd16383)
+      threshold_next = 14'd16383;
+    else
+      threshold_next = unclamped[13:0];
+  end
+
+  always_ff @(posedge threshold_clk or negedge rst_n) begin
+    if (!rst_n)
+      threshold <= '0;
+    else
+      threshold <= threshold_next;
+  end
+
+  // compares
+  assign probe_hit = threshold <= probe_slope;
+  assign bc_hit = bc_slope >= threshold;
+
+  // total
+  assign total_enable = bc_marker | (bc_valid & bc_hit);
+
+  clock_gate total_gate (
+      .clk(clk),
+      .enable(total_enable),
+      .test_enable(test_mode),
+      .gclk(total_clk)
+  );
+
+  always_ff @(posedge total_clk or negedge rst_n) begin
+    if (!rst_n)
+      total <= '0;
+    else if (bc_marker)
+      total <= '0;
+    else
+      total <= total + {1'b0, bc_dr};
+  end
+
+  // snapshot, loaded through the shared marker gate
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
+    if (!rst_n)
+      snapshot <= '0;
+    else
+      snapshot <= total;
+  end
+
+  // checks
+  // every point is added in the cycle it arrives, because the broadcast has no ready
+  always @(posedge clk) begin : point_check
+    logic        armed;
+    logic [13:0] expected;
+    if (rst_n && armed)
+      assert (total == expected);
+    armed <= rst_n && bc_valid;
+    expected <= bc_hit ? total + {1'b0, bc_dr} : total;
+  end
+
+  // a precinct keeps at most 8,192 bytes, so the 14-bit total never wraps
+  always @(posedge clk) begin
+    if (rst_n && bc_valid && bc_hit)
+      assert ({1'b0, total} + {2'b00, bc_dr} <= 15'd8192);
+  end
+
+endmodule

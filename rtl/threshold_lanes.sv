@@ -1,0 +1,106 @@
+module threshold_lanes #(
+    parameter int NUM_LANES = 16
+) (
+    input  logic                      clk,
+    input  logic                      rst_n,
+    input  logic                      test_mode,
+
+    input  logic                      thr_load,
+    input  logic [13:0]               base,
+    input  logic [9:0]                step,
+
+    input  logic [13:0]               probe_slope,
+    output logic [4:0]                probe_level,
+
+    input  logic                      bc_valid,
+    input  logic [13:0]               bc_slope,
+    input  logic [12:0]               bc_dr,
+    input  logic                      bc_marker,
+
+    output logic                      snap_valid,
+    output logic [NUM_LANES*14-1:0]   totals,
+    output logic [NUM_LANES*14-1:0]   thresholds
+);
+
+  logic                 threshold_clk;
+  logic                 snapshot_clk;
+  logic [NUM_LANES-1:0] probe_hits;
+  logic [NUM_LANES:1]   probe_edges;
+
+  // shared gates
+  clock_gate threshold_gate (
+      .clk(clk),
+      .enable(thr_load),
+      .test_enable(test_mode),
+      .gclk(threshold_clk)
+  );
+
+  clock_gate snapshot_gate (
+      .clk(clk),
+      .enable(bc_marker),
+      .test_enable(test_mode),
+      .gclk(snapshot_clk)
+  );
+
+  // lanes
+  for (genvar k = 0; k < NUM_LANES; k++) begin : lanes
+    threshold_lane #(
+        .NUM_LANES(NUM_LANES),
+        .LANE(k)
+    ) lane (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .threshold_clk(threshold_clk),
+        .snapshot_clk(snapshot_clk),
+        .base(base),
+        .step(step),
+        .probe_slope(probe_slope),
+        .probe_hit(probe_hits[k]),
+        .bc_valid(bc_valid),
+        .bc_slope(bc_slope),
+        .bc_dr(bc_dr),
+        .bc_marker(bc_marker),
+        .threshold(thresholds[k*14 +: 14]),
+        .snapshot(totals[k*14 +: 14])
+    );
+  end
+
+  // probe level
+  // thresholds never decrease with the lane index, so the hits form a thermometer code and the
+  // level is the index of its top edge
+  for (genvar k = 0; k < NUM_LANES; k++) begin : edges
+    if (k == NUM_LANES - 1) begin : top
+      assign probe_edges[k+1] = probe_hits[k];
+    end else begin : inner
+      assign probe_edges[k+1] = probe_hits[k] & ~probe_hits[k+1];
+    end
+  end
+
+  always_comb begin
+    probe_level = '0;
+    for (int level = 1; level <= NUM_LANES; level++)
+      probe_level = probe_level | ({5{probe_edges[level]}} & 5'(level));
+  end
+
+  // snapshot flag
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      snap_valid <= 1'b0;
+    else
+      snap_valid <= bc_marker;
+  end
+
+  // checks
+  always @(posedge clk) begin
+    if (rst_n)
+      assert (!(bc_valid && bc_marker));
+  end
+
+  always @(posedge clk) begin
+    for (int k = 1; k < NUM_LANES; k++)
+      if (rst_n)
+        assert (!probe_hits[k] || probe_hits[k-1]);
+  end
+
+endmodule
