@@ -73,9 +73,56 @@
       "tb/gunnel_rc_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": []
+    "data": [
+      "tests/cases/workload.rx",
+      "tests/cases/workload.tx",
+      "tests/cases/workload.cfg",
+      "tests/cases/limits.rx",
+      "tests/cases/limits.tx",
+      "tests/cases/limits.cfg",
+      "tests/cases/below_window.rx",
+      "tests/cases/below_window.tx",
+      "tests/cases/below_window.cfg",
+      "tests/cases/empty_precinct.rx",
+      "tests/cases/empty_precinct.tx",
+      "tests/cases/empty_precinct.cfg",
+      "tests/cases/closed_by_number.rx",
+      "tests/cases/closed_by_number.tx",
+      "tests/cases/closed_by_number.cfg",
+      "tests/cases/header_stuffing.rx",
+      "tests/cases/header_stuffing.tx",
+      "tests/cases/header_stuffing.cfg",
+      "tests/cases/large_then_short.rx",
+      "tests/cases/large_then_short.tx",
+      "tests/cases/large_then_short.cfg",
+      "tests/cases/empty_code_block.rx",
+      "tests/cases/empty_code_block.tx",
+      "tests/cases/empty_code_block.cfg",
+      "tests/cases/configuration_update.rx",
+      "tests/cases/configuration_update.tx",
+      "tests/cases/configuration_update.cfg",
+      "tests/cases/hull_edges.rx",
+      "tests/cases/hull_edges.tx",
+      "tests/cases/hull_edges.cfg",
+      "tests/cases/keep_all.rx",
+      "tests/cases/keep_all.tx",
+      "tests/cases/keep_all.cfg"
+    ],
+    "seconds": 25,
+    "plusargs": [
+      "+test=workload",
+      "+test=cases +cases=limits,below_window,empty_precinct,closed_by_number,header_stuffing",
+      "+test=cases +cases=large_then_short,empty_code_block,configuration_update,hull_edges",
+      "+test=reset_rx +rx_first_edge=5",
+      "+test=reset_core",
+      "+test=reset_ring +ring_first_edge=3",
+      "+test=reset_all +seed=3",
+      "+test=sweep_rx +rx_first_edge=5 +steps=12",
+      "+test=sweep_core",
+      "+test=sweep_ring",
+      "+test=overflow",
+      "+test=ring"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/gunnel_model.py",

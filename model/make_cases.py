@@ -558,10 +558,23 @@ def stuffing_case():
     return case
 
 
+def keep_all_case():
+    # every packet depends on its own precinct alone, so resets and drops may fall anywhere
+    case = Case("keep_all", 1111, [
+        "configuration that makes every packet independent of the ones before: STEP 0, FILL_TARGET 0,",
+        "TARGET 65535 and BASE_INIT 1, so every pass with a nonzero slope is kept",
+    ])
+    case.initial_frames = configuration_frames(target=65535, fill_target=0, step=0, base_init=1)
+    for number in range(16):
+        count = case.rng.randint(3, 10)
+        case.add(noise_precinct(case.rng, number, indices=range(count), planes=4, length_scale=6.0))
+    return case
+
+
 def build_cases():
     return [workload_case(), limits_case(), below_window_case(), empty_precinct_case(),
             large_then_short_case(), closed_by_number_case(), empty_code_block_case(),
-            configuration_update_case(), hull_edges_case(), stuffing_case()]
+            configuration_update_case(), hull_edges_case(), stuffing_case(), keep_all_case()]
 
 
 def main():

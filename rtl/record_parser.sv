@@ -90,6 +90,7 @@ module record_parser (
     logic [13:0] block_sum;
     logic        check_close_cb;
     logic        check_close_p;
+    logic        record_reject;
     logic        check_record_reject;
     logic        check_pass_reject;
 
@@ -183,6 +184,8 @@ module record_parser (
     assign effective_failed = block_change ? 1'b0 : block_failed;
     assign precinct_sum = {1'b0, effective_precinct_bytes} + {4'd0, header_len};
     assign block_sum = {1'b0, effective_block_bytes} + {3'd0, header_len};
+    assign record_reject = (header_cb > 6'(MAX_CB))
+        || (effective_closed_valid && (header_cb <= effective_closed_cb));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -191,10 +194,10 @@ module record_parser (
             check_record_reject <= 1'b0;
             check_pass_reject <= 1'b0;
         end else if (state == HEADER) begin
-            check_close_cb <= block_open && block_change;
+            // a rejected record leaves the open code-block open, unless it starts a new precinct
+            check_close_cb <= block_open && block_change && (precinct_change || !record_reject);
             check_close_p <= precinct_open && precinct_change;
-            check_record_reject <= (header_cb > 6'(MAX_CB))
-                || (effective_closed_valid && (header_cb <= effective_closed_cb));
+            check_record_reject <= record_reject;
             check_pass_reject <= effective_failed
                 || ({1'b0, header_pi} != effective_passes)
                 || (precinct_sum > 15'(PRECINCT_BYTES))
