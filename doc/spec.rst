@@ -111,7 +111,8 @@ A precinct that is still open when the input stops gives no frame until a later 
 Recovery after dropped words
 ----------------------------
 
-When a word arrives and the receive FIFO is full, or the receive side is in reset, the word is dropped and the drop counter counts it.
+When a word arrives and the receive FIFO is full, or the receive side is held by a core reset, the word is dropped and the drop counter counts it.
+Words that arrive while ``rx_rst_n`` itself holds the receive side are neither stored nor counted, because the counter is in reset too.
 After a drop, and after any reset or clear of the receive FIFO, the receive side drops every word until the next word marked ``rx_start``.
 That word is written into the FIFO as usual, and its FIFO address is held in a register.
 A toggle then tells the core side that this address holds a record header, together with the number of words dropped.
@@ -477,7 +478,10 @@ Reset           Minimum       Reason
 ==============  ============  ===========================================================================
 
 No port accepts a transfer while the logic behind it is in reset.
-A record that starts in the first ``rx_clk`` cycle after the receive domain leaves reset is received.
+The receive port leaves reset on the fifth rising edge of ``rx_clk`` after ``rx_rst_n`` rises, and a record that starts on that edge is received.
+Records that start on the first three edges are dropped, and one that starts on the fourth edge may be, depending on the phase of ``core_clk``.
+The ring port leaves reset on the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, and a frame whose first bit is taken on that edge is run.
+The core leaves reset on the third rising edge of ``core_clk`` after ``core_rst_n`` rises.
 
 Modes and scan
 --------------

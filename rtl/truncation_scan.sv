@@ -377,12 +377,21 @@ module truncation_scan (
       zbp_nodes <= '1;
       zbp_roots <= '1;
     end else begin
-      inclusion_nodes[leaf_group] <= inclusion_nodes[leaf_group] & leaf_inclusion;
-      inclusion_roots[leaf_subband] <= inclusion_roots[leaf_subband] & leaf_inclusion;
-      if (leaf_zbp < zbp_nodes[leaf_group*5 +: 5])
-        zbp_nodes[leaf_group*5 +: 5] <= leaf_zbp;
-      if (leaf_zbp < zbp_roots[leaf_subband*5 +: 5])
-        zbp_roots[leaf_subband*5 +: 5] <= leaf_zbp;
+      // constant slices: yosys mis-reads a variable part-select write with a stride of five
+      for (int group = 0; group < 12; group++) begin
+        if (leaf_group == 4'(group)) begin
+          inclusion_nodes[group] <= inclusion_nodes[group] & leaf_inclusion;
+          if (leaf_zbp < zbp_nodes[group*5 +: 5])
+            zbp_nodes[group*5 +: 5] <= leaf_zbp;
+        end
+      end
+      for (int subband = 0; subband < 3; subband++) begin
+        if (leaf_subband == 2'(subband)) begin
+          inclusion_roots[subband] <= inclusion_roots[subband] & leaf_inclusion;
+          if (leaf_zbp < zbp_roots[subband*5 +: 5])
+            zbp_roots[subband*5 +: 5] <= leaf_zbp;
+        end
+      end
     end
   end
 
