@@ -84,7 +84,7 @@ module rate_controller #(
   logic signed [20:0]          error_floor;
   logic signed [20:0]          error_ceiling;
 
-  logic signed [20:0]          shifted_next;
+  logic signed [20:0]          error_value;
   logic signed [20:0]          shifted_error;
   logic signed [21:0]          offset_sum;
   logic signed [11:0]          offset_next;
@@ -275,7 +275,7 @@ module rate_controller #(
     end
   end
 
-  // stage 3: fullness, and its error against FILL_TARGET, shifted by GAIN
+  // stage 3: fullness, and its error against FILL_TARGET
   // the sums are used only inside the clamp limits, so they are kept modulo their own width
   assign fullness_sum = margin + {6'b0, chosen_total};
   assign error_sum = excess + {7'b0, chosen_total};
@@ -313,8 +313,6 @@ module rate_controller #(
       fullness <= fullness_next;
   end
 
-  assign shifted_next = error_next >>> gain;
-
   clock_gate error_gate (
       .clk(clk),
       .enable(fullness_stage),
@@ -324,12 +322,13 @@ module rate_controller #(
 
   always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n)
-      shifted_error <= '0;
+      error_value <= '0;
     else
-      shifted_error <= shifted_next;
+      error_value <= error_next;
   end
 
-  // stage 4: offset
+  // stage 4: offset, from the error shifted by GAIN
+  assign shifted_error = error_value >>> gain;
   assign offset_sum = 22'(offset) + 22'(shifted_error);
 
   always_comb begin
