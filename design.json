@@ -106,7 +106,10 @@
       "tests/cases/hull_edges.cfg",
       "tests/cases/keep_all.rx",
       "tests/cases/keep_all.tx",
-      "tests/cases/keep_all.cfg"
+      "tests/cases/keep_all.cfg",
+      "tests/cases/reset_values.rx",
+      "tests/cases/reset_values.tx",
+      "tests/cases/reset_values.cfg"
     ],
     "seconds": 25,
     "plusargs": [

@@ -571,10 +571,42 @@ def keep_all_case():
     return case
 
 
+def falling_precinct(rng, number, count):
+    records = []
+    for index in range(count):
+        slopes = sorted((rng.randrange(800, 9000) for _ in range(rng.randint(4, 9))), reverse=True)
+        passes = falling_passes(slopes, rng.randint(8, 40))
+        records += code_block_records(rng, number, index, rng.randrange(6), passes, index == count - 1)
+    return records
+
+
+def reset_values_case():
+    case = Case("reset_values", 1212, [
+        "every frame is coded on the reset configuration, with pass slopes spread over the thresholds",
+        "the configuration written before the last precinct is applied only at its end, so it changes no frame",
+        "written with UPDATE before precinct 0, it would change every frame after precinct 0",
+    ])
+    rng = case.rng
+    for number in range(4):
+        case.add(falling_precinct(rng, number, 12))
+    frames = configuration_frames(target=1200, bucket=2500, fill_target=1000, gain=2, step=40, base_init=6000)
+    case.groups[-1].frames = frames
+
+    precincts, results, controller, unfinished = case.evaluate()
+    registers, commits = model.apply_ring_frames(frames, model.Configuration())
+    plain = model.run_precincts(precincts, (), LANES)
+    updated = model.run_precincts(precincts, [(-1, commits[0])], LANES)
+    assert [r.words for r in plain] == [r.words for r in results], "the late update changed a frame"
+    assert updated[0].words == plain[0].words, "precinct 0 ran on the update"
+    assert all(a.words != b.words for a, b in zip(plain[1:], updated[1:])), "a frame ignores the configuration"
+    return case
+
+
 def build_cases():
     return [workload_case(), limits_case(), below_window_case(), empty_precinct_case(),
             large_then_short_case(), closed_by_number_case(), empty_code_block_case(),
-            configuration_update_case(), hull_edges_case(), stuffing_case(), keep_all_case()]
+            configuration_update_case(), hull_edges_case(), stuffing_case(), keep_all_case(),
+            reset_values_case()]
 
 
 def main():

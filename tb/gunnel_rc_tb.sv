@@ -51,6 +51,8 @@ module gunnel_rc_tb;
   localparam real RING_PERIOD_NS = 40.0;
   localparam real RING_PHASE_NS = 11.3;
   localparam int RING_GAP_CYCLES = 3;
+  localparam real SHIFT_PERIOD_NS = 40.0;
+  localparam real TEST_INPUT_NS = 2.0;
 
   // case storage
   localparam int RX_DEPTH = 1 << 19;
@@ -159,8 +161,8 @@ module gunnel_rc_tb;
     core_reset_before = 1'b1;
     tx_start_before = 1'b0;
     tx_data_before = 16'h0;
-    core_high_ns = $floor(core_period_ns * 500.0) / 1000.0;
     forever begin
+      core_high_ns = $floor(core_period_ns * 500.0) / 1000.0;
       #((core_clk ? core_period_ns - core_high_ns : core_high_ns) - 0.2);
       tx_valid_before = tx_valid;
       core_reset_before = !core_rst_n;
@@ -419,6 +421,7 @@ module gunnel_rc_tb;
   bit release_core;
   real release_delay;
   bit hold_starts;
+  bit mute;
   int mark_line;
   event mark_reached;
   event launched;
@@ -445,6 +448,7 @@ module gunnel_rc_tb;
       play_line = -1;
       jump_cycle = -1;
       hold_starts = 0;
+      mute = 0;
     end
     // while a jump is pending, the queue waits for it
     if (play_line < 0 || play_line > play_last) begin
@@ -456,8 +460,9 @@ module gunnel_rc_tb;
       end
     end
 
+    // a muted input sends nothing until the jump
     send = 0;
-    if (play_line >= 0) begin
+    if (play_line >= 0 && !mute) begin
       pace_accumulator += pace_numerator;
       if (pace_accumulator >= pace_denominator) begin
         pace_accumulator -= pace_denominator;
@@ -1141,7 +1146,9 @@ module gunnel_rc_tb;
   // receive reset mid-record
   // the next precinct starts at the rx_first_edge-th rising edge of rx_clk after the release. With parts
   // above 0, the reset waits for a launch that puts its release in the given part of the core_clk period.
-  task automatic receive_reset(real length_ns, int part, int parts);
+  // With input_stops the coder sends nothing from the reset on, so no word is dropped and only the
+  // restart after the reset can mark the next header.
+  task automatic receive_reset(real length_ns, int part, int parts, bit input_stops);
     int partial;
     int cycles;
     int target;
@@ -1163,6 +1170,7 @@ module gunnel_rc_tb;
     play(pick_precinct(0, 1 << 30), CLASS_FLAGGED);
     play_some(1, CLASS_EXACT);
     rx_rst_n = 1'b0;
+    mute = input_stops;
     if (verbose)
       $display("[%0t] rx_rst_n asserted, release after cycle %0d", $time, target);
     wait (rx_rst_n === 1'b1);
@@ -1173,7 +1181,9 @@ module gunnel_rc_tb;
   task automatic run_reset_rx(string name);
     begin_stateless(name, 1, 2);
     play_some(1, CLASS_EXACT);
-    receive_reset(RX_RESET_NS, 0, 0);
+    receive_reset(RX_RESET_NS, 0, 0, 0);
+    play_some(1, CLASS_EXACT);
+    receive_reset(RX_RESET_NS, 0, 0, 1);
     play_some(1, CLASS_EXACT);
     finish_stateless("after receive reset", 2, 1);
     expect_config_registers("after receive reset", 0);
@@ -1183,7 +1193,7 @@ module gunnel_rc_tb;
   task automatic run_sweep_rx(string name, int steps);
     begin_stateless(name, 1, 2);
     for (int step = 0; step < steps; step++)
-      receive_reset(RX_RESET_NS, step, steps);
+      receive_reset(RX_RESET_NS, step, steps, 0);
     finish_stateless("after receive reset sweep", 2, 1);
   endtask
 
@@ -1269,6 +1279,103 @@ module gunnel_rc_tb;
     // at the minimum length, with the UPDATE in the first ring cycles after the release
     core_reset(RELEASE_AFTER_LAUNCH_NS, CORE_RESET_NS, 1, 0);
     finish_stateless("after core resets", 1, 0);
+  endtask
+
+  // complete frames since the check started
+  function automatic int complete_frames_since_check();
+    int count;
+    count = 0;
+    for (int i = check_from_frame(); i < frame_first.size(); i++)
+      if (frame_declared[i] >= 0 && frame_words[i] == frame_declared[i])
+        count++;
+    return count;
+  endfunction
+
+  task automatic wait_complete_frames(int count, string what);
+    realtime deadline;
+    deadline = $realtime + drain_limit_ns();
+    while (complete_frames_since_check() < count && $realtime < deadline)
+      #1000;
+    if (complete_frames_since_check() < count)
+      fail($sformatf("%s: %0d of %0d frames are complete", what, complete_frames_since_check(), count));
+  endtask
+
+  // update applied by the core
+  task automatic wait_update_taken(string what);
+    logic [23:0] value;
+    realtime deadline;
+    deadline = $realtime + drain_limit_ns();
+    ring_read(REG_HANDSHAKE, value);
+    while (value[HANDSHAKE_UPDATE_PENDING] && $realtime < deadline)
+      ring_read(REG_HANDSHAKE, value);
+    if (value[HANDSHAKE_UPDATE_PENDING])
+      fail($sformatf("%s: the update is still pending", what));
+  endtask
+
+  // configuration after a core reset
+  // the case's frames are coded on the reset configuration, and its one timed group holds another
+  // configuration with UPDATE. After one or more updates and a core reset alone, every frame must again
+  // be the case's.
+  task automatic run_reset_values(string name, int updates);
+    logic [23:0] value;
+    logic [31:0] frame;
+    logic [31:0] shifted;
+    string what;
+    what = $sformatf("core reset after %0d updates", updates);
+    start_session(name);
+    if (cfg_initial != 0 || group_line.size() != 1 || precinct_first.size() != expected_first.size()
+        || precinct_first.size() <= updates) begin
+      fail($sformatf("case %s needs no configuration before traffic, one timed group and one frame per precinct", name));
+      finish_run();
+    end
+    pace_numerator = 1;
+    pace_denominator = 2;
+    pace_accumulator = 0;
+    skip_idle = 1;
+
+    // each update is applied at the end of the precinct played after it, so only precinct 0 is coded on the
+    // reset values, and the core runs on the other configuration when it is reset
+    for (int i = 0; i < updates; i++) begin
+      for (int j = 0; j < group_count[0]; j++)
+        ring_frame(cfg_memory[group_first[0] + j], shifted);
+      play(i, i == 0 ? CLASS_EXACT : CLASS_FREE);
+      wait_receive_idle();
+      wait_update_taken(what);
+    end
+    play(updates, CLASS_FREE);
+    wait_receive_idle();
+    wait_complete_frames(updates + 1, what);
+    check_frames(0);
+
+    // core reset alone, with the input idle and every frame out
+    core_rst_n = 1'b0;
+    #(CORE_RESET_NS);
+    core_rst_n = 1'b1;
+    repeat (10) @(negedge ring_clk);
+    ring_read(REG_HANDSHAKE, value);
+    if (value[3:0] != 4'b0000)
+      fail($sformatf("%s: HANDSHAKE reads %h", what, value));
+
+    // the ring keeps the other configuration, the core runs on the reset values
+    for (int j = 0; j < group_count[0]; j++) begin
+      frame = cfg_memory[group_first[0] + j];
+      if (frame[31] && frame[30:24] >= REG_TARGET && frame[30:24] <= REG_GAIN)
+        ring_expect(frame[30:24], frame[23:0], what);
+    end
+    for (int i = 0; i < precinct_first.size(); i++)
+      play(i, CLASS_EXACT);
+    wait_receive_idle();
+    wait_frames(drain_limit_ns());
+    read_status(what);
+    if (status_dropped != 0)
+      fail($sformatf("%s: DROPPED_WORDS reads %0d", what, status_dropped));
+    if (status_packets != 24'(precinct_first.size()))
+      fail($sformatf("%s: PACKETS reads %0d, %0d frames were sent since the reset", what, status_packets,
+                     precinct_first.size()));
+    if (status_choice[CHOICE_LANE_LSB +: 5] != tx_memory[expected_first[expected_first.size() - 1]][10:6])
+      fail($sformatf("%s: LAST_CHOICE lane %0d, the last frame gives %0d", what, status_choice[CHOICE_LANE_LSB +: 5],
+                     tx_memory[expected_first[expected_first.size() - 1]][10:6]));
+    skip_idle = 0;
   endtask
 
   // core reset sweep, the release stepped over the rx_clk cycle
@@ -1467,6 +1574,84 @@ module gunnel_rc_tb;
     finish_stateless("after overflow", 1, 1);
   endtask
 
+  // test mode with scan_en low
+  // the ring domain runs on core_clk at the shift period, so ring inputs change 2 ns after a core_clk edge and
+  // ring_dout is sampled 1 ns before the next one. Only the shift register and ID are used, because every
+  // clock gate is open in test mode and the configuration registers then load on every edge.
+  task automatic test_mode_frame(input logic [31:0] frame, output logic [31:0] shifted);
+    @(posedge core_clk);
+    #(TEST_INPUT_NS);
+    ring_sel = 1'b1;
+    for (int i = 31; i >= 0; i--) begin
+      ring_din = frame[i];
+      #(core_period_ns - TEST_INPUT_NS - 1.0);
+      shifted[i] = ring_dout;
+      @(posedge core_clk);
+      #(TEST_INPUT_NS);
+    end
+    ring_sel = 1'b0;
+    ring_din = 1'b0;
+    repeat (2) @(posedge core_clk);
+  endtask
+
+  int tx_clock_edges;
+
+  always @(posedge tx_clk)
+    tx_clock_edges++;
+
+  task automatic run_test_mode();
+    logic [31:0] first;
+    logic [31:0] shifted;
+    real func_period_ns;
+    int edges;
+    rx_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #5;
+    func_period_ns = core_period_ns;
+    core_period_ns = SHIFT_PERIOD_NS;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    repeat (4) @(posedge core_clk);
+
+    // the reset synchronizers are bypassed
+    #(TEST_INPUT_NS);
+    rx_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge core_clk);
+
+    // tx_clk follows core_clk
+    #(TEST_INPUT_NS);
+    edges = tx_clock_edges;
+    repeat (8) @(posedge core_clk);
+    #(TEST_INPUT_NS);
+    if (tx_clock_edges - edges != 8)
+      fail($sformatf("test mode: tx_clk rose %0d times in 8 core_clk cycles", tx_clock_edges - edges));
+
+    // a write to an unused address leaves the frame as it was shifted in
+    first = {1'b1, 7'h7f, 24'ha5c3e1};
+    test_mode_frame(first, shifted);
+    if (shifted != 32'h0)
+      fail($sformatf("test mode: the first frame after ring reset shifted out %h", shifted));
+    test_mode_frame({1'b0, REG_ID, 24'h0}, shifted);
+    if (shifted != first)
+      fail($sformatf("test mode: the write to an unused address came back as %h", shifted));
+    test_mode_frame({1'b0, REG_ID, 24'h0}, shifted);
+    if (shifted[31:24] != {1'b0, REG_ID})
+      fail($sformatf("test mode: the read of ID returned command byte %h", shifted[31:24]));
+    id_value_check(shifted[23:0], "in test mode");
+
+    // back to the functional mode under reset
+    rx_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    @(posedge core_clk);
+    #(TEST_INPUT_NS);
+    test_mode = 1'b0;
+    core_period_ns = func_period_ns;
+  endtask
+
   // ring traffic during the workload
   task automatic run_ring_traffic(string name);
     logic [23:0] value;
@@ -1558,6 +1743,7 @@ module gunnel_rc_tb;
     rx_data = 16'h0;
     test_mode = 1'b0;
     scan_en = 1'b0;
+    tx_clock_edges = 0;
     ring_sel = 1'b0;
     ring_din = 1'b0;
     play_line = -1;
@@ -1572,6 +1758,7 @@ module gunnel_rc_tb;
     release_core = 0;
     release_delay = RELEASE_AFTER_LAUNCH_NS;
     hold_starts = 0;
+    mute = 0;
     mark_line = -1;
     words_sent = 0;
     first_word_time = 0.0;
@@ -1614,14 +1801,21 @@ module gunnel_rc_tb;
           run_case(names[i], 0);
       end
       "reset_rx": run_reset_rx(stateless_case);
-      "reset_core": run_reset_core(stateless_case);
+      "reset_core": begin
+        run_reset_core(stateless_case);
+        run_reset_values("reset_values", 1);
+        run_reset_values("reset_values", 2);
+      end
       "reset_ring": run_reset_ring(stateless_case);
       "reset_all": run_reset_all(stateless_case, 3);
       "sweep_rx": run_sweep_rx(stateless_case, steps);
       "sweep_core": run_sweep_core(stateless_case, steps);
       "sweep_ring": run_sweep_ring(stateless_case, steps);
       "overflow": run_overflow(stateless_case);
-      "ring": run_ring_traffic("workload");
+      "ring": begin
+        run_test_mode();
+        run_ring_traffic("workload");
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
