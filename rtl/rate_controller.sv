@@ -65,11 +65,10 @@ module rate_controller #(
   logic [13:0]                 underflow_limit;
   logic [13:0]                 overflow_limit;
 
-  logic [NUM_LANES-1:0]        fits;
   logic [NUM_LANES-1:0]        fits_next;
   logic [NUM_LANES-1:0]        candidates;
+  logic [NUM_LANES-1:0]        first_next;
   logic [NUM_LANES-1:0]        first;
-  logic [NUM_LANES-1:0]        below;
   logic [4:0]                  lane_next;
   logic [13:0]                 total_next;
   logic [13:0]                 threshold_next;
@@ -227,23 +226,20 @@ module rate_controller #(
       .gclk(fits_clk)
   );
 
+  // lowest fitting lane, else the top lane
+  // a lane keeps a subset of the points of every lane below it, so the totals never rise with the
+  // lane number and the fitting lanes are always the upper ones: the lowest one is found by one gate
+  assign candidates = fits_next | (NUM_LANES'(1) << (NUM_LANES - 1));
+  assign first_next = candidates & ~(candidates << 1);
+
   always_ff @(posedge fits_clk or negedge rst_n) begin
     if (!rst_n)
-      fits <= '0;
+      first <= '0;
     else
-      fits <= fits_next;
+      first <= first_next;
   end
 
-  // stage 2: lowest fitting lane, else the top lane
-  assign candidates = fits | (NUM_LANES'(1) << (NUM_LANES - 1));
-
-  assign below[0] = 1'b0;
-
-  for (genvar k = 1; k < NUM_LANES; k++) begin : prefix
-    assign below[k] = |candidates[k-1:0];
-  end
-
-  assign first = candidates & ~below;
+  // stage 2: the chosen lane's number, total and threshold
 
   always_comb begin
     lane_next = '0;
@@ -389,6 +385,12 @@ module rate_controller #(
   always @(posedge clk) begin
     if (rst_n)
       assert (!bc_marker || thr_valid);
+  end
+
+  // the totals fall with the lane number, so exactly one lane is first
+  always @(posedge clk) begin
+    if (rst_n && pick_stage)
+      assert ($onehot(first));
   end
 
   // new thresholds are valid at most 8 cycles after the marker
