@@ -141,7 +141,7 @@ Address  Name               Width  Reset       Access  Meaning
 0x15     ``HANDSHAKE``      4      0           read    state of the update and capture handshakes
 =======  =================  =====  ==========  ======  ===============================================
 
-``ID`` reads 0x4752 in bits 23:8 and ``NUM_LANES`` in bits 7:0, so 0x475210 with 16 lanes.
+``ID`` reads 0x4752 in bits 23:8 and ``NUM_LANES`` in bits 7:0, so 0x47520C with 12 lanes.
 ``UPDATE`` and ``CAPTURE`` ignore their data bits and read as 0.
 
 The configuration registers belong to the ring.

@@ -3,7 +3,7 @@ import argparse
 import sys
 from dataclasses import dataclass, field, replace
 
-NUM_LANES = 16
+NUM_LANES = 12
 CODE_BLOCKS = 48
 SUBBANDS = 3
 GRID = 4

@@ -292,7 +292,7 @@ def workload_case():
     case = Case("workload", 101, [
         "sustained full-rate input on noise-like precincts of 48 code-blocks",
     ], full_rate=True)
-    case.initial_frames = configuration_frames(target=3700, bucket=3000, fill_target=2000, gain=4)
+    case.initial_frames = configuration_frames(target=3700, bucket=3000, fill_target=2000, step=96, gain=4)
     for number in range(10):
         case.add(noise_precinct(case.rng, number))
     case.check = workload_check

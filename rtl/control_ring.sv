@@ -1,5 +1,5 @@
 module control_ring #(
-    parameter int NUM_LANES = 16
+    parameter int NUM_LANES = 12
 ) (
     input  logic        ring_clk,
     input  logic        ring_rst_n,

@@ -1,5 +1,5 @@
 module gunnel_core #(
-    parameter int NUM_LANES = 16
+    parameter int NUM_LANES = 12
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,

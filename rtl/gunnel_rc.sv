@@ -1,5 +1,5 @@
 module gunnel_rc #(
-    parameter int NUM_LANES = 16
+    parameter int NUM_LANES = 12
 ) (
     input  logic        rx_clk,
     input  logic        rx_rst_n,

@@ -1,5 +1,5 @@
 module threshold_lane #(
-    parameter int NUM_LANES = 16,
+    parameter int NUM_LANES = 12,
     parameter int LANE = 0
 ) (
     input  logic        clk,

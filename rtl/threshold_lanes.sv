@@ -1,5 +1,5 @@
 module threshold_lanes #(
-    parameter int NUM_LANES = 16
+    parameter int NUM_LANES = 12
 ) (
     input  logic                      clk,
     input  logic                      rst_n,

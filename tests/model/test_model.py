@@ -116,7 +116,7 @@ def test_header():
 
 def test_rate_controller():
     configuration = model.Configuration(target=1000, bucket=500, fill_target=101, step=64, base_init=7168, gain=2)
-    controller = model.RateController(configuration)
+    controller = model.RateController(configuration, num_lanes=16)
     totals = [2000 - 200 * k for k in range(16)]
     assert controller.end_precinct(totals) == (3, 6848)
     assert (controller.fullness, controller.offset, controller.base) == (400, 74, 6922)
