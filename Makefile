@@ -1,0 +1,100 @@
+NUM_LANES ?= 12
+THREADS ?= 8
+PLACE_DENSITY ?= 0.60
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export NUM_LANES THREADS PLACE_DENSITY
+
+# yosys-abc hangs where TMPDIR is long and TERM unset, as in CI
+export TMPDIR := /tmp
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+CLOCK_PERIOD := $(shell sed -n 's/^create_clock -name core_clk -period \([0-9.]*\) .*/\1/p' constraints/func.sdc)
+export RTL_FILES CLOCK_PERIOD
+
+OPENROAD = openroad -no_init -no_splash -exit
+LIBERTY = flow/liberty.tcl
+
+.PHONY: all synth scan floorplan pdn place image congestion check early ci sources model-test cases clean FORCE
+all: place
+
+# a stage's stamp changes only when the content of its inputs does, so make redoes exactly the stages
+# whose inputs changed, whatever the files' dates
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+synth: build/synth/gunnel_rc.v
+build/synth/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) flow/synth.tcl,NUM_LANES=$(NUM_LANES) CLOCK_PERIOD=$(CLOCK_PERIOD))
+build/synth/gunnel_rc.v: build/synth/inputs.sha
+	yosys -q -l build/synth/log.txt -c flow/synth.tcl
+
+scan: build/scan/gunnel_rc.odb
+build/scan/inputs.sha: build/synth/gunnel_rc.v FORCE
+	$(call stamp,build/synth/gunnel_rc.v flow/scan.tcl $(LIBERTY))
+build/scan/gunnel_rc.odb: build/scan/inputs.sha
+	$(OPENROAD) -log build/scan/log.txt flow/scan.tcl
+
+floorplan: build/floorplan/gunnel_rc.odb
+build/floorplan/inputs.sha: build/scan/gunnel_rc.odb FORCE
+	$(call stamp,build/scan/gunnel_rc.odb flow/floorplan.tcl flow/pads.tcl flow/macros.tcl $(LIBERTY))
+build/floorplan/gunnel_rc.odb: build/floorplan/inputs.sha
+	$(OPENROAD) -log build/floorplan/log.txt flow/floorplan.tcl
+	@cat build/floorplan/utilization.txt
+
+pdn: build/pdn/gunnel_rc.odb
+build/pdn/inputs.sha: build/floorplan/gunnel_rc.odb FORCE
+	$(call stamp,build/floorplan/gunnel_rc.odb flow/pdn.tcl)
+build/pdn/gunnel_rc.odb: build/pdn/inputs.sha
+	$(OPENROAD) -log build/pdn/log.txt flow/pdn.tcl
+
+# a constraint that names nothing only warns in the timer, so its warnings fail the stage
+place: build/place/gunnel_rc.odb
+build/place/inputs.sha: build/pdn/gunnel_rc.odb FORCE
+	$(call stamp,build/pdn/gunnel_rc.odb flow/place.tcl flow/stitch.tcl $(LIBERTY) constraints/func.sdc constraints/shift.sdc,PLACE_DENSITY=$(PLACE_DENSITY))
+build/place/gunnel_rc.odb: build/place/inputs.sha
+	rm -f $@
+	$(OPENROAD) -log build/place/log.txt flow/place.tcl
+	@if grep -E 'STA-03(49|51|61|63|66)' build/place/log.txt; then rm $@; exit 1; fi
+
+# picture of the placed die
+image: runs/placed.png
+runs/placed.png: build/place/gunnel_rc.odb scripts/layout_image.py
+	$(OPENROAD) -log build/place/def.log scripts/write_def.tcl
+	klayout -zz -r scripts/layout_image.py -rd def_file=build/place/gunnel_rc.def -rd image=$@
+
+# trial global route of the placed design, for its overflow
+congestion: build/place/gunnel_rc.odb
+	$(OPENROAD) -log build/place/congestion.log scripts/congestion.tcl
+
+check: build/place/gunnel_rc.odb
+	$(OPENROAD) -log build/place/check.log scripts/check_floorplan.tcl
+
+early: build/place/gunnel_rc.odb
+	signoff run signoff/gunnel_rc.toml --early build/place/gunnel_rc.odb -j $(THREADS)
+
+# the reference model's own tests, and the bench's cases written again from it
+model-test:
+	python3 tests/model/test_model.py
+
+cases:
+	python3 model/make_cases.py
+
+# sources: lock, design.json, the bench on the RTL, coverage and mutants
+sources:
+	signoff run signoff/gunnel_rc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/sources
+
+# what CI runs: the sources, the flow through placement with its checks, and the early sign-off run
+ci: model-test sources place check
+	signoff run signoff/gunnel_rc.toml --early build/place/gunnel_rc.odb -j $(THREADS) --out build/signoff/early
+
+clean:
+	rm -rf build/synth build/scan build/floorplan build/pdn build/place
+
+FORCE:
+
+.DELETE_ON_ERROR:

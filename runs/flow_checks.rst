@@ -1,0 +1,48 @@
+Flow checks on bad inputs
+=========================
+
+Each check that the placement flow and ``make check`` add was run once on a deliberately broken input, on the
+placed database of the first full placement, and failed as it should.
+None of the broken inputs is kept.
+
+Floorplan check
+---------------
+
+Rate-buffer bank 2 was turned to R180 in a copy of ``build/place/gunnel_rc.odb``, and
+``scripts/check_floorplan.tcl`` was run on the copy through ``CHECK_DATABASE``.
+It exited with 1:
+
+.. code-block:: text
+
+   FAIL u_core.u_rate_buffer.bank\[2\].memory.macro is placed R180
+   FAIL u_core.u_rate_buffer.bank\[2\].memory.macro lies outside the core
+   FAIL u_core.u_rate_buffer.bank\[2\].memory.macro and u_core.u_rate_buffer.bank\[3\].memory.macro do not face each other
+   FAIL 43 rows reach into a macro's keep-out
+   FAIL 1741 cells lie in a macro's keep-out
+   FAIL 6 Metal5 supply straps lie outside the srams
+   10039 passed, 6 failed
+
+On the unbroken database the same script passes every item.
+
+Constraints
+-----------
+
+A copy of ``constraints/func.sdc`` lost the output delays of ``ring_dout`` and misspelled ``ring_din``.
+The placement stage's own checks, run on it, stopped with
+
+.. code-block:: text
+
+   [WARNING STA-0366] port 'ring_dn' not found.
+   Error: 1 unconstrained endpoints in func_slow, such as ring_dout
+
+The warning alone fails ``make place``, which searches the stage's log for the timer's not-found warnings.
+
+Supplies
+--------
+
+``VDDARRAY!`` of bank 2 was taken off its net in a copy of the database.
+The supply check of the placement stage stopped with
+
+.. code-block:: text
+
+   Error: u_core.u_rate_buffer.bank\[2\].memory.macro/VDDARRAY! is on no supply net

@@ -1,0 +1,79 @@
+# Gunnel-RC
+
+Gunnel-RC is a JPEG 2000 rate-control and Tier-2 packet-builder chip in IHP SG13G2.
+It takes coding-pass records and pass bytes from a Tier-1 coder on a 16-bit forwarded-clock bus at 100 MHz, computes a log-domain rate-distortion slope for every pass, keeps each code-block's convex hull, totals the kept bytes for 12 candidate thresholds, picks one threshold per precinct with a leaky-bucket model of the channel buffer, and writes one Tier-2 packet per precinct to a 16-bit forwarded-clock output at 67.5 MHz.
+The core runs at 135 MHz.
+The die is the whole chip: 68 pads, 13 SRAMs and about 34,000 placed standard cells.
+It is not signed off: the design has been placed, but not yet routed.
+
+<img src="runs/placed.png" width="360" alt="placed die">
+
+The placed die (run 5): receive pads on the west edge, transmit pads on the east, the rate-buffer column of four facing bank pairs east of centre, the two hull banks in the north band, and the receive FIFO, tag-tree memory and output FIFO in the south band.
+
+## Targets and results
+
+Figures come from the RTL of commit `aea41eb` and the flow committed with this README. Coverage and mutant figures were measured at commit `7cefa21` with 16 lanes; the bench was run again at 12 lanes. The run numbers refer to the table in `runs/runs.rst`.
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| Sustained input rate | 1,600 Mb/s, lossless | 1,600 Mb/s, no word dropped, every frame exact | bench `workload` |
+| Output rate inside frames | 135 MB/s (one byte per core cycle) | 0.933 bytes per core cycle | bench `workload` |
+| Core clock, `func`, slow corner | 135 MHz, no negative slack after routing | placement: worst slack -1.61 ns, TNS -146 ns | run 5 |
+| Placement timing goal before the clock tree | worst slack no worse than -0.37 ns | -1.61 ns (missed) | run 5 |
+| Scan shift, `shift` | 25 MHz | no setup miss at placement | run 5 |
+| Threshold valid after the end-of-precinct marker | at most 8 core cycles | 7 cycles | RTL assertion in every bench run |
+| Hull compare-and-pop | one every two cycles | two cycles apart | RTL assertion in every bench run |
+| Placed cells | about 31,000 | 33,742 standard cells at `NUM_LANES` = 12 | run 5 |
+| Core utilization at RTL freeze | 53% | 53.0% at the floorplan, 54.7% after placement repair | run 5 |
+| Coverage of the RTL | 90% of lines and branches | 99.0% of lines, 97.5% of branches | `signoff --only coverage` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | `signoff --only mutants` |
+| Static IR drop at 1.25 times peak power | at most 2% per rail | not run | |
+| Current density in straps, vias and pad connections | under 70% of the DC limit | not run | |
+| Setup and hold in both modes, slow and fast corners | no negative slack | not run | |
+| DRC and LVS of the GDS with seal ring and fill | clean | not run | |
+
+## What is open
+
+- Placement timing misses the goal by 1.2 ns. The worst paths are logic deeper than one cycle in the tag-tree coder, the rate controller's offset stage, the lane threshold load and the hull tracker's distortion sum (`runs/placement.rst`).
+- The design has not been through the clock tree, routing, fill or GDS, so every layout, power, timing and deck check of `signoff` is still open, and `signoff/pending` lists each.
+- `NUM_LANES` is at its smallest legal value and the placed design is still about 2,700 cells over the plan, mostly repair buffers (5,568) and tie cells (1,969).
+- Four surviving mutants have no test, because each changes only logic that cannot reach the ports (`runs/verification.rst`).
+- Gate-level simulation, equivalence and the clock-domain-crossing check have not been run.
+
+## Building and testing
+
+The project needs these tools on the path: the `signoff` sign-off command of this machine, Yosys with `read_slang`, OpenROAD, KLayout, Verilator 5 and Python 3.
+It reads the IHP SG13G2 kit from `$PDK_ROOT` (default `/opt/pdk`) and the IHP platform files of OpenROAD-flow-scripts from `$FLOW_HOME` (default `/opt/orfs/flow`).
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs `signoff run signoff/gunnel_rc.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check on the placed database, and `signoff run --early` on it.
+
+| Command | Result |
+|---|---|
+| `make synth` | netlist and cell counts per unit in `build/synth/` |
+| `make place` | synthesis, scan replacement, floorplan with pads and macros, power grid, placement; database in `build/place/` |
+| `make check` | the floorplan and scan targets on the placed database |
+| `make early` | `signoff run --early` on the placed database |
+| `make image` | `runs/placed.png` |
+| `make model-test` | the reference model's own tests |
+| `make cases` | regenerates `tests/cases/` from the reference model |
+
+`build/` can be a link to a folder outside the checkout. Every stage is redone when the content of its inputs changes.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `gunnel_rc` is the pad top |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | the reference model and the case generator |
+| `tests/cases/` | stimulus and expected frames, generated by `model/make_cases.py` |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `scripts/` | the floorplan check and the layout picture |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification, interface description and design review |
+| `runs/` | the table of runs, their records and pictures |
