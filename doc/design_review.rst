@@ -22,22 +22,22 @@ First review
      - A noise-like precinct of 64 code-blocks with four points each needs 320 hull entries, but the bank has 256, because every hull point was stored until streaming.
      - high
      - The window is applied when each code-block's hull completes and the survivors are written back compacted. Precincts hold at most 48 code-blocks and 256 stored entries, with one word reserved for each later code-block and a flagged limit.
-     - ``limits`` (a precinct that would store more than 256 entries), ``workload`` (noise-like precincts inside the limit), assertion on the bank's fill
+     - ``cases`` with the limits case (a precinct that would store more than 256 entries), ``workload`` (noise-like precincts inside the limit), assertion on the bank's fill
    * - DR-2
      - A precinct whose last code-block has no point inside the window, or a precinct with no points, never produces a snapshot, so the next precinct waits forever.
      - high
      - An end-of-precinct marker always follows the last code-block. The snapshot and the 8-cycle rule count from the marker, and an empty precinct gives zero totals.
-     - ``edges`` (all-below-window last code-block, empty precinct), assertion on the 8-cycle rule
+     - ``cases`` with the below-window and empty-precinct cases, assertion on the 8-cycle rule
    * - DR-3
      - With the rate buffer as two halves, an 8 KB precinct keeping 6.3 KB is still being sent when a short precinct that follows needs its half, and bytes are dropped for about 38 us at a legal rate.
      - high
      - The rate buffer is a 16 KB ring in arrival order, freed as the packet builder reads past it. Hull banks are released when the truncation scan has moved the summaries into the tag-tree memory, which holds two precincts. The specification derives the lossless condition.
-     - ``burst`` (a large precinct followed by short ones, inside and beyond the condition)
+     - ``cases`` with a large precinct followed by six short ones inside the condition; ``overflow`` beyond it
    * - DR-4
      - A reset of one domain alone in mid-traffic leaves the other side of a crossing in a stale state: stale FIFO words read as records, words read twice, or a ring reset flipping the update toggle.
      - high
      - Both FIFO sides are held while either reset is asserted. The ring reset clears the core's toggle copy. The core's reset blocks ring writes to the core. Minimum reset lengths cover both sides' synchronizers.
-     - ``reset_core``, ``reset_rx``, ``reset_ring``, ``reset_all``
+     - ``reset_core``, ``reset_rx``, ``reset_ring``, ``reset_all``, ``sweep_core``, ``sweep_rx``, ``sweep_ring``
    * - DR-5
      - One dropped word makes the parser take a pass byte as a header and lose framing for good, because ``rx_start`` is not stored in the FIFO.
      - high
@@ -52,7 +52,7 @@ First review
      - SRAM inputs need up to 1.05 ns of hold at the slow corner, more than a register's clock-to-output, so about 830 inputs fail hold.
      - high
      - SRAM clock pins are fed ahead of the registers, delay cells close what remains and are counted in the size.
-     - hold at both corners in the first full pass
+     - hold at both corners in the first full pass, not run yet
    * - DR-8
      - A 6.3 KB packet written at two bytes per cycle fills the 512-byte output FIFO, which drains one byte per core cycle.
      - medium
@@ -61,13 +61,13 @@ First review
    * - DR-9
      - The receive FIFO, 419.95 um wide, does not fit the west strip of 407.8 um with its halos.
      - medium
-     - The rate-buffer column moves about 75 um east, giving a west strip of about 480 um.
-     - floorplan script and picture
+     - The rate-buffer column moves about 75 um east, giving a west strip of about 480 um. The FIFO then sits at the foot of that strip, because halfway up it blocked the strip's north-south wiring.
+     - floorplan script, floorplan check and picture
    * - DR-10
      - Metal5 straps in standard-cell areas meet only the Metal1 rail beneath them and take Metal5 tracks that the buses need.
      - medium
      - Metal1 rails join TopMetal1 by stacked vias, and Metal5 straps are used only over the SRAMs.
-     - grid check, IR run
+     - grid script and floorplan check; the IR run is not made yet
    * - DR-11
      - The compaction pass cannot send a point in every cycle while the stack operations share the bank.
      - low
@@ -95,17 +95,17 @@ Second review
      - A lost or absent last-code-block flag merges two precincts into one packet, and every later packet is taken for the wrong precinct.
      - high
      - Every record header carries the precinct number modulo 4. A change of number closes the open precinct, which is flagged closed by number. Each frame carries its precinct number. A code-block with no passes is sent as an empty record.
-     - ``edges`` (closed by number, empty code-block), ``overflow``
+     - ``cases`` with the closed-by-number and empty-code-block cases, ``overflow``
    * - SR-2
      - After an overflow, the write pointer can reach the core a cycle before the toggle, so the parser reads the new header as pass data.
      - high
      - The write pointer that includes the header word is published two ``rx_clk`` cycles after the toggle and the held address, and the paths are bounded by ``set_max_delay``.
-     - ``overflow``, crossing constraints
+     - ``overflow``; the crossing constraints bound both paths to one core period, well inside the 20 ns lead. RTL simulation gives both synchronizers the same latency, so only the constraint covers the skew
    * - SR-3
      - A reset from another domain, applied asynchronously, clears a running domain's flops at slightly different times, so a live flop captures a false update or a wrong FIFO state.
      - high
      - Resets from other domains act as synchronous clears, synchronized on assertion and release, and the consumer is held off while the clear is active.
-     - ``reset_all`` (resets in each cycle of a transfer between clocks)
+     - ``sweep_core``, ``sweep_rx``, ``sweep_ring`` (each reset started in every phase of a transfer between clocks), ``reset_all``. RTL simulation clears flops at once, so the sweeps show the protocol, not the skew
    * - SR-4
      - After a core-only reset, the configuration depends on whether the number of past updates was odd or even.
      - medium

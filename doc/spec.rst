@@ -523,3 +523,84 @@ ring ports        16 ns in and out             on the 40 ns ring clock
 ================  ===========================  =======================================================
 
 Inputs are modeled at the board by an input transition and outputs by a 5 pF load.
+
+Size
+----
+
+``NUM_LANES`` is 12.
+At 16 lanes the first placement held about 36,000 standard cells against the planned 31,000, and each lane costs about 370 cells, so the smallest legal lane count comes nearest the plan.
+The design is still above the plan, mostly by repair buffers and tie cells.
+
+=====================  =======  ============  ===============================================
+Unit                   Plan     Synthesized   Note
+=====================  =======  ============  ===============================================
+``packet_builder``     4,500    6,102         tag-tree coder, bit packer, four-word read buffer
+``hull_tracker``       4,000    4,954         608 flops of slopes and pass counts beside the bank
+``threshold_lanes``    4,800    4,335         12 lanes; 16 were planned
+``rate_controller``    2,500    2,788
+``record_parser``      1,800    2,190
+``rate_buffer``        2,500    2,092
+``control_ring``       3,500    1,610
+``truncation_scan``    1,000    1,521
+``rx_link``            600      1,058
+``slope_unit``         2,500    785          two log units, one record every two cycles
+``tx_link``            600      433
+``clock_reset``        150      44
+total                  about    27,956 in    33,742 placed standard cells, of which 5,560
+                       30,000   the core     are repair buffers and 1,969 tie cells
+=====================  =======  ============  ===============================================
+
+Synthesized counts include the buffers that synthesis adds, which the floorplan removes.
+
+Floorplan
+---------
+
+The die is 2,320 um wide and 2,640 um tall, and the core 1,599.84 by 1,916.46 um, 3,066,029 um2.
+The outline follows from the pad slots: 25 pads of 80 um on the west and east edges, 21 slots on the north and south edges, a ring 320 um deep with its bond pads and seal-ring margin, and 40 um inside it for the core supply ring.
+At the floorplan the standard cells with scan and the macros fill 53.0% of the core.
+
+=====  ==================================================================================
+Edge   Pads, in order (west and east from south to north, north and south from west to east)
+=====  ==================================================================================
+west   IOVSS, ``rx_data[0]`` to ``rx_data[7]``, IOVDD, ``rx_clk``, ``rx_valid``, ``rx_start``, ``rx_rst_n``, IOVSS, ``rx_data[8]`` to ``rx_data[15]``, IOVDD
+east   IOVSS, ``tx_data[0]`` to ``tx_data[7]``, IOVDD, ``tx_clk``, ``tx_valid``, ``tx_start``, IOVSS, ``tx_data[8]`` to ``tx_data[15]``, IOVDD
+north  VDD, VSS, ``core_rst_n``, ``test_mode``, VDD, VSS, ``core_clk``, ``scan_en``, VDD, VSS
+south  VDD, VSS, ``ring_clk``, ``ring_rst_n``, VDD, VSS, ``ring_sel``, ``ring_din``, ``ring_dout``, VDD, VSS
+=====  ==================================================================================
+
+The west order is the coder's and the east order the serializer's.
+
+The rate buffer is a column of eight banks east of the core's centre, in four pairs.
+In each pair the lower bank is mirrored, so that both banks' pins face a 60 um channel between them, which holds their input and output registers.
+The halo is 5 um on the pin edges that face a channel and 20 um elsewhere.
+Each channel is a fence for the cells wired straight to its two banks, because shared logic left in the channels wired across the banks, where only Metal5 is open.
+The two hull banks lie in the north band with their pins facing south, above the hull tracker, the lanes, the rate controller and the truncation scan.
+The receive FIFO lies at the foot of the west strip, because halfway up it spanned the strip and blocked its north-south wiring.
+The tag-tree memory and the output FIFO lie in the south band with their pins facing north.
+Macros are placed R0 or MX, on the manufacturing grid.
+
+Signals route on Metal1 to Metal5.
+Over the SRAMs only Metal5 is open, and it carries the horizontal buses that cross the column between the SRAMs' supply straps.
+
+Power grid
+----------
+
+Core power enters only through the three VDD and three VSS pads on each of the north and south edges.
+The grid is sized for 42 mA per rail, 1.25 times the planned peak of about 40 mW at the typical corner, and a static drop of 19.2 mV (1.6% of 1.2 V) at that current, 25% inside the 2% limit.
+
+===================  ==========================================================================
+Layer                Use
+===================  ==========================================================================
+TopMetal1, TopMetal2 core ring, 10 um wide with 3 um spacing, 4 um from the core, joined to the pads
+TopMetal1            straps north to south, 3 um wide, 150 um pitch per net, VSS halfway between VDD
+TopMetal2            straps east to west, 3 um wide, 150 um pitch per net
+Metal5               straps over the SRAMs only, 2 um wide at 40 um pitch, on each macro's periphery and array bands
+Metal1               cell rails, joined to TopMetal1 by stacked vias
+===================  ==========================================================================
+
+A TopMetal1 strap spans the core height with 13.4 ohm and carries 3.94 mA, fed from both ends, so its mid-die drop is I x R / 8, or 6.6 mV.
+The ring adds about 1.3 mV, the pad straps up to 0.7 mV, the Metal1 rails 0.05 mV and the SRAM straps about 1 mV, about 10 mV in all.
+At 42 mA a TopMetal1 strap carries 6% of its DC current limit and the ring at most 9%.
+The SRAM straps come nearest their limit, and must be widened if an SRAM draws more than about 2 mA through one strap.
+Each supply pad's own strap is drawn by the grid script, because the pads' supply buses lie inside the core edge where the grid generator does not reach them.
+These figures are estimates from the plan's power, until a power run on the routed netlist gives the workload's own.
