@@ -75,16 +75,25 @@ module hull_tracker #(
 
   // pass being inserted
   logic [12:0] pass_r;
+  logic [15:0] pass_low;
+  logic        pass_carry;
+  logic [15:0] pass_high;
+  logic [15:0] pass_high_carried;
+  logic        pass_saturated;
   logic [31:0] pass_d;
   logic [4:0]  pass_pi;
   logic [5:0]  pass_cb;
+  logic        pass_fits;
   logic [13:0] push_slope;
   logic        first_pop;
   logic        operand_from_below;
   logic        operand_from_bank;
 
   // merged segment slope pipeline
-  logic [31:0] difference_d;
+  logic [15:0] difference_low;
+  logic [15:0] difference_high;
+  logic [15:0] difference_high_borrowed;
+  logic        difference_borrow;
   logic [12:0] difference_r;
   logic [12:0] log_d;
   logic [12:0] log_r;
@@ -153,21 +162,25 @@ module hull_tracker #(
   logic        accept_pass;
   logic        accept_block_end;
   logic        thresholds_ready;
-  logic [32:0] pass_sum_d;
+  logic [16:0] low_sum;
+  logic [16:0] high_sum;
+  logic [15:0] high_sum_carried;
+  logic        sum_saturates;
+  logic [16:0] low_difference;
   logic [12:0] operand_r;
   logic [31:0] operand_d;
   logic [4:0]  stack_index;
   logic [13:0] stack_read_slope;
   logic [4:0]  stack_read_pi;
   logic [12:0] log_difference_d;
+  logic [12:0] log_difference_d_borrowed;
   logic [12:0] log_difference_r;
   logic [13:0] merged_slope;
   logic        first_compare;
   logic        pop_decision;
   logic        do_pop;
-  logic        do_push;
-  logic        push_fits;
   logic        push_write;
+  logic        push_refused;
   logic        read_ahead;
   logic [4:0]  next_level;
   logic        held_decide;
@@ -185,7 +198,14 @@ module hull_tracker #(
   assign accept_block_end = accept && (msg_kind == KIND_BLOCK_END);
   assign thresholds_ready = thr_valid && !thresholds_stale;
 
-  assign pass_sum_d = {1'b0, top_d} + {1'b0, msg_dist};
+  // distortion sum in halves, with the carry between them and the saturation applied a cycle later
+  assign low_sum = {1'b0, top_d[15:0]} + {1'b0, msg_dist[15:0]};
+  assign high_sum = {1'b0, top_d[31:16]} + {1'b0, msg_dist[31:16]};
+  assign high_sum_carried = top_d[31:16] + msg_dist[31:16] + 16'd1;
+  // the low carry also overflows a high half whose bits all propagate
+  assign sum_saturates = high_sum[16] || (low_sum[16] && ((top_d[31:16] ^ msg_dist[31:16]) == 16'hffff));
+
+  assign pass_d = {pass_carry ? pass_high_carried : pass_high, pass_low} | {32{pass_saturated}};
 
   // one read port on the slope and pass count registers
   assign stack_index = (state == WINDOW) ? read_index[4:0] : 5'(depth - 6'd1);
@@ -205,9 +225,15 @@ module hull_tracker #(
     end
   end
 
+  // one log for each value of the borrow into the high half, so that the borrow selects only the result
   log_unit difference_d_log (
-    .value(difference_d),
+    .value({difference_high, difference_low}),
     .log  (log_difference_d)
+  );
+
+  log_unit difference_d_borrowed_log (
+    .value({difference_high_borrowed, difference_low}),
+    .log  (log_difference_d_borrowed)
   );
 
   log_unit difference_r_log (
@@ -227,9 +253,9 @@ module hull_tracker #(
   // pop and push
   assign pop_decision = (state == POP_DECIDE) && !candidate_origin && (merged_slope >= candidate_s);
   assign do_pop = ((state == FIRST_COMPARE) && first_pop) || pop_decision;
-  assign do_push = (state == PUSH) || ((state == FIRST_COMPARE) && !first_pop);
-  assign push_fits = ({1'b0, base} + {4'd0, depth} + 10'd48) <= (10'd256 + {4'd0, pass_cb});
-  assign push_write = do_push && push_fits;
+  // a pass that pops always fits, so only a push without pops can be refused
+  assign push_write = (state == PUSH) || ((state == FIRST_COMPARE) && !first_pop && pass_fits);
+  assign push_refused = (state == FIRST_COMPARE) && !first_pop && !pass_fits;
   assign first_compare = (depth != 6'd0) && (msg_slope >= top_s);
   assign read_ahead = ((accept_pass && first_compare) || (state == POP_LOG)) && (depth >= 6'd3);
 
@@ -339,15 +365,25 @@ module hull_tracker #(
   always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_r <= 13'd0;
-      pass_d <= 32'd0;
+      pass_low <= 16'd0;
+      pass_carry <= 1'b0;
+      pass_high <= 16'd0;
+      pass_high_carried <= 16'd0;
+      pass_saturated <= 1'b0;
       pass_pi <= 5'd0;
       pass_cb <= 6'd0;
+      pass_fits <= 1'b0;
       first_pop <= 1'b0;
     end else begin
       pass_r <= top_r + {2'd0, msg_len};
-      pass_d <= pass_sum_d[32] ? 32'hffffffff : pass_sum_d[31:0];
+      pass_low <= low_sum[15:0];
+      pass_carry <= low_sum[16];
+      pass_high <= high_sum[15:0];
+      pass_high_carried <= high_sum_carried;
+      pass_saturated <= sum_saturates;
       pass_pi <= msg_pi;
       pass_cb <= msg_cb;
+      pass_fits <= ({1'b0, base} + {4'd0, depth} + 10'd48) <= (10'd256 + {4'd0, msg_cb});
       first_pop <= first_compare;
     end
   end
@@ -377,10 +413,15 @@ module hull_tracker #(
     end
   end
 
-  // slope pipeline: subtract, then log, then slope and compare
+  // slope pipeline: subtract in halves, then borrow and log, then slope and compare
+  assign low_difference = {1'b0, pass_d[15:0]} - {1'b0, operand_d[15:0]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      difference_d <= 32'd0;
+      difference_low <= 16'd0;
+      difference_high <= 16'd0;
+      difference_high_borrowed <= 16'd0;
+      difference_borrow <= 1'b0;
       difference_r <= 13'd0;
       log_d <= 13'd0;
       log_r <= 13'd0;
@@ -389,12 +430,17 @@ module hull_tracker #(
       candidate_s <= 14'd0;
       candidate_origin <= 1'b0;
     end else begin
-      difference_d <= pass_d - operand_d;
+      difference_low <= low_difference[15:0];
+      difference_high <= pass_d[31:16] - operand_d[31:16];
+      // the high half less one, for a borrow from the low half
+      difference_high_borrowed <= pass_d[31:16] + ~operand_d[31:16];
+      difference_borrow <= low_difference[16];
       difference_r <= pass_r - operand_r;
 
-      log_d <= log_difference_d;
+      log_d <= difference_borrow ? log_difference_d_borrowed : log_difference_d;
       log_r <= log_difference_r;
-      zero_d <= (difference_d == 32'd0);
+      // a zero low half never borrows
+      zero_d <= (difference_low == 16'd0) && (difference_high == 16'd0);
       zero_r <= (difference_r == 13'd0);
       candidate_s <= stack_read_slope;
       candidate_origin <= (depth == 6'd0);
@@ -402,6 +448,7 @@ module hull_tracker #(
   end
 
   // stack
+  // the late pop decision drives only the clock enable, and the data inputs follow the state
   clock_gate top_gate (
     .clk        (clk),
     .enable     (push_write || do_pop || (state == WINDOW_END)),
@@ -418,14 +465,14 @@ module hull_tracker #(
       depth <= depth + 6'd1;
       top_r <= pass_r;
       top_d <= pass_d;
-    end else if (do_pop) begin
-      depth <= depth - 6'd1;
-      top_r <= operand_r;
-      top_d <= operand_d;
-    end else begin
+    end else if (state == WINDOW_END) begin
       depth <= 6'd0;
       top_r <= 13'd0;
       top_d <= 32'd0;
+    end else begin
+      depth <= depth - 6'd1;
+      top_r <= operand_r;
+      top_d <= operand_d;
     end
   end
 
@@ -451,7 +498,7 @@ module hull_tracker #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       block_refused <= 1'b0;
-    else if (do_push && !push_fits)
+    else if (push_refused)
       block_refused <= 1'b1;
     else if (state == WINDOW_END)
       block_refused <= 1'b0;
@@ -638,7 +685,7 @@ module hull_tracker #(
       else if (marker_send)
         base <= 9'd0;
 
-      if (do_push && !push_fits)
+      if (push_refused)
         limit <= 1'b1;
       else if (marker_send)
         limit <= 1'b0;
@@ -714,7 +761,8 @@ module hull_tracker #(
   assert property (@(posedge clk) disable iff (!rst_n) {1'b0, base} + {4'd0, depth} <= 10'd256)
     else $error("hull bank fill above 256");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !((state == PUSH) && !push_fits))
+  assert property (@(posedge clk) disable iff (!rst_n)
+                  !(state == PUSH) || (({1'b0, base} + {4'd0, depth} + 10'd48) <= (10'd256 + {4'd0, pass_cb})))
     else $error("pass refused after popping");
 
   assert property (@(posedge clk) disable iff (!rst_n) !push_write || (depth < 6'd32))

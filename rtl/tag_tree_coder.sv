@@ -34,6 +34,14 @@ module tag_tree_coder (
   logic       stage_clk;
   logic [5:0] code_block;
 
+  // leaf input registers
+  logic        input_valid;
+  logic [5:0]  input_code_block;
+  logic        input_included;
+  logic [4:0]  input_passes;
+  logic [4:0]  input_zero_planes;
+  logic [12:0] input_kept;
+
   // root level registers
   logic        root_valid;
   logic        root_last;
@@ -107,13 +115,32 @@ module tag_tree_coder (
       code_block <= code_block + 6'd1;
   end
 
+  // the leaf is registered here, so that the queue head select and the root level take a cycle each
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+      input_code_block <= '0;
+      input_included <= 1'b0;
+      input_passes <= '0;
+      input_zero_planes <= '0;
+      input_kept <= '0;
+    end else begin
+      input_valid <= take;
+      input_code_block <= code_block;
+      input_included <= leaf_included;
+      input_passes <= leaf_passes;
+      input_zero_planes <= leaf_zero_planes;
+      input_kept <= leaf_kept;
+    end
+  end
+
   // node values of the subband being coded, node 4 the root
   logic [4:0] inclusion_value;
   logic [4:0] zero_value [5];
 
   always_comb begin
     for (int n = 0; n < 5; n++) begin
-      case (code_block[5:4])
+      case (input_code_block[5:4])
         2'd0: begin
           inclusion_value[n] = inclusion_nodes[n];
           zero_value[n] = zero_nodes[n * 5 +: 5];
@@ -155,7 +182,7 @@ module tag_tree_coder (
   logic [8:0] count_code;
   logic [3:0] count_width;
 
-  assign leaf = code_block[3:0];
+  assign leaf = input_code_block[3:0];
   assign first_leaf = leaf == 4'd0;
 
   assign inclusion_root_low_seen = first_leaf ? 1'b0 : inclusion_root_low;
@@ -169,18 +196,18 @@ module tag_tree_coder (
   assign zero_root_known_seen = first_leaf ? 1'b0 : zero_root_known;
   assign zero_root_value = zero_value[4];
   // a node value above the zero bit-planes is at least one above them, so the bound fits five bits
-  assign next_plane = leaf_zero_planes + 5'd1;
-  assign zero_root_bound = (zero_root_value <= leaf_zero_planes) ? zero_root_value : next_plane;
+  assign next_plane = input_zero_planes + 5'd1;
+  assign zero_root_bound = (zero_root_value <= input_zero_planes) ? zero_root_value : next_plane;
   assign zero_root_final = (zero_root_low_seen > zero_root_bound) ? zero_root_low_seen : zero_root_bound;
-  assign zero_root_below = zero_root_final <= leaf_zero_planes;
+  assign zero_root_below = zero_root_final <= input_zero_planes;
 
   // node operands that do not depend on the root
   assign leaf_group = {leaf[3], leaf[1]};
   assign zero_group_value = zero_value[{1'b0, leaf_group}];
-  assign zero_group_value_below = zero_group_value <= leaf_zero_planes;
+  assign zero_group_value_below = zero_group_value <= input_zero_planes;
 
   // pass count codeword and length field size
-  assign passes_plus_one = {1'b0, leaf_passes} + 6'd1;
+  assign passes_plus_one = {1'b0, input_passes} + 6'd1;
 
   always_comb begin
     count_log = 3'd0;
@@ -192,22 +219,22 @@ module tag_tree_coder (
   always_comb begin
     kept_bits = 4'd0;
     for (int i = 0; i < 13; i++)
-      if (leaf_kept[i])
+      if (input_kept[i])
         kept_bits = 4'(i + 1);
   end
 
   always_comb begin
-    if (leaf_passes == 5'd0) begin
+    if (input_passes == 5'd0) begin
       count_code = 9'b0_0000_0000;
       count_width = 4'd1;
-    end else if (leaf_passes == 5'd1) begin
+    end else if (input_passes == 5'd1) begin
       count_code = 9'b10_000_0000;
       count_width = 4'd2;
-    end else if (leaf_passes < 5'd5) begin
-      count_code = {2'b11, 2'(leaf_passes - 5'd2), 5'b00000};
+    end else if (input_passes < 5'd5) begin
+      count_code = {2'b11, 2'(input_passes - 5'd2), 5'b00000};
       count_width = 4'd4;
     end else begin
-      count_code = {4'b1111, leaf_passes - 5'd5};
+      count_code = {4'b1111, input_passes - 5'd5};
       count_width = 4'd9;
     end
   end
@@ -236,16 +263,16 @@ module tag_tree_coder (
       root_group_bound <= '0;
       root_group_below <= 1'b0;
     end else begin
-      root_valid <= take && !start;
-      root_last <= code_block == 6'd47;
-      root_included <= leaf_included;
-      root_zero_planes <= leaf_zero_planes;
-      root_kept <= leaf_kept;
+      root_valid <= input_valid && !start;
+      root_last <= input_code_block == 6'd47;
+      root_included <= input_included;
+      root_zero_planes <= input_zero_planes;
+      root_kept <= input_kept;
       root_inclusion_bit <= inclusion_root_one;
       root_inclusion_width <= inclusion_root_zero | inclusion_root_one;
       root_inclusion_low <= inclusion_root_final;
-      root_run_zeros <= leaf_included ? zero_root_final - zero_root_low_seen : 5'd0;
-      root_run_one <= leaf_included & zero_root_below & !zero_root_known_seen;
+      root_run_zeros <= input_included ? zero_root_final - zero_root_low_seen : 5'd0;
+      root_run_one <= input_included & zero_root_below & !zero_root_known_seen;
       root_zero_low <= zero_root_final;
       root_count_code <= count_code;
       root_count_width <= count_width;
@@ -266,11 +293,11 @@ module tag_tree_coder (
       inclusion_root_known <= 1'b0;
       zero_root_low <= '0;
       zero_root_known <= 1'b0;
-    end else if (take) begin
+    end else if (input_valid) begin
       inclusion_root_low <= inclusion_root_final;
       inclusion_root_known <= inclusion_root_known_seen | !inclusion_root_final;
-      zero_root_low <= leaf_included ? zero_root_final : zero_root_low_seen;
-      zero_root_known <= leaf_included ? zero_root_known_seen | zero_root_below : zero_root_known_seen;
+      zero_root_low <= input_included ? zero_root_final : zero_root_low_seen;
+      zero_root_known <= input_included ? zero_root_known_seen | zero_root_below : zero_root_known_seen;
     end
   end
 
