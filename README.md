@@ -12,7 +12,7 @@ The placed die (run 5): receive pads on the west edge, transmit pads on the east
 
 ## Targets and results
 
-Figures come from the RTL of commit `aea41eb` and the flow committed with this README. Coverage and mutant figures were measured at commit `7cefa21` with 16 lanes; the bench was run again at 12 lanes. The run numbers refer to the table in `runs/runs.rst`.
+Figures come from the RTL of commit `aea41eb` and the flow committed with this README. The run numbers refer to the table in `runs/runs.rst`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -26,7 +26,7 @@ Figures come from the RTL of commit `aea41eb` and the flow committed with this R
 | Placed cells | about 31,000 | 33,742 standard cells at `NUM_LANES` = 12 | run 5 |
 | Core utilization at RTL freeze | 53% | 53.0% at the floorplan, 54.7% after placement repair | run 5 |
 | Coverage of the RTL | 90% of lines and branches | 99.0% of lines, 97.5% of branches | `signoff --only coverage` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | `signoff --only mutants` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | `signoff --only mutants` |
 | Static IR drop at 1.25 times peak power | at most 2% per rail | not run | |
 | Current density in straps, vias and pad connections | under 70% of the DC limit | not run | |
 | Setup and hold in both modes, slow and fast corners | no negative slack | not run | |
@@ -37,7 +37,7 @@ Figures come from the RTL of commit `aea41eb` and the flow committed with this R
 - Placement timing misses the goal by 1.2 ns. The worst paths are logic deeper than one cycle in the tag-tree coder, the rate controller's offset stage, the lane threshold load and the hull tracker's distortion sum (`runs/placement.rst`).
 - The design has not been through the clock tree, routing, fill or GDS, so every layout, power, timing and deck check of `signoff` is still open, and `signoff/pending` lists each.
 - `NUM_LANES` is at its smallest legal value and the placed design is still about 2,700 cells over the plan, mostly repair buffers (5,568) and tie cells (1,969).
-- Four surviving mutants have no test, because each changes only logic that cannot reach the ports (`runs/verification.rst`).
+- Three surviving mutants have no test, because each changes only logic that cannot reach the ports (`runs/verification.rst`).
 - Gate-level simulation, equivalence and the clock-domain-crossing check have not been run.
 
 ## Building and testing
