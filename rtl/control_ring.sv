@@ -135,7 +135,9 @@ module control_ring #(
     logic [23:0]            dropped_count;
     logic [24:0]            dropped_sum;
     logic [23:0]            packet_count;
+    logic [23:0]            packet_total;
     logic                   frame_start_delayed;
+    logic                   frame_started;
     logic [4:0]             last_lane;
     logic [13:0]            last_threshold;
     logic [STATUS_BITS-1:0] status_live;
@@ -366,6 +368,7 @@ module control_ring #(
             dropped_count <= '0;
             packet_count <= '0;
             frame_start_delayed <= 1'b0;
+            frame_started <= 1'b0;
             last_lane <= '0;
             last_threshold <= '0;
         end else begin
@@ -382,9 +385,8 @@ module control_ring #(
 
             // tx_start lasts two core cycles, and never two transmit cycles in a row
             frame_start_delayed <= frame_start;
-            if (frame_start && !frame_start_delayed) begin
-                packet_count <= packet_count + 24'd1;
-            end
+            frame_started <= frame_start && !frame_start_delayed;
+            packet_count <= packet_total;
 
             if (choice_valid) begin
                 last_lane <= chosen_lane;
@@ -393,7 +395,12 @@ module control_ring #(
         end
     end
 
-    assign status_live = {sticky_flags, dropped_count, packet_count, last_lane, last_threshold, fullness};
+    // The edge of tx_start is registered ahead of the increment, because it comes from the transmit
+    // clock at the east edge. The status adds an edge still in that register, so that a capture in
+    // the cycle after the edge counts it.
+    assign packet_total = packet_count + {23'd0, frame_started};
+
+    assign status_live = {sticky_flags, dropped_count, packet_total, last_lane, last_threshold, fullness};
 
     // capture, core side
     // The request passes a third stage so that a ring reset, which also clears the toggle,

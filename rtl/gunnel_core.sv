@@ -84,6 +84,8 @@ module gunnel_core #(
     logic [13:0]            slope_msg_slope;
 
     // lanes and rate control
+    localparam int STEP_MULTIPLES = (NUM_LANES / 2 + 1) / 2;
+
     logic [13:0]            probe_slope;
     logic [4:0]             probe_level;
     logic                   bc_valid;
@@ -92,7 +94,7 @@ module gunnel_core #(
     logic                   bc_marker;
     logic                   thr_load;
     logic [13:0]            thr_base;
-    logic [9:0]             thr_step;
+    logic [STEP_MULTIPLES*14-1:0] thr_multiples;
     logic                   thr_valid;
     logic                   snap_valid;
     logic [NUM_LANES*14-1:0] lane_totals;
@@ -291,27 +293,29 @@ module gunnel_core #(
     );
 
     threshold_lanes #(
-        .NUM_LANES (NUM_LANES)
+        .NUM_LANES (NUM_LANES),
+        .MULTIPLES (STEP_MULTIPLES)
     ) u_threshold_lanes (
-        .clk         (core_clk),
-        .rst_n       (core_reset_n),
-        .test_mode   (test_mode),
-        .thr_load    (thr_load),
-        .base        (thr_base),
-        .step        (thr_step),
-        .probe_slope (probe_slope),
-        .probe_level (probe_level),
-        .bc_valid    (bc_valid),
-        .bc_slope    (bc_slope),
-        .bc_dr       (bc_dr),
-        .bc_marker   (bc_marker),
-        .snap_valid  (snap_valid),
-        .totals      (lane_totals),
-        .thresholds  (lane_thresholds)
+        .clk            (core_clk),
+        .rst_n          (core_reset_n),
+        .test_mode      (test_mode),
+        .thr_load       (thr_load),
+        .base           (thr_base),
+        .step_multiples (thr_multiples),
+        .probe_slope    (probe_slope),
+        .probe_level    (probe_level),
+        .bc_valid       (bc_valid),
+        .bc_slope       (bc_slope),
+        .bc_dr          (bc_dr),
+        .bc_marker      (bc_marker),
+        .snap_valid     (snap_valid),
+        .totals         (lane_totals),
+        .thresholds     (lane_thresholds)
     );
 
     rate_controller #(
-        .NUM_LANES (NUM_LANES)
+        .NUM_LANES (NUM_LANES),
+        .MULTIPLES (STEP_MULTIPLES)
     ) u_rate_controller (
         .clk              (core_clk),
         .rst_n            (core_reset_n),
@@ -329,7 +333,7 @@ module gunnel_core #(
         .thresholds       (lane_thresholds),
         .thr_load         (thr_load),
         .base             (thr_base),
-        .step             (thr_step),
+        .step_multiples   (thr_multiples),
         .thr_valid        (thr_valid),
         .choice_valid     (choice_valid),
         .chosen_lane      (chosen_lane),

@@ -1,5 +1,6 @@
 module rate_controller #(
-    parameter int NUM_LANES = 12
+    parameter int NUM_LANES = 12,
+    parameter int MULTIPLES = (NUM_LANES / 2 + 1) / 2
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
@@ -20,7 +21,7 @@ module rate_controller #(
 
     output logic                    thr_load,
     output logic [13:0]             base,
-    output logic [9:0]              step,
+    output logic [MULTIPLES*14-1:0] step_multiples,
     output logic                    thr_valid,
 
     output logic                    choice_valid,
@@ -35,11 +36,14 @@ module rate_controller #(
   localparam logic [19:0]        FULLNESS_MAX = 20'hFFFFF;
   localparam logic signed [11:0] OFFSET_MAX = 2047;
   localparam logic signed [11:0] OFFSET_MIN = -2048;
+  localparam logic signed [12:0] CORRECTION_MAX = 4095;
+  localparam logic signed [12:0] CORRECTION_MIN = -4096;
+  localparam int                 RESET_STEP = 64;
 
   logic                        started;
   logic                        pick_stage;
   logic                        fullness_stage;
-  logic                        offset_stage;
+  logic                        correction_stage;
   logic                        base_stage;
   logic                        pending;
   logic                        apply;
@@ -85,10 +89,14 @@ module rate_controller #(
 
   logic signed [20:0]          error_value;
   logic signed [20:0]          shifted_error;
-  logic signed [21:0]          offset_sum;
-  logic signed [11:0]          offset_next;
+  logic signed [12:0]          correction_next;
+  logic signed [12:0]          correction;
 
-  logic signed [15:0]          base_sum;
+  logic signed [13:0]          offset_sum;
+  logic signed [11:0]          offset_next;
+  logic [13:0]                 base_at_max;
+  logic [13:0]                 base_at_min;
+  logic [13:0]                 base_inside;
   logic [13:0]                 base_next;
 
   logic                        config_clk;
@@ -97,7 +105,7 @@ module rate_controller #(
   logic                        choice_clk;
   logic                        fullness_clk;
   logic                        error_clk;
-  logic                        offset_clk;
+  logic                        correction_clk;
   logic                        base_clk;
 
   // sequence
@@ -109,7 +117,7 @@ module rate_controller #(
       started <= 1'b0;
       pick_stage <= 1'b0;
       fullness_stage <= 1'b0;
-      offset_stage <= 1'b0;
+      correction_stage <= 1'b0;
       base_stage <= 1'b0;
       thr_load <= 1'b0;
       thr_valid <= 1'b0;
@@ -117,8 +125,8 @@ module rate_controller #(
       started <= 1'b1;
       pick_stage <= snap_valid;
       fullness_stage <= pick_stage;
-      offset_stage <= fullness_stage;
-      base_stage <= offset_stage;
+      correction_stage <= fullness_stage;
+      base_stage <= correction_stage;
       thr_load <= base_stage | ~started;
       thr_valid <= thr_load | (thr_valid & ~bc_marker);
     end
@@ -151,14 +159,23 @@ module rate_controller #(
       target <= 16'd3000;
       bucket <= 20'd32768;
       fill_target <= 20'd16384;
-      step <= 10'd64;
       gain <= 4'd4;
     end else begin
       target <= cfg_target;
       bucket <= cfg_bucket;
       fill_target <= cfg_fill_target;
-      step <= cfg_step;
       gain <= cfg_gain;
+    end
+  end
+
+  // odd multiples of STEP for the lanes
+  // a lane's distance from the base is one of them shifted, so its threshold load is one add
+  for (genvar i = 0; i < MULTIPLES; i++) begin : multiples
+    always_ff @(posedge config_clk or negedge rst_n) begin
+      if (!rst_n)
+        step_multiples[i*14 +: 14] <= 14'((2 * i + 1) * RESET_STEP);
+      else
+        step_multiples[i*14 +: 14] <= 14'(2 * i + 1) * {4'b0000, cfg_step};
     end
   end
 
@@ -323,45 +340,67 @@ module rate_controller #(
       error_value <= error_next;
   end
 
-  // stage 4: offset, from the error shifted by GAIN
+  // stage 4: error shifted by GAIN
+  // a change of the offset beyond 4,095 always ends at its clamp, so the shifted error saturates there
   assign shifted_error = error_value >>> gain;
-  assign offset_sum = 22'(offset) + 22'(shifted_error);
 
   always_comb begin
-    if (offset_sum > 22'(OFFSET_MAX))
+    if (shifted_error > 21'(CORRECTION_MAX))
+      correction_next = CORRECTION_MAX;
+    else if (shifted_error < 21'(CORRECTION_MIN))
+      correction_next = CORRECTION_MIN;
+    else
+      correction_next = shifted_error[12:0];
+  end
+
+  clock_gate correction_gate (
+      .clk(clk),
+      .enable(correction_stage),
+      .test_enable(test_mode),
+      .gclk(correction_clk)
+  );
+
+  always_ff @(posedge correction_clk or negedge rst_n) begin
+    if (!rst_n)
+      correction <= '0;
+    else
+      correction <= correction_next;
+  end
+
+  function automatic logic [13:0] clamp_base(logic signed [15:0] value);
+    if (value < 16'sd1)
+      return 14'd1;
+    else if (value > 16'sd16383)
+      return 14'd16383;
+    else
+      return value[13:0];
+  endfunction
+
+  // stage 5: offset, and the base from the chosen threshold
+  // The base is summed with the unclamped offset beside the offset itself, and the offset's clamp
+  // then picks one of three clamped bases. This keeps a single adder in the stage.
+  assign offset_sum = 14'(offset) + 14'(correction);
+
+  always_comb begin
+    if (offset_sum > 14'(OFFSET_MAX))
       offset_next = OFFSET_MAX;
-    else if (offset_sum < 22'(OFFSET_MIN))
+    else if (offset_sum < 14'(OFFSET_MIN))
       offset_next = OFFSET_MIN;
     else
       offset_next = offset_sum[11:0];
   end
 
-  clock_gate offset_gate (
-      .clk(clk),
-      .enable(offset_stage | apply),
-      .test_enable(test_mode),
-      .gclk(offset_clk)
-  );
-
-  always_ff @(posedge offset_clk or negedge rst_n) begin
-    if (!rst_n)
-      offset <= '0;
-    else if (base_stage)
-      offset <= '0;
-    else
-      offset <= offset_next;
-  end
-
-  // stage 5: base from the chosen threshold
-  assign base_sum = $signed({2'b00, chosen_threshold}) + 16'(offset);
+  assign base_at_max = clamp_base($signed({2'b00, chosen_threshold}) + 16'(OFFSET_MAX));
+  assign base_at_min = clamp_base($signed({2'b00, chosen_threshold}) + 16'(OFFSET_MIN));
+  assign base_inside = clamp_base($signed({2'b00, chosen_threshold}) + 16'(offset) + 16'(correction));
 
   always_comb begin
-    if (base_sum < 16'sd1)
-      base_next = 14'd1;
-    else if (base_sum > 16'sd16383)
-      base_next = 14'd16383;
+    if (offset_sum > 14'(OFFSET_MAX))
+      base_next = base_at_max;
+    else if (offset_sum < 14'(OFFSET_MIN))
+      base_next = base_at_min;
     else
-      base_next = base_sum[13:0];
+      base_next = base_inside;
   end
 
   clock_gate base_gate (
@@ -370,6 +409,15 @@ module rate_controller #(
       .test_enable(test_mode),
       .gclk(base_clk)
   );
+
+  always_ff @(posedge base_clk or negedge rst_n) begin
+    if (!rst_n)
+      offset <= '0;
+    else if (apply)
+      offset <= '0;
+    else
+      offset <= offset_next;
+  end
 
   always_ff @(posedge base_clk or negedge rst_n) begin
     if (!rst_n)

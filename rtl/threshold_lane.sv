@@ -9,7 +9,7 @@ module threshold_lane #(
     input  logic        snapshot_clk,
 
     input  logic [13:0] base,
-    input  logic [9:0]  step,
+    input  logic [13:0] distance,
 
     input  logic [13:0] probe_slope,
     output logic        probe_hit,
@@ -23,8 +23,6 @@ module threshold_lane #(
     output logic [13:0] snapshot
 );
 
-  localparam logic signed [16:0] OFFSET = 17'(LANE - NUM_LANES / 2);
-
   logic signed [16:0] unclamped;
   logic [13:0]        threshold_next;
   logic [13:0]        total;
@@ -33,7 +31,11 @@ module threshold_lane #(
   logic               total_clk;
 
   // threshold, loaded through the shared load gate
-  assign unclamped = $signed({3'b000, base}) + OFFSET * $signed({7'b0000000, step});
+  if (LANE < NUM_LANES / 2) begin : below_base
+    assign unclamped = $signed({3'b000, base}) - $signed({3'b000, distance});
+  end else begin : above_base
+    assign unclamped = $signed({3'b000, base}) + $signed({3'b000, distance});
+  end
 
   always_comb begin
     if (unclamped < 17'sd1)

@@ -1,5 +1,6 @@
 module threshold_lanes #(
-    parameter int NUM_LANES = 12
+    parameter int NUM_LANES = 12,
+    parameter int MULTIPLES = (NUM_LANES / 2 + 1) / 2
 ) (
     input  logic                      clk,
     input  logic                      rst_n,
@@ -7,7 +8,7 @@ module threshold_lanes #(
 
     input  logic                      thr_load,
     input  logic [13:0]               base,
-    input  logic [9:0]                step,
+    input  logic [MULTIPLES*14-1:0]   step_multiples,
 
     input  logic [13:0]               probe_slope,
     output logic [4:0]                probe_level,
@@ -27,6 +28,16 @@ module threshold_lanes #(
   logic [NUM_LANES-1:0] probe_hits;
   logic [NUM_LANES:1]   probe_edges;
 
+  function automatic int trailing_zeros(int value);
+    int count;
+    count = 0;
+    while (value != 0 && value % 2 == 0) begin
+      value = value / 2;
+      count++;
+    end
+    return count;
+  endfunction
+
   // shared gates
   clock_gate threshold_gate (
       .clk(clk),
@@ -43,7 +54,20 @@ module threshold_lanes #(
   );
 
   // lanes
+  // lane k sits (k - NUM_LANES / 2) steps from the base, an odd multiple of STEP shifted left
   for (genvar k = 0; k < NUM_LANES; k++) begin : lanes
+    localparam int STEPS = k < NUM_LANES / 2 ? NUM_LANES / 2 - k : k - NUM_LANES / 2;
+    localparam int SHIFT = trailing_zeros(STEPS);
+    localparam int INDEX = (STEPS >> SHIFT) / 2;
+
+    logic [13:0] distance;
+
+    if (STEPS == 0) begin : at_base
+      assign distance = '0;
+    end else begin : off_base
+      assign distance = step_multiples[INDEX*14 +: 14] << SHIFT;
+    end
+
     threshold_lane #(
         .NUM_LANES(NUM_LANES),
         .LANE(k)
@@ -54,7 +78,7 @@ module threshold_lanes #(
         .threshold_clk(threshold_clk),
         .snapshot_clk(snapshot_clk),
         .base(base),
-        .step(step),
+        .distance(distance),
         .probe_slope(probe_slope),
         .probe_hit(probe_hits[k]),
         .bc_valid(bc_valid),
