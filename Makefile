@@ -1,6 +1,6 @@
 NUM_LANES ?= 12
 THREADS ?= 8
-PLACE_DENSITY ?= 0.60
+PLACE_DENSITY ?= 0.55
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk

@@ -420,15 +420,15 @@ Beyond the condition, the receive FIFO overflows and the recovery of the section
 Clocks
 ------
 
-==============  =============================================  =================  ================
-Clock           Source                                         ``func`` period    ``shift`` period
-==============  =============================================  =================  ================
-``core_clk``    pad ``core_clk``                               7.407 ns           40 ns
-``rx_clk``      pad ``rx_clk``, forwarded with the data        10 ns              ``core_clk``
-``ring_clk``    pad ``ring_clk``                               40 ns              ``core_clk``
+==============  ===============================================  =================  ================
+Clock           Source                                           ``func`` period    ``shift`` period
+==============  ===============================================  =================  ================
+``core_clk``    pad ``core_clk``                                 7.407 ns           40 ns
+``rx_clk``      pad ``rx_clk``, forwarded with the data          10 ns              ``core_clk``
+``ring_clk``    pad ``ring_clk``                                 40 ns              ``core_clk``
 ``tx_div_clk``  ``core_clk`` divided by two in ``clock_reset``   14.815 ns          ``core_clk``
-``tx_clk``      output port, forwarded copy of ``tx_div_clk``  14.815 ns          not used
-==============  =============================================  =================  ================
+``tx_clk``      output port, forwarded copy of ``tx_div_clk``    14.815 ns          not used
+==============  ===============================================  =================  ================
 
 ``rx_clk`` and ``ring_clk`` are asynchronous to ``core_clk`` and to each other.
 ``tx_div_clk`` is synchronous to ``core_clk``, so the output FIFO's pointers cross without synchronizers and are timed as ordinary paths.
@@ -486,12 +486,12 @@ The core leaves reset on the third rising edge of ``core_clk`` after ``core_rst_
 Modes and scan
 --------------
 
-========  =============  ============  ==============================================
-Mode      ``test_mode``  ``scan_en``   Clocks
-========  =============  ============  ==============================================
-``func``  0              0             every clock at its own period
-``shift`` 1              1             ``core_clk`` at 25 MHz on every flop
-========  =============  ============  ==============================================
+==========  =============  ============  ==============================================
+Mode        ``test_mode``  ``scan_en``   Clocks
+==========  =============  ============  ==============================================
+``func``    0              0             every clock at its own period
+``shift``   1              1             ``core_clk`` at 25 MHz on every flop
+==========  =============  ============  ==============================================
 
 In test mode, ``clock_mux`` cells select ``core_clk`` for the receive, ring and transmit domains, the reset synchronizers are bypassed, and every clock gate's test enable is held, so that every flop shifts on the core clock pad.
 The design is fully scanned in eight chains, balanced within 10%.
@@ -531,24 +531,23 @@ Size
 At 16 lanes the first placement held about 36,000 standard cells against the planned 31,000, and each lane costs about 370 cells, so the smallest legal lane count comes nearest the plan.
 The design is still above the plan, mostly by repair buffers and tie cells.
 
-=====================  =======  ============  ===============================================
+=====================  =======  ============  ================================================================================
 Unit                   Plan     Synthesized   Note
-=====================  =======  ============  ===============================================
-``packet_builder``     4,500    6,102         tag-tree coder, bit packer, four-word read buffer
-``hull_tracker``       4,000    4,954         608 flops of slopes and pass counts beside the bank
-``threshold_lanes``    4,800    4,335         12 lanes; 16 were planned
-``rate_controller``    2,500    2,788
-``record_parser``      1,800    2,190
+=====================  =======  ============  ================================================================================
+``packet_builder``     4,500    6,138         tag-tree coder, bit packer, four-word read buffer
+``hull_tracker``       4,000    5,310         608 flops of slopes and pass counts beside the bank
+``threshold_lanes``    4,800    4,045         12 lanes, 16 were planned
+``rate_controller``    2,500    3,115
+``record_parser``      1,800    2,172
 ``rate_buffer``        2,500    2,092
-``control_ring``       3,500    1,610
-``truncation_scan``    1,000    1,521
-``rx_link``            600      1,058
-``slope_unit``         2,500    785          two log units, one record every two cycles
+``control_ring``       3,500    1,597
+``truncation_scan``    1,000    1,550
+``rx_link``            600      1,064
+``slope_unit``         2,500    785           two log units, one record every two cycles
 ``tx_link``            600      433
 ``clock_reset``        150      44
-total                  about    27,956 in    33,742 placed standard cells, of which 5,560
-                       30,000   the core     are repair buffers and 1,969 tie cells
-=====================  =======  ============  ===============================================
+core                   30,000   28,389        34,080 placed standard cells, with 5,434 repair buffers and 2,060 tie cells
+=====================  =======  ============  ================================================================================
 
 Synthesized counts include the buffers that synthesis adds, which the floorplan removes.
 
@@ -557,7 +556,7 @@ Floorplan
 
 The die is 2,320 um wide and 2,640 um tall, and the core 1,599.84 by 1,916.46 um, 3,066,029 um2.
 The outline follows from the pad slots: 25 pads of 80 um on the west and east edges, 21 slots on the north and south edges, a ring 320 um deep with its bond pads and seal-ring margin, and 40 um inside it for the core supply ring.
-At the floorplan the standard cells with scan and the macros fill 53.0% of the core.
+At the floorplan the standard cells with scan and the macros fill 53.3% of the core.
 
 =====  ==================================================================================
 Edge   Pads, in order (west and east from south to north, north and south from west to east)
@@ -588,15 +587,15 @@ Power grid
 Core power enters only through the three VDD and three VSS pads on each of the north and south edges.
 The grid is sized for 42 mA per rail, 1.25 times the planned peak of about 40 mW at the typical corner, and a static drop of 19.2 mV (1.6% of 1.2 V) at that current, 25% inside the 2% limit.
 
-===================  ==========================================================================
-Layer                Use
-===================  ==========================================================================
-TopMetal1, TopMetal2 core ring, 10 um wide with 3 um spacing, 4 um from the core, joined to the pads
-TopMetal1            straps north to south, 3 um wide, 150 um pitch per net, VSS halfway between VDD
-TopMetal2            straps east to west, 3 um wide, 150 um pitch per net
-Metal5               straps over the SRAMs only, 2 um wide at 40 um pitch, on each macro's periphery and array bands
-Metal1               cell rails, joined to TopMetal1 by stacked vias
-===================  ==========================================================================
+=====================  ===========================================================================================
+Layer                  Use
+=====================  ===========================================================================================
+TopMetal1, TopMetal2   core ring, 10 um wide with 3 um spacing, 4 um from the core, joined to the pads
+TopMetal1              straps north to south, 3 um wide, 150 um pitch per net, VSS halfway between VDD
+TopMetal2              straps east to west, 3 um wide, 150 um pitch per net
+Metal5                 straps over the SRAMs only, 2 um wide at 40 um pitch, on each macro's periphery and array bands
+Metal1                 cell rails, joined to TopMetal1 by stacked vias
+=====================  ===========================================================================================
 
 A TopMetal1 strap spans the core height with 13.4 ohm and carries 3.94 mA, fed from both ends, so its mid-die drop is I x R / 8, or 6.6 mV.
 The ring adds about 1.3 mV, the pad straps up to 0.7 mV, the Metal1 rails 0.05 mV and the SRAM straps about 1 mV, about 10 mV in all.

@@ -51,6 +51,13 @@ foreach region [$block getRegions] {
 
 # buffers that repair puts over the column must travel past half a bank to a row
 detailed_placement -max_displacement {1000 400}
+
+# legalizing moves some repair buffers hundreds of microns, which undoes the sizing along their nets,
+# so repair again on the legal placement and legalize the few cells that this adds
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -skip_last_gasp
+detailed_placement -max_displacement {1000 400}
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -86,3 +86,56 @@ rate_buffer        1           -0.02
 =================  ==========  ===================
 
 Ten endpoints of flops that synthesis left without a register name miss by up to 0.09 ns.
+
+Closing placement timing
+------------------------
+
+The misses of run 5 were read path by path.
+Four were logic deeper than one cycle, and were split in the RTL with the frames unchanged:
+
+=========================================================  ============  ==========================================================
+Path                                                       Run 5 (ns)    Change
+=========================================================  ============  ==========================================================
+tag-tree coder: summary queue select to the root stage     -1.61         the coder's leaf is registered before the root stage
+rate controller: shifted error, offset add and clamp       -1.30         shift and saturate in a stage of their own, offset and base together
+hull tracker: 32-bit distortion sum and subtract           -1.14         two 16-bit halves, carry and borrow picking a stage later
+lane threshold load: base plus lane distance, clamp        -0.91         lane distances from three STEP multiples kept by the controller
+ring packet count from the transmit frame start            -0.43         the frame-start edge is registered before the 24-bit count
+=========================================================  ============  ==========================================================
+
+Run 6 placed that RTL at a density of 0.60 and the global placer stopped:
+
+.. code-block:: text
+
+   [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,
+   and the HPWL has significantly worsened. Consider re-running with a smaller max_phi_cof value.
+
+A smaller ``-max_phi_coef`` (1.03) diverged too, and so did a density of 0.65; a density of 0.55 converged.
+The standard cells fill about 30% of the core left beside the macros, so 0.55 still leaves the placer room to spread them.
+
+The rest of the miss was sizing that legalization undid.
+Legalizing moved some repair buffers by hundreds of microns, and the worst paths of run 5 then held ``sg13g2_buf_1`` cells and two-input gates driving 0.16 to 0.19 pF with 1 to 2 ns slews.
+Run 7 repairs again, design rules and setup, on the legal placement, and legalizes the few cells that this adds.
+On the RTL of run 6 that gave a worst slack of +0.01 ns, and run 8 adds the other stages:
+
+.. code-block:: text
+
+   worst slack max -0.05
+   tns max -0.05
+
+   Startpoint: u_core.u_record_parser.rb_wr_addr[0]$_DFFE_PN0P_
+   Endpoint: u_core.u_rate_buffer.bank_addr[37]$_DFF_PN0_
+        8    0.14    0.88    0.88    0.88 ^ u_core.u_record_parser.rb_wr_addr[0]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+        4    0.18    0.56    0.75    3.54 ^ fanout2899/X (sg13g2_buf_2)
+        1    0.08    1.29    1.12    6.58 ^ _32058_/Y (sg13g2_o21ai_1)
+                                    -0.05   slack (VIOLATED)
+
+The one failing endpoint is a bank address register at the far end of the column, whose bank select is decoded from the parser's write address before it fans out over 1.2 mm.
+The trial global route of run 8 ends with an overflow of 802, under the south end of the column as before:
+
+.. code-block:: text
+
+   Total          2415229        520995           21.57%             7 /  3 / 802
+
+Run 8 holds 34,080 standard cells (5,434 repair buffers and 2,060 tie cells), 6,044 scan flops in eight chains of 754 to 758, and fills 53.3% of the core at the floorplan and 55.0% placed.
+Shift has no setup miss.

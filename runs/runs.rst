@@ -15,6 +15,9 @@ Run  Change                                                  Stage    WNS (ns)  
 3    receive fifo at the foot of the west strip              place    -6.08     -1,629.1   --    550       --   55.7%
 4    setup repair before legalizing                          place    -1.47     -38.0      --    595       --   55.8%
 5    NUM_LANES 12, and the RTL of that change                place    -1.61     -146.4     --    865       --   54.7%
+6    hull and coder stages split; placement diverged         place    --        --         --    --        --   --
+7    density 0.55, second repair after legalizing            place    +0.01     0.0        --    --        --   --
+8    controller, lane and ring stages split                  place    -0.05     -0.05      --    802       --   55.0%
 ===  ======================================================  =======  ========  =========  ====  ========  ===  ===========
 
-The record of runs 1 to 5 is in ``placement.rst``; the checks' own failing runs are in ``flow_checks.rst``.
+The record of runs 1 to 8 is in ``placement.rst``; the checks' own failing runs are in ``flow_checks.rst``.

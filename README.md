@@ -3,28 +3,28 @@
 Gunnel-RC is a JPEG 2000 rate-control and Tier-2 packet-builder chip in IHP SG13G2.
 It takes coding-pass records and pass bytes from a Tier-1 coder on a 16-bit forwarded-clock bus at 100 MHz, computes a log-domain rate-distortion slope for every pass, keeps each code-block's convex hull, totals the kept bytes for 12 candidate thresholds, picks one threshold per precinct with a leaky-bucket model of the channel buffer, and writes one Tier-2 packet per precinct to a 16-bit forwarded-clock output at 67.5 MHz.
 The core runs at 135 MHz.
-The die is the whole chip: 68 pads, 13 SRAMs and about 34,000 placed standard cells.
+The die is the whole chip: 68 pads, 13 SRAMs and 34,080 placed standard cells.
 It is not signed off: the design has been placed, but not yet routed.
 
 <img src="runs/placed.png" width="360" alt="placed die">
 
-The placed die (run 5): receive pads on the west edge, transmit pads on the east, the rate-buffer column of four facing bank pairs east of centre, the two hull banks in the north band, and the receive FIFO, tag-tree memory and output FIFO in the south band.
+The placed die (run 8): receive pads on the west edge, transmit pads on the east, the rate-buffer column of four facing bank pairs east of centre, the two hull banks in the north band, and the receive FIFO, tag-tree memory and output FIFO in the south band.
 
 ## Targets and results
 
-Figures come from the RTL of commit `aea41eb` and the flow committed with this README. The run numbers refer to the table in `runs/runs.rst`.
+Figures come from the commit that added runs 7 and 8 to `runs/runs.rst`; the run numbers refer to that table.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Sustained input rate | 1,600 Mb/s, lossless | 1,600 Mb/s, no word dropped, every frame exact | bench `workload` |
-| Output rate inside frames | 135 MB/s (one byte per core cycle) | 0.933 bytes per core cycle | bench `workload` |
-| Core clock, `func`, slow corner | 135 MHz, no negative slack after routing | placement: worst slack -1.61 ns, TNS -146 ns | run 5 |
-| Placement timing goal before the clock tree | worst slack no worse than -0.37 ns | -1.61 ns (missed) | run 5 |
-| Scan shift, `shift` | 25 MHz | no setup miss at placement | run 5 |
+| Output rate inside frames | 135 MB/s (one byte per core cycle) | 0.932 bytes per core cycle | bench `workload` |
+| Core clock, `func`, slow corner | 135 MHz, no negative slack after routing | placement: worst slack -0.05 ns at one endpoint | run 8 |
+| Placement timing goal before the clock tree | worst slack no worse than -0.37 ns | -0.05 ns | run 8 |
+| Scan shift, `shift` | 25 MHz | no setup miss at placement | run 8 |
 | Threshold valid after the end-of-precinct marker | at most 8 core cycles | 7 cycles | RTL assertion in every bench run |
 | Hull compare-and-pop | one every two cycles | two cycles apart | RTL assertion in every bench run |
-| Placed cells | about 31,000 | 33,742 standard cells at `NUM_LANES` = 12 | run 5 |
-| Core utilization at RTL freeze | 53% | 53.0% at the floorplan, 54.7% after placement repair | run 5 |
+| Placed cells | about 31,000 | 34,080 standard cells at `NUM_LANES` = 12 | run 8 |
+| Core utilization at RTL freeze | 53% | 53.3% at the floorplan, 55.0% after placement repair | run 8 |
 | Coverage of the RTL | 90% of lines and branches | 99.0% of lines, 97.5% of branches | `signoff --only coverage` |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | `signoff --only mutants` |
 | Static IR drop at 1.25 times peak power | at most 2% per rail | not run | |
@@ -34,9 +34,9 @@ Figures come from the RTL of commit `aea41eb` and the flow committed with this R
 
 ## What is open
 
-- Placement timing misses the goal by 1.2 ns. The worst paths are logic deeper than one cycle in the tag-tree coder, the rate controller's offset stage, the lane threshold load and the hull tracker's distortion sum (`runs/placement.rst`).
+- One endpoint misses setup by 0.05 ns at placement: a rate-buffer bank address register at the far end of the column (`runs/placement.rst`). The trial global route still overflows by 802 under the south end of the column.
 - The design has not been through the clock tree, routing, fill or GDS, so every layout, power, timing and deck check of `signoff` is still open, and `signoff/pending` lists each.
-- `NUM_LANES` is at its smallest legal value and the placed design is still about 2,700 cells over the plan, mostly repair buffers (5,568) and tie cells (1,969).
+- `NUM_LANES` is at its smallest legal value and the placed design is still about 3,100 cells over the plan, mostly repair buffers (5,434) and tie cells (2,060).
 - Three surviving mutants have no test, because each changes only logic that cannot reach the ports (`runs/verification.rst`).
 - Gate-level simulation, equivalence and the clock-domain-crossing check have not been run.
 
