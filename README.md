@@ -12,7 +12,7 @@ The placed die (run 8): receive pads on the west edge, transmit pads on the east
 
 ## Targets and results
 
-Figures come from the commit that added runs 7 and 8 to `runs/runs.rst`; the run numbers refer to that table.
+Figures come from commit `79eaa6a`; run numbers refer to the table in `runs/runs.rst`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
