@@ -1,7 +1,7 @@
 Verification runs
 =================
 
-The bench, coverage and mutation figures below come from ``make sources`` (``signoff run signoff/gunnel_rc.toml --only lock,design,bench,coverage,mutants``) on commit a56f329, with ``NUM_LANES`` = 12, in about 30 s of bench simulation.
+The bench, coverage and mutation figures below come from ``make sources`` (``signoff run signoff/gunnel_rc.toml --only lock,design,bench,coverage,mutants``) on commit 79eaa6a, with ``NUM_LANES`` = 12, in about 30 s of bench simulation.
 
 Bench
 -----
@@ -50,20 +50,21 @@ Figure                                     Bar       Result
 lines covered                              90%       99.0%
 branches covered                           90%       97.5%
 mutants caught, all modules                26 of 30  28 of 30
-mutants caught, control logic              14 of 20  19 of 20
+mutants caught, control logic              14 of 20  18 of 20
 =========================================  ========  ===========
 
 Two survivors of the first draw, at 16 lanes, were caught by new checks: the ring clock mux's test input inverted (a ring frame on ``core_clk`` in test mode) and the receive FIFO's restart mark lost after a receive reset (a reset with the coder idle).
-At 12 lanes three survivors are left, the first, second and fourth below.
-None of them has a test, because none changes anything at the ports, and the third, a survivor at 16 lanes, is listed for the same reason:
+The draw on the final RTL (commit 79eaa6a, in a clean clone under CI's conditions) leaves four survivors.
+None of them has a test, because none changes anything at the ports:
 
 =========================================================  ==========================================================================
 Survivor                                                   Reason
 =========================================================  ==========================================================================
-``tag_tree_coder``: bit 2 of ``leaf_zero_planes + 1``      the branch is taken only when a node's value exceeds the coded leaf's, and every node is the least of its leaves
 ``packet_builder``: ``of_wr_valid`` not reset              it reloads 0 on the first clock inside the reset, while the output FIFO is also held; eleven core resets with a frame on the link pass
 ``tag_tree_coder``: ``inclusion_width`` not reset          it reloads on every cycle without a field, and the packer ignores it then
+``rate_controller``: ``thr_valid`` not reset               it can stay high only until the thresholds are loaded, one cycle after the reset ends, long before the first record can reach the hull tracker's window (by reasoning, not simulated)
 ``packet_builder``: ``phase == BODY`` stuck at 1           the body reader takes summaries only while busy, which is only in the body phase
 =========================================================  ==========================================================================
 
-The first and last of these are logic that no input reaches, and are listed as weaknesses of the RTL.
+An earlier draw also left bit 2 of ``leaf_zero_planes + 1`` in the tag-tree coder, a branch taken only when a node's value exceeds the coded leaf's, which no input reaches because every node is the least of its leaves.
+That branch and the redundant phase condition are logic that no input reaches, and are listed as weaknesses of the RTL.

@@ -26,7 +26,7 @@ Figures come from commit `79eaa6a`; run numbers refer to the table in `runs/runs
 | Placed cells | about 31,000 | 34,080 standard cells at `NUM_LANES` = 12 | run 8 |
 | Core utilization at RTL freeze | 53% | 53.3% at the floorplan, 55.0% after placement repair | run 8 |
 | Coverage of the RTL | 90% of lines and branches | 99.0% of lines, 97.5% of branches | `signoff --only coverage` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | `signoff --only mutants` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 | `signoff --only mutants` |
 | Static IR drop at 1.25 times peak power | at most 2% per rail | not run | |
 | Current density in straps, vias and pad connections | under 70% of the DC limit | not run | |
 | Setup and hold in both modes, slow and fast corners | no negative slack | not run | |
@@ -37,7 +37,7 @@ Figures come from commit `79eaa6a`; run numbers refer to the table in `runs/runs
 - One endpoint misses setup by 0.05 ns at placement: a rate-buffer bank address register at the far end of the column (`runs/placement.rst`). The trial global route still overflows by 802 under the south end of the column.
 - The design has not been through the clock tree, routing, fill or GDS, so every layout, power, timing and deck check of `signoff` is still open, and `signoff/pending` lists each.
 - `NUM_LANES` is at its smallest legal value and the placed design is still about 3,100 cells over the plan, mostly repair buffers (5,434) and tie cells (2,060).
-- Three surviving mutants have no test, because each changes only logic that cannot reach the ports (`runs/verification.rst`).
+- Four surviving mutants have no test, because each changes only logic that cannot reach the ports (`runs/verification.rst`).
 - Gate-level simulation, equivalence and the clock-domain-crossing check have not been run.
 
 ## Building and testing
