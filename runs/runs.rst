@@ -18,6 +18,7 @@ Run  Change                                                  Stage    WNS (ns)  
 6    hull and coder stages split; placement diverged         place    --        --         --    --        --   --
 7    density 0.55, second repair after legalizing            place    +0.01     0.0        --    --        --   --
 8    controller, lane and ring stages split                  place    -0.05     -0.05      --    802       --   55.0%
+9    clock tree trial on run 8; stopped (cts_trial.rst)      cts      --        --         --    --        --   --
 ===  ======================================================  =======  ========  =========  ====  ========  ===  ===========
 
-The record of runs 1 to 8 is in ``placement.rst``; the checks' own failing runs are in ``flow_checks.rst``.
+The record of runs 1 to 8 is in ``placement.rst`` and that of run 9 in ``cts_trial.rst``; the checks' own failing runs are in ``flow_checks.rst``.
