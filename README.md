@@ -17,7 +17,7 @@ Figures come from commit `79eaa6a`; run numbers refer to the table in `runs/runs
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Sustained input rate | 1,600 Mb/s, lossless | 1,600 Mb/s, no word dropped, every frame exact | bench `workload` |
-| Output rate inside frames | 135 MB/s (one byte per core cycle) | 0.932 bytes per core cycle | bench `workload` |
+| Output rate inside frames | 135 MB/s link (one byte per core cycle) | 0.932 bytes per core cycle, 93% of the link: the header's counting pass and the steps between code-blocks leave gaps | bench `workload` |
 | Core clock, `func`, slow corner | 135 MHz, no negative slack after routing | placement: worst slack -0.05 ns at one endpoint | run 8 |
 | Placement timing goal before the clock tree | worst slack no worse than -0.37 ns | -0.05 ns | run 8 |
 | Scan shift, `shift` | 25 MHz | no setup miss at placement | run 8 |
