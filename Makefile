@@ -16,7 +16,7 @@ export RTL_FILES CLOCK_PERIOD
 OPENROAD = openroad -no_init -no_splash -exit
 LIBERTY = flow/liberty.tcl
 
-.PHONY: all synth scan floorplan pdn place image congestion check early ci sources model-test cases clean FORCE
+.PHONY: all synth scan floorplan pdn place cts image congestion check early ci sources model-test cases clean FORCE
 all: place
 
 # a stage's stamp changes only when the content of its inputs does, so make redoes exactly the stages
@@ -61,6 +61,20 @@ build/place/gunnel_rc.odb: build/place/inputs.sha
 	$(OPENROAD) -log build/place/log.txt flow/place.tcl
 	@if grep -E 'STA-03(49|51|61|63|66)' build/place/log.txt; then rm $@; exit 1; fi
 
+# the tree is built with the slow corner alone, because the builder fails with a second corner loaded,
+# and the repairs run in a session of their own that reads both corners before any scene
+cts: build/cts/gunnel_rc.odb
+build/cts/tree.sha: build/place/gunnel_rc.odb FORCE
+	$(call stamp,build/place/gunnel_rc.odb flow/cts.tcl flow/fence.tcl $(LIBERTY) constraints/func.sdc constraints/shift.sdc)
+build/cts/tree.odb: build/cts/tree.sha
+	rm -f $@
+	$(OPENROAD) -log build/cts/tree.log flow/cts.tcl
+build/cts/repair.sha: build/cts/tree.odb FORCE
+	$(call stamp,build/cts/tree.odb flow/cts_repair.tcl flow/fence.tcl $(LIBERTY) constraints/func.sdc constraints/shift.sdc)
+build/cts/gunnel_rc.odb: build/cts/repair.sha
+	rm -f $@
+	$(OPENROAD) -log build/cts/repair.log flow/cts_repair.tcl
+
 # picture of the placed die
 image: runs/placed.png
 runs/placed.png: build/place/gunnel_rc.odb scripts/layout_image.py
@@ -93,7 +107,7 @@ ci: model-test sources place check
 	signoff run signoff/gunnel_rc.toml --early build/place/gunnel_rc.odb -j $(THREADS) --out build/signoff/early
 
 clean:
-	rm -rf build/synth build/scan build/floorplan build/pdn build/place
+	rm -rf build/synth build/scan build/floorplan build/pdn build/place build/cts
 
 FORCE:
 

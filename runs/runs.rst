@@ -5,7 +5,7 @@ Slack is setup slack in ``func`` at the slow corner (1.08 V, 125 C) with placeme
 5% derate and 0.22 ns uncertainty.
 Overflow is that of a trial global route (``make congestion``) of the placed design, which the flow does not keep.
 Utilization is placed cells with scan, repair buffers and macros over the core area of 3,066,029 um2.
-Hold, DRC and routing are not run before the clock tree.
+Hold, DRC and routing are not run before the clock tree. Hold after the tree is the worst of both corners with the transmit outputs judged alone.
 
 ===  ======================================================  =======  ========  =========  ====  ========  ===  ===========
 Run  Change                                                  Stage    WNS (ns)  TNS (ns)   Hold  Overflow  DRC  Utilization
@@ -18,7 +18,8 @@ Run  Change                                                  Stage    WNS (ns)  
 6    hull and coder stages split; placement diverged         place    --        --         --    --        --   --
 7    density 0.55, second repair after legalizing            place    +0.01     0.0        --    --        --   --
 8    controller, lane and ring stages split                  place    -0.05     -0.05      --    802       --   55.0%
-9    clock tree trial on run 8; stopped (cts_trial.rst)      cts      --        --         --    --        --   --
+9    clock tree in one session; stopped                      cts      --        --         --    --        --   --
+10   tree and repairs in two sessions                        cts      -0.27     -0.84      0.04  --        --   --
 ===  ======================================================  =======  ========  =========  ====  ========  ===  ===========
 
-The record of runs 1 to 8 is in ``placement.rst`` and that of run 9 in ``cts_trial.rst``; the checks' own failing runs are in ``flow_checks.rst``.
+The record of runs 1 to 8 is in ``placement.rst`` and those of runs 9 and 10 in ``cts.rst``; the checks' own failing runs are in ``flow_checks.rst``.

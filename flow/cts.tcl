@@ -1,0 +1,173 @@
+source flow/liberty.tcl
+read_db build/place/gunnel_rc.odb
+set block [ord::get_db_block]
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set start_count [llength [$block getInsts]]
+
+# both modes at the slow corner, where the tree is built
+read_sdc -mode func constraints/func.sdc
+read_sdc -mode shift constraints/shift.sdc
+set slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+foreach macro $macros {
+    lappend slow $sram/lib/${macro}_slow_1p08V_125C.lib
+}
+define_scene func_slow -mode func -liberty $slow
+define_scene shift_slow -mode shift -liberty $slow
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# the tree builder skips a clock net that placement's repair has already buffered, so those
+# buffers are removed first
+set clock_nets {}
+foreach port {core_clk rx_clk ring_clk} {
+    foreach pin [[[$block findBTerm $port] getNet] getITerms] {
+        set core_side [[$pin getInst] findITerm p2c]
+        if {$core_side ne "NULL"} {
+            lappend clock_nets [$core_side getNet]
+        }
+    }
+}
+foreach mux [get_cells -hierarchical *clock_mux.mux] {
+    lappend clock_nets [[[$block findInst [get_full_name $mux]] findITerm X] getNet]
+}
+set clock_buffers {}
+while {[llength $clock_nets] > 0} {
+    set clock_nets [lassign $clock_nets net]
+    foreach sink [$net getITerms] {
+        set inst [$sink getInst]
+        if {[$sink isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend clock_buffers [$inst getName]
+            lappend clock_nets [[$inst findITerm X] getNet]
+        }
+    }
+}
+puts "clock buffers from placement: $clock_buffers"
+if {[llength $clock_buffers] > 0} {
+    remove_buffers [get_cells $clock_buffers]
+}
+
+# the tree builder puts the sram clock pins on a macro tree of their own, balanced with the registers,
+# so they come off the tree here, each noting its nearest register on the same net, and are hung on an
+# earlier point of that register's branch once the tree is built
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {[[$pin getMTerm] getName] ni {A_CLK B_CLK} || $net eq "NULL"} {
+            continue
+        }
+        lassign [$pin getAvgXY] found x y
+        set nearest ""
+        set best_distance 1e12
+        foreach sink [$net getITerms] {
+            set master [[$sink getInst] getMaster]
+            if {[$sink isInputSignal] && ![$master isBlock] && [[$sink getMTerm] getName] eq "CLK"} {
+                lassign [[$sink getInst] getLocation] sink_x sink_y
+                set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set nearest $sink
+                }
+            }
+        }
+        lappend sram_clocks $pin $nearest
+        $pin disconnect
+    }
+}
+
+# the kit's fanout limit of 8 holds on clock nets too
+sta::set_cmd_scene [sta::find_scene func_slow]
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+    -repair_clock_nets -apply_ndr none -library sg13g2_stdcell_slow_1p08V_125C -dont_use_dummy_load
+set tree_count [llength [$block getInsts]]
+
+# propagated clocks; a mode's constraints are changed through one of its scenes, since set_mode
+# leaves the command mode where the last read_sdc put it
+foreach scene {shift_slow func_slow} {
+    sta::set_cmd_scene [sta::find_scene $scene]
+    set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+
+# each sram clock is fed from the point of its register's branch that runs about 0.65 ns ahead of the
+# register, through a buffer of its own beside the macro, so that no tree net goes past the fanout limit
+set lead 0.65
+set buffer_delay 0.12
+set feeds {}
+foreach {pin register} $sram_clocks {
+    set chosen [$register getNet]
+    set leaf [[$chosen getFirstOutput] getInst]
+    set leaf_arrival [get_property [get_pins [$leaf getName]/X] arrival_max_rise]
+    while {true} {
+        set driver [[$chosen getFirstOutput] getInst]
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            break
+        }
+        if {$leaf_arrival - [get_property [get_pins [$driver getName]/X] arrival_max_rise] >= $lead - $buffer_delay} {
+            break
+        }
+        set chosen [[$driver findITerm A] getNet]
+    }
+    lappend feeds $pin $chosen
+    puts "[[$pin getInst] getName]/[[$pin getMTerm] getName] from [$chosen getName], register leaf [$leaf getName] at $leaf_arrival"
+}
+
+# the feed buffers go in by odb, because the timer's parasitics go stale once a pin moves
+set feed_master [[ord::get_db] findMaster sg13g2_buf_8]
+set index 0
+foreach {pin chosen} $feeds {
+    set buffer [odb::dbInst_create $block $feed_master sram_clock_buffer_$index]
+    set feed [odb::dbNet_create $block sram_clock_$index]
+    $feed setSigType CLOCK
+    [$buffer findITerm A] connect $chosen
+    [$buffer findITerm X] connect $feed
+    $pin connect $feed
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+}
+set sram_count [llength [$block getInsts]]
+
+# legalize
+source flow/fence.tcl
+detailed_placement -max_displacement {1000 400}
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# lead of each sram clock over its register, at the slow corner; the wire out to a macro can eat
+# most of the planned lead, so a feed that leads by less than 0.5 ns moves one level up its branch
+set index 0
+foreach {pin register} $sram_clocks {
+    lappend measured $pin $register [$block findInst sram_clock_buffer_$index]
+    incr index
+}
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    foreach {pin register buffer} $measured {
+        set sram_pin [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+        set register_pin [get_pins [[$register getInst] getName]/CLK]
+        set lead [expr {[get_property $register_pin arrival_max_rise] - [get_property $sram_pin arrival_max_rise]}]
+        puts [format "round %d sram clock lead %.3f ns at %s" $round $lead [get_full_name $sram_pin]]
+        set input [$buffer findITerm A]
+        set driver [[[$input getNet] getFirstOutput] getInst]
+        if {$round < 3 && $lead < 0.5 && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            set upper [[$driver findITerm A] getNet]
+            $input disconnect
+            $input connect $upper
+            incr moved
+        }
+    }
+    if {$moved == 0} {
+        break
+    }
+}
+
+puts "cells: placed $start_count, tree [expr {$tree_count - $start_count}], sram feeds [expr {$sram_count - $tree_count}]"
+write_db build/cts/tree.odb

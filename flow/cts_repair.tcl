@@ -1,0 +1,95 @@
+source flow/liberty.tcl
+
+# fast corner; every Liberty file must be read before the first scene is defined
+set fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach macro $macros {
+    lappend fast $sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+foreach file $fast {
+    read_liberty $file
+}
+set slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+foreach macro $macros {
+    lappend slow $sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+read_db build/cts/tree.odb
+set block [ord::get_db_block]
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set start_count [llength [$block getInsts]]
+
+# both modes at both corners, with the built tree
+set ::clock_tree_built 1
+read_sdc -mode func constraints/func.sdc
+read_sdc -mode shift constraints/shift.sdc
+define_scene func_slow -mode func -liberty $slow
+define_scene func_fast -mode func -liberty $fast
+define_scene shift_slow -mode shift -liberty $slow
+define_scene shift_fast -mode shift -liberty $fast
+
+# propagated clocks; a mode's constraints are changed through one of its scenes, since set_mode
+# leaves the command mode where the last read_sdc put it
+foreach scene {shift_slow func_slow} {
+    sta::set_cmd_scene [sta::find_scene $scene]
+    set_propagated_clock [all_clocks]
+}
+
+# with both corners in one session the forwarded transmit clock takes the other corner's delays
+# up to its divider, so its output hold reads 3 to 4 ns short; it is judged with one corner loaded
+# and left out of the repair here
+set_false_path -hold -to [get_ports {tx_valid tx_start tx_data[*]}]
+
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+estimate_parasitics -placement
+
+# repair
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 0.05
+set repair_count [llength [$block getInsts]]
+
+# legalize
+source flow/fence.tcl
+detailed_placement -max_displacement {1000 400}
+optimize_mirroring
+check_placement -verbose
+global_connect
+write_db build/cts/gunnel_rc.odb
+
+# reports
+estimate_parasitics -placement
+puts "cells: from the tree $start_count, repair [expr {$repair_count - $start_count}]"
+
+# sram data and control inputs; the tied delay pins and the clocks are no endpoints
+set sram_inputs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        set name [[$pin getMTerm] getName]
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && ![string match *_CLK $name] && ![string match *_DLY $name]} {
+            lappend sram_inputs [get_pins [$inst getName]/$name]
+        }
+    }
+}
+puts "sram inputs: [llength $sram_inputs]"
+
+# per scene; the timer's slacks are in seconds
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+    set scene_object [sta::find_scene $scene]
+    puts [format "%s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $scene \
+        [expr {[sta::worst_slack_scene $scene_object max] * 1e9}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene_object max] * 1e9}] \
+        [expr {[sta::worst_slack_scene $scene_object min] * 1e9}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene_object min] * 1e9}]]
+    report_clock_skew -setup -scenes $scene > build/cts/skew_$scene.rpt
+    report_clock_skew -hold -scenes $scene >> build/cts/skew_$scene.rpt
+    report_clock_latency -scenes $scene > build/cts/latency_$scene.rpt
+    report_checks -path_delay min -scenes $scene -to $sram_inputs -group_path_count 20 -format end > build/cts/sram_hold_$scene.rpt
+    report_checks -path_delay min -scenes $scene -to $sram_inputs -group_path_count 3 >> build/cts/sram_hold_$scene.rpt
+    report_checks -path_delay max -scenes $scene -group_path_count 5 -format end > build/cts/timing_$scene.rpt
+    report_checks -path_delay min -scenes $scene -group_path_count 20 -format end >> build/cts/timing_$scene.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > build/cts/electrical.rpt

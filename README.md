@@ -4,7 +4,7 @@ Gunnel-RC is a JPEG 2000 rate-control and Tier-2 packet-builder chip in IHP SG13
 It takes coding-pass records and pass bytes from a Tier-1 coder on a 16-bit forwarded-clock bus at 100 MHz, computes a log-domain rate-distortion slope for every pass, keeps each code-block's convex hull, totals the kept bytes for 12 candidate thresholds, picks one threshold per precinct with a leaky-bucket model of the channel buffer, and writes one Tier-2 packet per precinct to a 16-bit forwarded-clock output at 67.5 MHz.
 The core runs at 135 MHz.
 The die is the whole chip: 68 pads, 13 SRAMs and 34,080 placed standard cells.
-It is not signed off: the design has been placed, but not yet routed.
+It is not signed off: the design has been placed and given its clock trees, but not yet routed.
 
 <img src="runs/placed.png" width="360" alt="placed die">
 
@@ -35,7 +35,8 @@ Figures come from commit `79eaa6a`; run numbers refer to the table in `runs/runs
 ## What is open
 
 - One endpoint misses setup by 0.05 ns at placement: a rate-buffer bank address register at the far end of the column (`runs/placement.rst`). The trial global route still overflows by 802 under the south end of the column.
-- The design has not been through the clock tree, routing, fill or GDS, so every layout, power, timing and deck check of `signoff` is still open, and `signoff/pending` lists each.
+- The clock tree stage (`make cts`, run 10) misses setup by 0.27 ns at the slow corner, four rate-buffer banks' clocks lead their registers by only 0.17 to 0.39 ns, and seven bank inputs exceed the slew limit (`runs/cts.rst`).
+- The design has not been routed, filled or streamed to GDS, so every layout, power, timing and deck check of `signoff` is still open, and `signoff/pending` lists each.
 - `NUM_LANES` is at its smallest legal value and the placed design is still about 3,100 cells over the plan, mostly repair buffers (5,434) and tie cells (2,060).
 - Four surviving mutants have no test, because each changes only logic that cannot reach the ports (`runs/verification.rst`).
 - Gate-level simulation, equivalence and the clock-domain-crossing check have not been run.
@@ -55,6 +56,7 @@ It runs `signoff run signoff/gunnel_rc.toml --only lock,design,bench,coverage,mu
 |---|---|
 | `make synth` | netlist and cell counts per unit in `build/synth/` |
 | `make place` | synthesis, scan replacement, floorplan with pads and macros, power grid, placement; database in `build/place/` |
+| `make cts` | clock trees with the SRAM clocks fed ahead of their registers, then setup and hold repair at both corners; database in `build/cts/` |
 | `make check` | the floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make image` | `runs/placed.png` |
