@@ -12,7 +12,7 @@ The placed die (run 8): receive pads on the west edge, transmit pads on the east
 
 ## Targets and results
 
-Figures come from commit `79eaa6a`; run numbers refer to the table in `runs/runs.rst`.
+Placement and bench figures come from commit `79eaa6a`, and the clock tree's from commit `f0a9ec7`; run numbers refer to the table in `runs/runs.rst`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
