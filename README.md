@@ -29,7 +29,7 @@ Placement and bench figures come from commit `79eaa6a`, and the clock tree's fro
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 | `signoff --only mutants` |
 | Static IR drop at 1.25 times peak power | at most 2% per rail | not run | |
 | Current density in straps, vias and pad connections | under 70% of the DC limit | not run | |
-| Setup and hold in both modes, slow and fast corners | no negative slack | not run | |
+| Setup and hold in both modes, slow and fast corners | no negative slack | after the clock tree, before routing: setup -0.27 ns (func, slow), hold +0.04 ns; not judged on a routed layout | run 10 |
 | DRC and LVS of the GDS with seal ring and fill | clean | not run | |
 
 ## What is open
