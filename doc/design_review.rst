@@ -52,7 +52,7 @@ First review
      - SRAM inputs need up to 1.05 ns of hold at the slow corner, more than a register's clock-to-output, so about 830 inputs fail hold.
      - high
      - SRAM clock pins are fed ahead of the registers, delay cells close what remains and are counted in the size.
-     - hold at both corners in the first full pass, not run yet
+     - clock tree run 10: worst SRAM input hold +0.06 ns at the slow corner and +0.04 ns at the fast corner before routing, with four bank clocks leading by less than planned; not judged on a routed layout yet
    * - DR-8
      - A 6.3 KB packet written at two bytes per cycle fills the 512-byte output FIFO, which drains one byte per core cycle.
      - medium
