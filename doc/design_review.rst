@@ -184,8 +184,8 @@ These were found in the clock-tree and routing runs and changed the floorplan, t
    * - LR-12
      - The requirement counts the threshold latency from the precinct's last hull point reaching the lanes, and the design counts it from the end-of-precinct marker, which follows the last point by at least four cycles, so from the last point the new thresholds are valid after at least 12 cycles.
      - high
-     - None in this release. The marker exists because a precinct can end without a point inside the window (DR-2), and the controller needs the whole precinct's totals. Meeting 8 cycles from the last point needs the pass-end records to reach the lanes earlier or the controller to start before the marker.
-     - latency assertion (counted from the marker)
+     - None in Release 1.1. The marker exists because a precinct can end without a point inside the window (DR-2), and the controller needs the whole precinct's totals. Release 1.2 sends the marker a cycle after the last survivor and starts the controller in the snapshot cycle, as a functional ECO (TR rows).
+     - Release 1.1: latency assertion (counted from the marker). Release 1.2: TR-1 to TR-3
    * - LR-13
      - The ECO repaired on a placement estimate and then routed every net again, and the new routes undid part of the repair: setup read -0.25 ns before the ECO, -0.43 ns after its slow pass and -0.63 ns at sign-off (run 23). Extraction in the ECO's own session had reordered the routed wires, which the detailed router then misread (DRT-1010, about 540,000 shorts), so the wires could not be kept.
      - high
@@ -337,4 +337,48 @@ The CR rows are that review's cases, and the LR rows after them are cases that i
      - high
      - Every ECO pass destroys the trunk and tap nets' wires and routes them again on their rule. The second pass then routed clean, and the ECO ended at setup +0.090 ns and hold +0.034 ns.
      - run 35
+
+Threshold-latency ECO
+---------------------
+
+Release 1.2 changes the hull tracker and the rate controller so that the thresholds are valid at most 8 cycles after a precinct's last hull point reaches the lanes (LR-12), as described in the specification's end-of-precinct and threshold-latency sections.
+The change was reviewed before its RTL was used, against the requirements, the specification's hull, lane and rate-control sections and the patch alone.
+The reviewer worked each case below cycle by cycle in a unit bench of the tracker, the lanes, the controller and the truncation scan with the kit's cell models, and on Release 1.1 for comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TR-1
+     - Precinct 0 is normal, the last code-block of precinct 1 keeps no point, and precincts 2 and 3 have no code-blocks, back to back. Precinct 2's marker goes out while the truncation scan still holds precinct 0, so the tracker holds precinct 2 for the scan and precinct 3's ``P_END`` waits at its input. The first text of the specification started precinct 3's count there, and it read 83 cycles (1,064 with the packet builder held), while the tracker's assertion, which waits for the hand-off, stayed silent.
+     - medium
+     - The specification's count for a precinct without code-blocks starts only once the precinct before has been handed over, which the tracker's assertion already does. A second marker in that wait would put a third choice into the scan's two-entry queue, and such a precinct has no hull point, so the RTL is unchanged.
+     - specification; tracker assertion; own latency check (probe waits for the hand-off)
+   * - TR-2
+     - The Release 1.1 paragraph gave at least 12 cycles for every precinct, but a precinct whose last code-block writes a null entry counts 10 and one without code-blocks 8 or 9.
+     - low
+     - The specification gives each kind its figure.
+     - own latency check on Release 1.1's RTL
+   * - TR-3
+     - A 31-entry stack whose last survivor is its 6th entry: the marker goes out a cycle after that survivor, the new thresholds (base 5,760 from 7,168) are loaded while the walk still reads the remaining entries, and most of them fall inside the new window. Without a guard they would be broadcast and stored as survivors of the old precinct.
+     - high
+     - The tracker reads every level after the code-block's last survivor as 0 (``block_done``). The levels never rise along a walk under fixed thresholds, so this changes nothing else. With the guard removed, the unit bench stores an extra survivor and the scan's assertion fires.
+     - unit bench of the review; mutant of ``block_done`` caught by the bench
+
+The cases that were worked and found clean, each with what covers it:
+
+* a last code-block with a null entry: the marker goes out with the null write, 7 cycles (own latency check, 8 precincts);
+* a precinct without code-blocks, alone, after a normal precinct, two in a row, and with the tracker waiting in BANK_WAIT: 7 cycles (own latency check, case ``no_code_blocks``);
+* back-to-back precincts: the marker follows the last survivor by a cycle, 8 cycles, and the next window waits for the new thresholds (own latency check, workload);
+* the truncation scan holding the precinct before: the marker still goes out and only the hand-off waits; at most two choices are queued, in precinct order, over 1,800 random precincts (unit bench; the scan's queue assertion in every bench run);
+* a configuration update at the precinct's end: apply and pending still act on the base stage, now a cycle earlier, and both sides of that boundary follow the specification's rule (locked case ``configuration_update``);
+* a core reset in mid-precinct after ``block_done`` and the marker: every new register clears, and the next precincts count 8 with their choices in order (unit bench; ``reset_core``);
+* scan shift: the two new registers join a chain as scan flip-flops and the lanes' snapshot flag leaves its chain (scan-shift own check on the ECO's netlist);
+* the ``P_END`` offered before, with and after the last survivor's decision, and after the walk: 8, 8 and 7 cycles, and no point ever reaches the lanes with the marker (unit bench; lanes' assertion);
+* the tracker's new assertion fires at 11 cycles when the marker is moved back behind the hand-off, and the controller's 7-cycle assertion held in every run (unit bench, bench with the marker moved).
 

@@ -250,17 +250,46 @@ So every code-block keeps room for its null entry.
 End of precinct
 ---------------
 
-On ``P_END`` the tracker sends an end-of-precinct marker to the lanes after the last broadcast of the precinct, whether or not the precinct had any points.
+A precinct ends when the tracker holds its ``P_END`` and every point of the precinct has been broadcast.
+The tracker then sends an end-of-precinct marker to the lanes, whether or not the precinct had any points.
+The points have all been broadcast once the last code-block has sent its last survivor, or has written its null entry.
+The levels never rise along the walk of a stack, so a survivor whose next entry has level 0, or that has no next entry, is the code-block's last.
+From the cycle after it, the tracker reads the level of every further entry of that walk as 0, because the new thresholds can be loaded before the walk ends.
+The marker goes out in the first cycle in which the tracker has handed over the precinct before, is offered or holds the ``P_END``, has broadcast all the points, and holds valid thresholds.
+This can fall inside the last code-block's walk, and it does not wait for the truncation scan to take this precinct.
+
 The lanes register the broadcast, points and marker alike, as it arrives and work from that copy in the next cycle.
 The broadcast crosses the die, so the enables of the lane totals' clock gates come from the local copy and not from the broadcast wires.
-One cycle after the marker arrives, the lanes copy their totals into a snapshot register, and they start again from zero on the cycle after that.
-The rate controller then picks a lane, updates its model and sets the base for the next precinct.
+In the cycle in which the marker is in the lanes' register, the lanes copy their totals into a snapshot register, and the rate controller compares the same running totals with the bucket's room (its first stage).
+The totals start again from zero in the next cycle.
+The controller then picks a lane from the snapshot, updates its model and sets the base for the next precinct.
 
-The new thresholds must be valid at most 8 core cycles after the marker reaches the lanes, counted from the cycle in which the tracker drives the marker on the broadcast.
-The design takes exactly 8: one in the lanes' broadcast register, one for the snapshot, the controller's five stages, and the threshold load.
+Threshold latency
+-----------------
 
-The tracker hands the bank, its entry count and the precinct's flags to the truncation scan, and builds the next precinct in the other bank.
+The new thresholds must be valid at most 8 core cycles after the precinct's last hull point reaches the lanes.
+The count starts in the later of these two cycles:
+
+* the cycle in which the precinct's last survivor is on the broadcast (``bc_valid``), or, when the last code-block keeps no point inside the window, the cycle after the tracker writes that code-block's null entry;
+* the cycle after the first cycle in which the tracker has handed over the precinct before and is offered or holds the precinct's ``P_END`` while the thresholds are valid, that is with ``thr_valid`` high and no marker sent since they were loaded.
+
+A precinct without code-blocks has only the second.
+Its ``P_END`` can arrive while the tracker still holds the precinct before for the truncation scan, and it then waits with that precinct, because the scan's queue holds the choices of two precincts only.
+It has no hull point, and the tracker takes no other message meanwhile, so no precinct with points waits on it.
+The count ends in the first cycle after the marker in which ``thr_valid`` is high again.
+
+The design takes 8 cycles when the ``P_END`` is already waiting as the last survivor goes out: the marker follows that survivor by one cycle, and from the marker it takes 7, one in the lanes' broadcast register, the controller's five stages and the threshold load.
+After a null entry, or with a ``P_END`` that arrives later, it takes 7.
+The hull tracker asserts the count in every simulation, and the rate controller asserts the 7 cycles from the marker.
+
+Release 1.1 sends the marker only from the state in which the tracker holds the ``P_END``, after the walk has ended and once the truncation scan has taken the precinct before, and its controller starts a cycle after the snapshot.
+It takes exactly 8 cycles from the marker on the broadcast.
+Counted as above, a precinct that ends in a survivor takes 12 or more, one that ends in a null entry 10, one without code-blocks 8 or 9, and one whose marker waits for the truncation scan as many cycles as the scan takes (design review, LR-12).
+Release 1.2 changes the tracker and the rate controller as a functional ECO on Release 1.1's layout.
+
+The tracker hands the bank, its entry count and the precinct's flags to the truncation scan once the marker has gone out and the scan has taken the precinct before, and builds the next precinct in the other bank.
 If the other bank has not been released yet, the tracker stalls.
+A precinct without code-blocks whose ``P_END`` arrives during that stall sends its marker from there.
 
 Rate control
 ------------

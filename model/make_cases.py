@@ -602,11 +602,34 @@ def reset_values_case():
     return case
 
 
+def refused_record(number, index, length):
+    data = bytes((0x5A + i) & 0xFF for i in range(length + length % 2))
+    return model.Record(number % 4, True, True, False, index, 0, 2, length, 1 << 20, data)
+
+
+def no_code_blocks_case():
+    case = Case("no_code_blocks", 1313, [
+        "precinct 1 lies between ordinary precincts and holds only a pass of code-block 63",
+        "precinct 3 holds only an empty record of code-block 48, and precinct 4, which follows it,",
+        "passes of code-blocks 50 and 55",
+        "every one of these records is refused with LCB and LP set, so its precinct has no code-block",
+        "and is closed by number, and no idle word lies between the precincts",
+    ], idle_chance=0.0)
+    rng = case.rng
+    case.add(noise_precinct(rng, 0, indices=range(3), planes=4))
+    case.add([refused_record(1, 63, 6)])
+    case.add(noise_precinct(rng, 2, indices=range(10), planes=4))
+    case.add([empty_record(3, 48, 2, True)])
+    case.add([refused_record(4, 50, 6), refused_record(4, 55, 1)])
+    case.add(noise_precinct(rng, 5, indices=range(4), planes=4))
+    return case
+
+
 def build_cases():
     return [workload_case(), limits_case(), below_window_case(), empty_precinct_case(),
             large_then_short_case(), closed_by_number_case(), empty_code_block_case(),
             configuration_update_case(), hull_edges_case(), stuffing_case(), keep_all_case(),
-            reset_values_case()]
+            reset_values_case(), no_code_blocks_case()]
 
 
 def main():
