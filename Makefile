@@ -18,7 +18,13 @@ export RTL_FILES CLOCK_PERIOD
 OPENROAD = openroad -no_init -no_splash -exit
 LIBERTY = flow/liberty.tcl
 
-.PHONY: signoff-eco signoff-release-1.1 eco-own-checks eco-scan-shift eco-reset-x eco-clock-report eco-power-targets eco-sources-check latency-check latency-check-release-1.1 eco-sources eco-synth eco-cones eco-place eco-route eco-repair eco-final eco-gds eco-views eco all synth scan floorplan pdn place cts groute route eco final gds views signoff own-checks scan-shift reset-x clock-report power-targets pad-order docs pad-loss ir-map pad-drive workload-activity clock-power handoff antenna-strict image congestion check early ci sources model-test cases clean FORCE
+# the threshold-latency ECO's copies and build tree
+ECO = build/eco_latency
+ECO_PATCHES = $(wildcard eco/threshold_latency/*.patch)
+ECO_RTL = $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL_FILES))
+ECO_OPENROAD = cd $(ECO) && $(OPENROAD)
+
+.PHONY: eco-except signoff-eco signoff-release-1.1 eco-own-checks eco-scan-shift eco-reset-x eco-clock-report eco-power-targets eco-sources-check latency-check latency-check-release-1.1 eco-sources eco-synth eco-cones eco-place eco-route eco-repair eco-final eco-gds eco-views eco all synth scan floorplan pdn place cts groute route eco final gds views signoff own-checks scan-shift reset-x clock-report power-targets pad-order docs pad-loss ir-map pad-drive workload-activity clock-power handoff antenna-strict image congestion check early ci sources model-test cases clean FORCE
 all: place
 
 # a stage's stamp changes only when the content of its inputs does, so make redoes exactly the stages
@@ -219,16 +225,18 @@ clock-power:
 handoff: views docs pad-loss ir-map pad-drive workload-activity
 	$(MAKE) doc/power_grid_results.rst
 
-# the kit's antenna deck with a diode counted only on a gate's own net, on the final GDS; it takes
-# over twenty minutes, and a ratio up to 220 may stand; a relative report path counts from the GDS's
-# folder, where the deck could not write it, so the path is absolute
-antenna-strict: build/final/gunnel_rc.gds
+# the kit's antenna deck with a diode counted only on a gate's own net, on the final GDS (the ECO's with
+# FINAL=build/eco_latency/build/final); it takes over twenty minutes, and a ratio up to 220 may stand;
+# a relative report path counts from the GDS's folder, where the deck could not write it, so the path
+# is absolute
+FINAL ?= build/final
+antenna-strict: $(FINAL)/gunnel_rc.gds
 	deck=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks; \
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-		-e "s|^ *script_dir = .*|script_dir = '$$deck'|" $$deck/antenna.drc > build/final/antenna_strict.drc
-	klayout -b -r build/final/antenna_strict.drc -rd input=build/final/gunnel_rc.gds -rd topcell=gunnel_rc \
-		-rd report=$(abspath build/final/antenna_strict.lyrdb) > build/final/antenna_strict.log
-	python3 -B scripts/antenna_strict.py build/final/antenna_strict.lyrdb runs/antenna_strict.txt --run "$(RUN)"
+		-e "s|^ *script_dir = .*|script_dir = '$$deck'|" $$deck/antenna.drc > $(FINAL)/antenna_strict.drc
+	klayout -b -r $(FINAL)/antenna_strict.drc -rd input=$(FINAL)/gunnel_rc.gds -rd topcell=gunnel_rc \
+		-rd report=$(abspath $(FINAL)/antenna_strict.lyrdb) > $(FINAL)/antenna_strict.log
+	python3 -B scripts/antenna_strict.py $(FINAL)/antenna_strict.lyrdb runs/antenna_strict.txt --run "$(RUN)"
 
 scan-shift: build/final/gunnel_rc.v
 	python3 -B scripts/scan_shift.py --netlist build/final/gunnel_rc.v --work build/scan_shift
@@ -292,10 +300,6 @@ early: build/place/gunnel_rc.odb
 # the threshold-latency ECO on Release 1.1's routed database; its RTL and bench are Release 1.1's with
 # the patches of eco/threshold_latency applied, in copies under build/eco_latency, whose own build tree
 # takes the stages of Release 1.1's scripts that the ECO repeats, run there unchanged
-ECO = build/eco_latency
-ECO_PATCHES = $(wildcard eco/threshold_latency/*.patch)
-ECO_RTL = $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL_FILES))
-ECO_OPENROAD = cd $(ECO) && $(OPENROAD)
 
 eco-sources: $(ECO)/design.json
 $(ECO)/sources.sha: FORCE
@@ -311,11 +315,17 @@ $(ECO)/design.json: $(ECO)/sources.sha
 	python3 -B scripts/eco_design.py --copies $(ECO) --out $@
 
 # the patched RTL through Release 1.1's synthesis script
-eco-synth: $(ECO)/build/synth/gunnel_rc.v
+eco-synth: $(ECO)/build/synth/gunnel_rc_named.v
 $(ECO)/build/synth/inputs.sha: $(ECO)/design.json FORCE
 	$(call stamp,$(ECO_RTL) flow/synth.tcl,NUM_LANES=$(NUM_LANES) CLOCK_PERIOD=$(CLOCK_PERIOD))
 $(ECO)/build/synth/gunnel_rc.v: $(ECO)/build/synth/inputs.sha
 	cd $(ECO) && RTL_FILES="$(abspath $(ECO_RTL))" yosys -q -l build/synth/log.txt -c flow/synth.tcl
+
+# the same netlist with each register named as in Release 1.1's, which sign-off's equivalence reads
+$(ECO)/build/synth/names.sha: $(ECO)/build/synth/gunnel_rc.v build/synth/gunnel_rc.v FORCE
+	$(call stamp,$(ECO)/build/synth/gunnel_rc.v build/synth/gunnel_rc.v flow/eco_latency_names.py)
+$(ECO)/build/synth/gunnel_rc_named.v: $(ECO)/build/synth/names.sha
+	python3 -B flow/eco_latency_names.py --release build/synth/gunnel_rc.v --netlist $(ECO)/build/synth/gunnel_rc.v --out $@
 
 # the changed registers' logic copied into Release 1.1's routed database and the dead gates removed
 eco-cones: $(ECO)/build/latency/cones.odb
@@ -344,11 +354,14 @@ $(ECO)/build/latency/route.odb: $(ECO)/build/latency/route.sha
 	$(ECO_OPENROAD) -log build/latency/route.log flow/eco_latency_route.tcl
 
 # Release 1.1's post-route repair, in its build tree: a slow pass that repairs slew, setup and hold
-# where they miss, and a fast pass that puts delay cells in front of the hold endpoints under 0.05 ns
-# where slow setup has room; both legalize around every cell that they leave alone
+# where they miss, a fast pass that puts delay cells in front of the hold endpoints under 0.05 ns where
+# slow setup has room, and two slow passes that only size cells on paths under 0.05 ns of setup; each
+# legalizes around every cell that it leaves alone, and each routes the trunk again, which moves the
+# clock's arrivals by some 0.02 ns, so the second sizing pass meets what the first left under 0.05 ns
+ECO_PASSES = slow_1 repair, fast_1 hold, slow_2 size, slow_3 size
 eco-repair: $(ECO)/build/eco/gunnel_rc.odb
 $(ECO)/build/eco/inputs.sha: $(ECO)/build/latency/route.odb FORCE
-	$(call stamp,$(ECO)/build/latency/route.odb flow/eco.tcl flow/eco_edits.tcl flow/eco_extract.tcl flow/rc.tcl $(LIBERTY) constraints/func.sdc constraints/shift.sdc)
+	$(call stamp,$(ECO)/build/latency/route.odb flow/eco.tcl flow/eco_edits.tcl flow/eco_extract.tcl flow/rc.tcl $(LIBERTY) constraints/func.sdc constraints/shift.sdc,$(ECO_PASSES))
 $(ECO)/build/eco/gunnel_rc.odb: $(ECO)/build/eco/inputs.sha
 	rm -f $@ $(ECO)/build/eco/*.odb
 	ln -s ../latency/route.odb $(ECO)/build/eco/route.odb
@@ -359,7 +372,13 @@ $(ECO)/build/eco/gunnel_rc.odb: $(ECO)/build/eco/inputs.sha
 	cd $(ECO) && $(call eco_pass,slow_1,fast,fast_1,0,hold)
 	cd $(ECO) && $(call eco_extract,fast_1,fast)
 	cd $(ECO) && $(call eco_extract,fast_1,slow)
-	cp $(ECO)/build/eco/fast_1.odb $@
+	cd $(ECO) && $(call eco_pass,fast_1,slow,slow_2,0,size)
+	cd $(ECO) && $(call eco_extract,slow_2,slow)
+	cd $(ECO) && $(call eco_extract,slow_2,fast)
+	cd $(ECO) && $(call eco_pass,slow_2,slow,slow_3,0,size)
+	cd $(ECO) && $(call eco_extract,slow_3,slow)
+	cd $(ECO) && $(call eco_extract,slow_3,fast)
+	cp $(ECO)/build/eco/slow_3.odb $@
 
 # database, netlists, GDS and views of the ECO, by Release 1.1's scripts
 eco-final: $(ECO)/build/final/gunnel_rc.odb
@@ -387,7 +406,12 @@ $(ECO)/build/views/gunnel_rc.lef: $(ECO)/build/views/inputs.sha
 	done
 	cp constraints/shift.sdc $(ECO)/build/views/gunnel_rc_shift.sdc
 
-eco: $(ECO)/build/final/gunnel_rc.gds $(ECO)/build/views/gunnel_rc.lef
+eco: $(ECO)/build/final/gunnel_rc.gds $(ECO)/build/views/gunnel_rc.lef $(ECO)/build/synth/gunnel_rc_named.v
+
+# the [frozen] table of the ECO's configuration, written again from the ECO's build; it is committed,
+# and sign-off's frozen check holds the build to it
+eco-except: $(ECO)/build/final/gunnel_rc.odb
+	openroad -python -no_splash -exit scripts/eco_except.py
 
 # threshold latency of every precinct in the bench's workload and case runs, and in a case of precincts
 # without code-blocks that only this check plays, counted by a probe bound into the bench; the ECO's RTL

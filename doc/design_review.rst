@@ -343,7 +343,8 @@ Threshold-latency ECO
 
 Release 1.2 changes the hull tracker and the rate controller so that the thresholds are valid at most 8 cycles after a precinct's last hull point reaches the lanes (LR-12), as described in the specification's end-of-precinct and threshold-latency sections.
 The change was reviewed before its RTL was used, against the requirements, the specification's hull, lane and rate-control sections and the patch alone.
-The reviewer worked each case below cycle by cycle in a unit bench of the tracker, the lanes, the controller and the truncation scan with the kit's cell models, and on Release 1.1 for comparison.
+The reviewer worked each case cycle by cycle in a unit bench of the tracker, the lanes, the controller and the truncation scan with the kit's cell models, and on Release 1.1 for comparison.
+The TR rows are that review's faults, and the LR rows after them are cases that the ECO's runs found.
 
 .. list-table::
    :header-rows: 1
@@ -369,6 +370,21 @@ The reviewer worked each case below cycle by cycle in a unit bench of the tracke
      - high
      - The tracker reads every level after the code-block's last survivor as 0 (``block_done``). The levels never rise along a walk under fixed thresholds, so this changes nothing else. With the guard removed, the unit bench stores an extra survivor and the scan's assertion fires.
      - unit bench of the review; mutant of ``block_done`` caught by the bench
+   * - LR-32
+     - The ECO's cone stage compared registers by instance name. Release 1.1's synthesis names 24 registers of the packet reader only by their output net, and the new synthesis named two of them by instance, so the whole reader looked changed (96 inputs), and the tx data pads differed through the scan multiplexer ahead of them. Sign-off's equivalence pairs registers by instance name too, and the numbers that the two syntheses give those registers differ, so 67 registers' next states differed from the resynthesized netlist.
+     - medium
+     - A register is matched by its name or its output net's, and the comparison holds ``scan_en`` and ``test_mode`` low, as sign-off's functional mode does; the stage then finds the 36 inputs that the patch changes. The resynthesized netlist that equivalence reads gives each register Release 1.1's name for the same output net (``flow/eco_latency_names.py``).
+     - runs 36 to 40 (``runs/eco_latency.rst``); sign-off ``equiv``
+   * - LR-33
+     - The cone stage took a net of the layout for a new one wherever their signatures, their values on 1,024 random words, agreed. Random words do not tell apart two functions that differ only on rare inputs, such as comparisons of 14-bit values that differ only where the values are equal, and sign-off's equivalence and RTL checks found the next states of the controller's ``first[0]`` to ``first[11]`` different.
+     - high
+     - Only the outputs of registers, macros and pads are taken from the layout, by name, or a copy of them behind buffers or delay cells; every gate of the new logic is copied. The copy is then equivalent by construction, and sign-off's equivalence passes on it. The ECO grew from 572 to 1,741 added cells.
+     - run 40; sign-off ``equiv`` and ``rtl``
+   * - LR-34
+     - The nets that the cone stage creates in its own session were skipped by the incremental global router, which reconnecting their pins does not wake, so 574 nets stayed without wires through the repair passes. Their extraction took them as ideal wires (setup +0.063 ns), and sign-off's parasitics check found 573 of them open.
+     - high
+     - The route stage makes each new net again after ``global_route -start_incremental``, which the router does see, and fails when any net with two pins or more is left without wires.
+     - runs 39 and 40; sign-off ``parasitics``
 
 The cases that were worked and found clean, each with what covers it:
 

@@ -8,13 +8,8 @@ import sys
 
 import odb
 
-# The changed logic of a functional ECO, found by comparing every register, clock gate, macro and pad
-# input of the routed layout with the resynthesized netlist, and copied into the layout. Each net of
-# both netlists gets a signature: its value under the same random words on the registers' outputs, the
-# macros' and pads' outputs and the inputs, evaluated through the cells' Liberty functions. An input
-# whose signature differs gets its new logic, built from nets that the layout already has wherever one
-# carries the same signature. Scan, clock and lockup pins are left alone, since the layout has its own.
-
+# a net's signature is its value under the same random words on the registers', macros' and pads'
+# outputs and the inputs in both netlists, one bit for each of WIDTH cases
 WIDTH = 1024
 MASK = (1 << WIDTH) - 1
 PREFIX = "eco_latency_"
@@ -22,7 +17,7 @@ PREFIX = "eco_latency_"
 # a leaf buffer of the core tree drives at most eight registers, the kit's fanout limit
 LEAF_LOADS = 8
 
-# a net with this many loads is taken as a source only where no other carries the same function
+# a copy of a register's net with this many loads is taken only where no other copy serves
 CROWDED = 16
 
 LIBERTY_TOKEN = re.compile(r'(\w+)\s*\(([^()]*)\)\s*\{|\}|(\w+)\s*:\s*("[^"]*"|[^;\n]*?)\s*;')
@@ -35,10 +30,8 @@ def arguments():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", required=True)
-    parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
-    parser.add_argument("--dry", action="store_true")
     return parser.parse_args()
 
 
@@ -295,10 +288,6 @@ def resolve_aliases(netlist, aliases):
     netlist.instances = {}
     for name, (master, pins) in instances.items():
         netlist.add(name, master, pins)
-    for left, right in aliases.items():
-        target = final(right)
-        netlist.alias = getattr(netlist, "alias", {})
-        netlist.alias[left] = target
 
 
 def layout_netlist(block, cells):
@@ -326,8 +315,8 @@ def layout_netlist(block, cells):
     return netlist
 
 
-# inputs of registers, clock gates, macros and pads, which the comparison judges
-
+# inputs of registers, clock gates, macros and pads; scan, clock and lockup-latch pins are left alone,
+# since the layout has its own
 def judged_pins(netlist, name):
     master, pins = netlist.instances[name]
     cell = netlist.cells.get(master)
@@ -360,13 +349,11 @@ class Editor:
         self.count = 0
         self.added = []
         self.touched = set()
+        self.layout_names = by_identity(layout)
         self.by_signature = {}
-        # a net is taken for another only where both agree in every mode, so that scan and test inputs
-        # never stand in for a constant
         for net in layout.driver:
-            self.by_signature.setdefault(layout.both(net), []).append(net)
-        for net in layout.inputs:
-            self.by_signature.setdefault(layout.both(net), []).append(net)
+            if net.startswith("clkbuf_leaf_"):
+                self.by_signature.setdefault(layout.both(net), []).append(net)
         self.built = {}
 
     def location(self, name):
@@ -377,23 +364,28 @@ class Editor:
             return self.location(self.layout.driver[net][0])
         return None
 
-    def existing(self, signature, near):
-        candidates = self.by_signature.get(signature, [])
+    def copies(self, root):
+        # the net and every net that buffers or delay cells repeat it on, which carry its function exactly
+        found = [root]
+        for net in found:
+            for name, pin in self.layout.loads.get(net, []):
+                master, pins = self.layout.instances[name]
+                if master.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and pins.get("X") and pins["X"] not in found:
+                    found.append(pins["X"])
+        return found
+
+    def nearest_copy(self, root, near):
         best = None
-        for net in candidates:
+        for net in self.copies(root):
             driver = self.layout.driver.get(net)
-            master = self.layout.instances[driver[0]][0] if driver else ""
-            if master.startswith("sg13g2_dlygate") or "clk" in net.lower() and "clk" not in master:
-                rank = 1
-            else:
-                rank = 0
+            delayed = driver is not None and self.layout.instances[driver[0]][0].startswith("sg13g2_dlygate")
+            crowded = len(self.layout.loads.get(net, [])) >= CROWDED
             where = self.net_location(net)
             distance = math.dist(where, near) if where and near else 0
-            crowded = len(self.layout.loads.get(net, [])) >= CROWDED
-            key = (rank, crowded, distance)
+            key = (delayed, crowded, distance)
             if best is None or key < best[0]:
                 best = (key, net)
-        return best[1] if best else None
+        return best[1]
 
     def clock_leaf(self, signature, near):
         best = None
@@ -449,20 +441,26 @@ class Editor:
         return inst
 
     def source(self, net, near):
-        # a layout net that carries the new net's function, or new cells that make it
-        signature = self.new.both(net)
-        found = self.existing(signature, near)
-        if found is not None:
-            return self.odb_net(found)
+        # A register's, macro's or pad's output is the same register's net in the layout, or a buffered
+        # copy of it; every gate of the new logic is copied. A layout net that only computes the same
+        # function is never taken, because equal signatures do not prove that two functions are equal.
         if net in self.built:
             return self.built[net]
+        if net in self.new.inputs:
+            return self.odb_net(net)
         if net not in self.new.driver:
-            raise SystemExit(f"new net {net} has no driver and no equal in the layout")
+            raise SystemExit(f"new net {net} has no driver")
         driver, pin = self.new.driver[net]
         master, pins = self.new.instances[driver]
         cell = self.new.cells.get(master)
         if cell is None or cell.sequential:
-            raise SystemExit(f"new net {net} comes from {driver} ({master}), which the layout lacks")
+            layout_name = self.layout_names.get(self.new.identity(driver))
+            if layout_name is None:
+                raise SystemExit(f"new net {net} comes from {driver} ({master}), which the layout lacks")
+            root = self.layout.instances[layout_name][1].get(pin)
+            if root is None:
+                raise SystemExit(f"{layout_name}/{pin} is not connected in the layout")
+            return self.odb_net(self.nearest_copy(root, near))
         inst = odb.dbInst_create(self.block, self.database.findMaster(master), self.name())
         inst.setLocation(int(near[0]), int(near[1]))
         inst.setPlacementStatus("PLACED")
@@ -584,8 +582,6 @@ def main():
     for identity in lost_registers:
         print(f"cones: removed register {identity}")
 
-    if args.dry:
-        return
     editor = Editor(database, block, layout, new)
     report = {"changed": [f"{name}/{pin}" for name, pin, _ in changed], "added_registers": [], "removed_registers": []}
 

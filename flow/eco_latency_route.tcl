@@ -15,22 +15,31 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.0
 global_route -start_incremental -allow_congestion -congestion_iterations 10
 
-# those stages ran in sessions of their own, so each changed net is reconnected here for the
-# incremental router to see it, and loses its old wires
+# those stages ran in sessions of their own, so the incremental router learns of each changed net
+# here: an old net loses its wires and is reconnected, and a net that the cone stage created is made
+# again, since the router skips a net without wires that it did not see created
 set channel [open $eco/cones/touched.txt]
 set names [split [string trim [read $channel]] "\n"]
 close $channel
 set changed 0
+set created 0
 foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         error "changed net $name is not in the database"
     }
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+        $iterm disconnect
+    }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+    } else {
+        odb::dbNet_destroy $net
+        set net [odb::dbNet_create $block $name]
+        incr created
     }
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
+    foreach iterm $iterms {
         $iterm connect $net
     }
     incr changed
@@ -44,7 +53,7 @@ foreach net [$block getNets] {
     }
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
-puts "eco route: $changed nets routed again"
+puts "eco route: $changed nets routed again, $created of them new"
 
 proc route_changed_nets {reports} {
     write_guides $reports/gunnel_rc.guide
@@ -61,6 +70,18 @@ for {set round 0} {$round < 3 && [check_antennas -report_file $reports/antenna_$
     route_changed_nets $reports
 }
 check_antennas -report_file $reports/antenna.rpt
+
+# a net that no router took would stay open
+set open 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+        puts "eco route: [$net getName] is not routed"
+        incr open
+    }
+}
+if {$open > 0} {
+    error "$open nets are not routed"
+}
 
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose

@@ -560,6 +560,13 @@ def run_precincts(precincts, updates=(), num_lanes=NUM_LANES, controller=None):
     waiting = sorted(updates, key=lambda update: update[0])
     results = []
     for precinct in precincts:
+        # The model has no cycles, so an update counts at a precinct's end when it arrives before the
+        # precinct's last record. The chip applies it in the controller's base stage, 5 cycles after the
+        # end-of-precinct marker in Release 1.2 and 6 in Release 1.1, and its marker leaves a cycle after
+        # the last survivor in Release 1.2 and after the walk in Release 1.1. The thresholds that the
+        # model gives the next precinct are valid in the chip at most 8 cycles after the last point in
+        # Release 1.2, and 8 cycles after the marker in Release 1.1. The cases keep updates clear of
+        # precinct ends, where both releases agree.
         while waiting and waiting[0][0] < precinct.end:
             controller.pending = waiting.pop(0)[1]
         thresholds = controller.thresholds()

@@ -57,14 +57,29 @@ Two survivors of the first draw, at 16 lanes, were caught by new checks: the rin
 The draw on the final RTL (commit 79eaa6a, in a clean clone under CI's conditions) leaves four survivors.
 None of them has a test, because none changes anything at the ports:
 
-=========================================================  ==========================================================================
-Survivor                                                   Reason
-=========================================================  ==========================================================================
-``packet_builder``: ``of_wr_valid`` not reset              it reloads 0 on the first clock inside the reset, while the output FIFO is also held; eleven core resets with a frame on the link pass
-``tag_tree_coder``: ``inclusion_width`` not reset          it reloads on every cycle without a field, and the packer ignores it then
-``rate_controller``: ``thr_valid`` not reset               it can stay high only until the thresholds are loaded, one cycle after the reset ends, long before the first record can reach the hull tracker's window (by reasoning, not simulated)
-``packet_builder``: ``phase == BODY`` stuck at 1           the body reader takes summaries only while busy, which is only in the body phase
-=========================================================  ==========================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 58 12
+
+   * - Survivor
+     - Reason
+     - Rests on
+   * - ``packet_builder``: ``of_wr_valid`` not reset
+     - it reloads 0 on the first clock inside the reset, while the output FIFO is also held; eleven core resets with a frame on the link pass
+     - runs
+   * - ``tag_tree_coder``: ``inclusion_width`` not reset
+     - it reloads on every cycle without a field, and the packer ignores it then
+     - reasoning
+   * - ``rate_controller``: ``thr_valid`` not reset
+     - it can stay high only until the thresholds are loaded, one cycle after the reset ends, long before the first record can reach the hull tracker's window
+     - reasoning
+   * - ``packet_builder``: ``phase == BODY`` stuck at 1
+     - the body reader takes summaries only while busy, which is only in the body phase
+     - reasoning
+
+The threshold-latency ECO's configuration draws on the patched RTL (``signoff/gunnel_rc_eco.toml``, on commit b19d118) and catches 29 of 30 mutants over all modules and 19 of 20 in control logic, with 99.1% of lines and 97.6% of branches covered.
+Its two survivors are ``of_wr_valid`` and ``phase == BODY`` of the table above, so the patch needed no new test.
+Its draw includes ``block_done``'s set condition with ``next_level == 0`` stuck at 1, which the bench catches.
 
 An earlier draw also left bit 2 of ``leaf_zero_planes + 1`` in the tag-tree coder, a branch taken only when a node's value exceeds the coded leaf's, which no input reaches because every node is the least of its leaves.
 That branch and the redundant phase condition are logic that no input reaches, and are listed as weaknesses of the RTL.

@@ -1,0 +1,66 @@
+Threshold-latency ECO
+=====================
+
+Runs 36 to 40 built the threshold-latency ECO of the specification's threshold-latency section on Release 1.1's routed database, with the stage scripts ``flow/eco_latency_*`` and Release 1.1's repair, final, GDS and view scripts run unchanged in the ECO's build tree.
+Their start database is Release 1.1's final database from run 35's build, whose inputs are the current commit's, and every figure below is the flow's own extraction of the stage named unless it says sign-off.
+
+The cone stage
+--------------
+
+The cone stage compares every register, clock-gate, macro and pad input of the routed layout with the resynthesized netlist, by evaluating both netlists' Liberty functions on the same 1,024 random words at the registers, macros, pads and inputs, with ``scan_en`` and ``test_mode`` held low.
+It finds exactly the inputs that the patch changes::
+
+    cones: 36 inputs changed, 2 registers added, 1 removed
+    cones: added register u_core.u_hull_tracker.block_done
+    cones: added register u_core.u_hull_tracker.marker_sent
+    cones: removed register u_core.u_threshold_lanes.snap_valid
+
+The 36 inputs are the tracker's ``base`` (9), ``level_value`` (4), two state bits, ``bc_marker``, ``thresholds_stale``, ``limit``, ``done_valid``, ``build_bank`` and its hand-off clock gate, and the controller's ``first`` (12), ``pick_stage``, ``fits_gate`` and that gate's clone.
+Release 1.1's synthesis names 24 of the packet reader's registers only by their output net, and the new synthesis names two of them by instance; matched by instance name alone they made the whole reader look changed, so a register is matched by its name or its output net's.
+The tx data pads first differed too, through the scan multiplexer ahead of them, until the test inputs were held low (design review, LR-32).
+
+Each changed input gets the new netlist's whole fan-in cone down to registers, macros and pads, whose outputs are taken from the same register of the layout or a copy of it behind buffers, whichever is nearest.
+The two new registers go on the nearest leaf of the core tree with room (``clkbuf_leaf_1221``, 6 loads before) and into the chain ahead of ``precinct_pnum[0]``, and the lanes' snapshot flag leaves its chain, which is joined around it.
+Cells that then drive nothing are removed, with their antenna diodes.
+
+Run 36: new cells at their registers
+------------------------------------
+
+The first cone stage placed each new cell at the register that it serves, and the route stage rerouted the 1,052 changed nets.
+The detailed router's first iteration stayed at 60% for nine minutes on one thread, and the run was stopped.
+The cells were then placed between their sources and their register, and the route stage reroutes the trunk and tap nets as Release 1.1's ECO passes do (LR-31); which of the two ended the stall was not isolated.
+
+Run 37: cells between sources and registers
+-------------------------------------------
+
+The detailed route reached 0 violations after its fifth iteration, with 3 and then 1 antenna violations mended by diodes.
+It was stopped before its repair passes, because the cone stage was changed before the run could be judged.
+
+Run 38: the new nets left open
+------------------------------
+
+That cone stage took a layout net for a new one wherever their values agreed in both modes, and added 572 cells.
+Release 1.1's repair passes in the ECO's tree ended at +0.063 ns of setup and +0.050 ns of hold, and sign-off's parasitics check then found the new nets open::
+
+    fail slow_1p08V_125C: 573 of 39009 loaded nets have no or partial parasitics (unrouted or open?):
+      u_core.u_hull_tracker.block_done, u_core.u_hull_tracker.marker_sent, eco_latency_1_net, ...
+
+The cone stage creates its nets in a session of its own, and the incremental global router in the route stage took no notice of them, although their pins were reconnected after ``global_route -start_incremental``, so the 574 new nets had no guides and no wires.
+The flow's extraction gave them no parasitics, and the slack above treated them as ideal wires.
+The route stage now makes each new net again after ``-start_incremental``, which the router does route (tried on one net first), and fails if any net is left without wires (LR-34).
+
+Run 39: equivalence
+-------------------
+
+With the new nets routed, the ECO read -0.84 ns of setup after the route stage, on the controller's new comparisons of the running totals with ``room_low`` and on the tracker's ``base``, and four repair passes brought it to +0.073 ns of setup and +0.050 ns of hold.
+Its sign-off run failed equivalence and the RTL check::
+
+    fail registers: 67 of 6065 registers' next states differ from the synthesised netlist:
+      u_core.u_packet_builder.reader.entry_left[9], ...
+    fail registers: 12 of 6308 registers' next states differ from the RTL:
+      u_core.u_rate_controller.first[0], ...
+
+The first are the packet reader's numbered registers, which the two syntheses number differently, so that equivalence paired each with another; the resynthesized netlist that sign-off reads now gives each register Release 1.1's name for the same output net, and a run of ``equiv`` alone on it left only the twelve ``first`` registers.
+Those are a fault of the copy itself: two functions whose values agree on 1,024 random words can still differ on rare inputs, here the comparisons of 14-bit totals, and the cone stage had taken layout nets for new ones on that evidence alone (LR-33).
+The cone stage now takes only the outputs of registers, macros and pads from the layout and copies every gate, and ``equiv`` alone passed on its output before the layout was rebuilt.
+The run was stopped after the RTL check; its other checks until then, the bench, crossings, placement, parasitics, antennas, electrical limits, slack, clocks, grid, frozen, coverage, macros, routing, power and the gate-level runs, had passed.

@@ -6,6 +6,7 @@ The core runs at 135 MHz.
 The die is the whole chip: 68 pads, 13 SRAMs and 38,614 standard cells after routing, with seal ring and fill.
 The outline is fixed: die 2,352 x 2,672 um (6,284,544 um2), core 1,632.00 x 1,946.70 um.
 Release 1.1 (below) gives SIGNOFF PASS in its release run, and the project's own checks pass with it, `clock-report` among them: the designed core clock distribution brings the core clock's skew to 0.41 ns against the specification's 0.70 ns, and the chip's power on the workload from 60.8 to 45.6 mW.
+Release 1.1 misses one requirement, the threshold latency; Release 1.2 meets it with a functional ECO on Release 1.1's routed layout, whose working build (run 40) is described under Release 1.2 and which has not been released yet.
 
 <img src="runs/routed.png" width="360" alt="routed die">
 
@@ -23,7 +24,7 @@ The figures come from sign-off run 35, the release run of Release 1.1 (commit `8
 | Core clock, `func`, slow corner | 135 MHz, no negative slack | setup met, worst slack +0.090 ns | run 35 |
 | Hold, both modes, slow to fast corner | no negative slack | met at every corner in both modes, worst slack +0.034 ns (`func`, fast corner) | run 35 |
 | Scan shift, `shift` | 25 MHz | setup and hold met (+2.74 and +0.052 ns at the slow and fast corners); every chain shifts | run 35, `scan-shift` |
-| Threshold valid after the end-of-precinct marker | at most 8 core cycles | 8 cycles (counted from the marker; see the design review, LR-12) | RTL assertion in every bench run |
+| Threshold valid after a precinct's last hull point reaches the lanes | at most 8 core cycles | Release 1.1: 8 from the end-of-precinct marker, 12 to 5,716 from the last hull point, missed (design review, LR-12); Release 1.2's ECO: at most 8 (8 after a last survivor, 7 after a null entry, a late `P_END` or a precinct without code-blocks) | own latency check on both RTL sets (`runs/latency_check.txt`); the ECO's RTL asserts the count in every bench run |
 | Hull compare-and-pop | one every two cycles | two cycles apart | RTL assertion in every bench run |
 | Placed cells | about 31,000 | 35,066 standard cells without the tree, hold and diode cells, 38,614 with them | run 35, `clock-report` |
 | Core utilization at RTL freeze | 53% | 53.1% placed; 54.0% on the final layout without tree, hold and diode cells (55.9% with them) | run 35, `clock-report` |
@@ -39,17 +40,21 @@ The figures come from sign-off run 35, the release run of Release 1.1 (commit `8
 
 ## What is open
 
-`signoff/pending` is empty: every sign-off check and every own check passes on Release 1.1.
-These targets of the clock work and these weaknesses stay open, with their figures from run 35.
+`signoff/pending` is empty: every sign-off check and every own check passes on Release 1.1, which misses one requirement that neither checks, the threshold latency (design review, LR-12).
+Release 1.2 meets it on a working build (run 40, below) and is not released yet, so the release bars stay open for it:
 
-- Hold at sign-off is +0.034 ns at the fast corner in `func`, against the aim of +0.05 ns; sign-off's bar, no negative slack, is met.
+- Release 1.2 has no release commit. Its working build took Release 1.1's database from run 35's build of the same inputs instead of one `make signoff` from a clean checkout, its sign-off figures are not recorded in `runs/signoff.csv`, and `signoff run signoff/gunnel_rc_eco.toml --release` has not run.
+- The hand-off is not regenerated: `doc/`'s pad table, scan map and power-grid results, and `runs/pad_loss.txt`, `runs/ir_*.png`, `runs/pad_drive.txt` and `runs/workload_activity.txt`, are still those of run 26 or 27, as their own text says; `runs/routed.png`, `runs/clock_tree.png`, `runs/clock_trunk.png`, `runs/power_targets.txt` and `runs/clock_power.rst` are Release 1.1's (run 35).
+
+These targets of Release 1.1's clock work belong to its frozen flow and stay open in both releases, with their figures from run 35:
+
 - The SRAM clocks lead the median core register by 0.60 to 0.98 ns at the slow corner, against a plan of 0.65 ns within 0.15 ns: six of the fourteen core-side SRAM clock pins lead by more than 0.80 ns, because the taps' delay stages below their feed points came after the feeds were chosen (design review, CR-5).
-- The core skew, 0.41 ns, meets the specification's 0.70 ns but not the aim of 0.40 ns.
 - The detailed route reads -0.63 ns of setup before the ECO, against the aim of about 0.3 ns from closing; the ECO's passes close it (`runs/clock.rst`).
-- The strict antenna deck (`make antenna-strict`) was not run on Release 1.1's GDS; on run 29's GDS it found no gate shape over a ratio of 220.
-- The hand-off material that `make handoff` regenerates (views' copies in `doc/`, the drop with each supply pad lost, the drop maps, the pad drive and the power grid's result tables) was not regenerated from run 35; `doc/`'s pad table, scan map and power-grid results, and `runs/pad_loss.txt`, `runs/ir_*.png`, `runs/pad_drive.txt` and `runs/workload_activity.txt`, are still those of run 26 or 27 as their own text says. `runs/routed.png`, `runs/clock_tree.png`, `runs/clock_trunk.png`, `runs/power_targets.txt` and `runs/clock_power.rst` are from run 35.
-- The threshold latency is 8 cycles from the end-of-precinct marker, and at least 12 from the precinct's last hull point, which the requirement names (design review, LR-12).
-- Three mutants survive and have no test yet: two registers of the packet builder that are never reset, and one condition of the packet reader stuck at 1.
+- Release 1.1's core skew, 0.41 ns, meets the specification's 0.70 ns but not the aim of 0.40 ns, and its hold, +0.034 ns at the fast corner in `func`, meets sign-off's bar but not the aim of +0.05 ns.
+
+These weaknesses are open in both releases:
+
+- Two mutants survive in both draws with no test, the packet builder's `of_wr_valid` without a reset and the packet reader's `phase == BODY` stuck at 1, and Release 1.1's draw has two more (`runs/verification.rst`).
 - Every rate-buffer bank and every lane is active during the workload that the power check simulates, but at low duty (`runs/workload_activity.txt`): each bank is enabled in 1.80 to 1.83% of core cycles, and the lanes accumulate in 0.46 to 1.95%. The power and drop figures are those of that workload.
 - Simultaneous switching on the I/O supplies has not been simulated.
 
