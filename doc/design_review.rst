@@ -378,13 +378,18 @@ The TR rows are that review's faults, and the LR rows after them are cases that 
    * - LR-33
      - The cone stage took a net of the layout for a new one wherever their signatures, their values on 1,024 random words, agreed. Random words do not tell apart two functions that differ only on rare inputs, such as comparisons of 14-bit values that differ only where the values are equal, and sign-off's equivalence and RTL checks found the next states of the controller's ``first[0]`` to ``first[11]`` different.
      - high
-     - Only the outputs of registers, macros and pads are taken from the layout, by name, or a copy of them behind buffers or delay cells; every gate of the new logic is copied. The copy is then equivalent by construction, and sign-off's equivalence passes on it. The ECO grew from 572 to 1,741 added cells.
-     - run 40; sign-off ``equiv`` and ``rtl``
+     - Only the outputs of registers, macros and pads are taken from the layout, by name, or a copy of them behind buffers or delay cells, and a gate of the new logic is copied unless the layout has a gate of the same function on the same inputs. The copy is then equivalent by construction, and sign-off's equivalence passes on it. The ECO grew from 572 added cells to 1,741, and to 1,330 with 411 gates of the layout shared.
+     - runs 40 and 41; sign-off ``equiv`` and ``rtl``
    * - LR-34
      - The nets that the cone stage creates in its own session were skipped by the incremental global router, which reconnecting their pins does not wake, so 574 nets stayed without wires through the repair passes. Their extraction took them as ideal wires (setup +0.063 ns), and sign-off's parasitics check found 573 of them open.
      - high
      - The route stage makes each new net again after ``global_route -start_incremental``, which the router does see, and fails when any net with two pins or more is left without wires.
-     - runs 39 and 40; sign-off ``parasitics``
+     - runs 39 to 41; sign-off ``parasitics``
+   * - LR-35
+     - With 1,741 new cells legalized into the free sites nearest their ideal places, the detailed router of the ECO's route stage still had 6,127 violations after its second iteration and 35 minutes (run 40), against 507 with 572 cells (run 39).
+     - medium
+     - The cone stage shares the layout's equal gates (1,330 new cells), and the place stage keeps a free site on each side of every new cell.
+     - run 41
 
 The cases that were worked and found clean, each with what covers it:
 

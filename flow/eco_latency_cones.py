@@ -347,6 +347,7 @@ class Editor:
         self.layout = layout
         self.new = new
         self.count = 0
+        self.shared = 0
         self.added = []
         self.touched = set()
         self.layout_names = by_identity(layout)
@@ -355,6 +356,34 @@ class Editor:
             if net.startswith("clkbuf_leaf_"):
                 self.by_signature.setdefault(layout.both(net), []).append(net)
         self.built = {}
+        self.new_nets = set()
+        self.root = {}
+        for net, (name, pin) in layout.driver.items():
+            self.root[net] = net
+        for net in list(layout.driver):
+            seen = []
+            current = net
+            while current in layout.driver and current not in seen:
+                seen.append(current)
+                name, pin = layout.driver[current]
+                master, pins = layout.instances[name]
+                if master.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and pins.get("A") is not None:
+                    current = pins["A"]
+                else:
+                    break
+            self.root[net] = current
+        # each net's root behind buffers and delay cells, and every gate of the layout by its function
+        # and the roots of its inputs
+        self.gates = {}
+        for name, (master, pins) in layout.instances.items():
+            cell = layout.cells.get(master)
+            if cell is None or cell.sequential or master.startswith(("sg13g2_buf_", "sg13g2_dlygate")) or len(cell.outputs) != 1:
+                continue
+            output = pins.get(next(iter(cell.outputs)))
+            if output is None:
+                continue
+            key = (re.sub(r"_\d+$", "", master), tuple((input, self.root.get(pins.get(input), pins.get(input))) for input in cell.inputs))
+            self.gates.setdefault(key, output)
 
     def location(self, name):
         return self.odb_inst(name).getLocation()
@@ -442,8 +471,10 @@ class Editor:
 
     def source(self, net, near):
         # A register's, macro's or pad's output is the same register's net in the layout, or a buffered
-        # copy of it; every gate of the new logic is copied. A layout net that only computes the same
-        # function is never taken, because equal signatures do not prove that two functions are equal.
+        # copy of it. A gate of the new logic is copied unless the layout has a gate of the same function
+        # on the same inputs, whose output is then taken. A layout net that only computes the same
+        # function by other gates is never taken, because equal signatures do not prove two functions
+        # equal.
         if net in self.built:
             return self.built[net]
         if net in self.new.inputs:
@@ -461,19 +492,26 @@ class Editor:
             if root is None:
                 raise SystemExit(f"{layout_name}/{pin} is not connected in the layout")
             return self.odb_net(self.nearest_copy(root, near))
+        sources = {input: self.source(pins[input], near) for input in cell.inputs if pins.get(input) is not None}
+        # a gate of the layout with the same function on the same inputs already makes this net
+        if len(cell.outputs) == 1 and all(source.getName() not in self.new_nets for source in sources.values()):
+            key = (re.sub(r"_\d+$", "", master), tuple((input, self.root.get(plain(sources[input].getName()), plain(sources[input].getName())) if input in sources else None) for input in cell.inputs))
+            found = self.gates.get(key)
+            if found is not None:
+                self.built[net] = self.odb_net(found)
+                self.shared += 1
+                return self.built[net]
         inst = odb.dbInst_create(self.block, self.database.findMaster(master), self.name())
         inst.setLocation(int(near[0]), int(near[1]))
         inst.setPlacementStatus("PLACED")
         self.added.append(inst.getName())
         output = odb.dbNet_create(self.block, f"{inst.getName()}_net")
         self.built[net] = output
+        self.new_nets.add(output.getName())
         inst.findITerm(pin).connect(output)
         self.touched.add(output.getName())
         places = [near]
-        for input in cell.inputs:
-            if pins.get(input) is None:
-                continue
-            source = self.source(pins[input], near)
+        for input, source in sources.items():
             inst.findITerm(input).connect(source)
             self.touched.add(source.getName())
             driver = source.getFirstOutput()
@@ -652,7 +690,7 @@ def main():
     report["added_cells"] = editor.added
     report["removed_cells"] = [name for name, _ in removed] + report["removed_registers"]
     report["touched_nets"] = sorted(net for net in editor.touched if block.findNet(net) is not None)
-    print(f"cones: {len(editor.added)} cells added, {len(removed)} cells removed, {len(report['touched_nets'])} nets touched")
+    print(f"cones: {len(editor.added)} cells added, {editor.shared} gates of the layout shared, {len(removed)} cells removed, {len(report['touched_nets'])} nets touched")
 
     os.makedirs(args.report, exist_ok=True)
     with open(os.path.join(args.report, "report.json"), "w") as handle:

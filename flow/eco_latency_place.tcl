@@ -17,6 +17,9 @@ close $channel
 # sites around their fan-in and fan-out
 remove_fillers
 set locked {}
+
+# a site of room each side of the new cells, so that their pins do not crowd where many land together
+set_placement_padding -instances [get_cells [dict keys $added]] -left 1 -right 1
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added [$inst getName]]} {
         $inst setPlacementStatus LOCKED

@@ -64,3 +64,10 @@ The first are the packet reader's numbered registers, which the two syntheses nu
 Those are a fault of the copy itself: two functions whose values agree on 1,024 random words can still differ on rare inputs, here the comparisons of 14-bit totals, and the cone stage had taken layout nets for new ones on that evidence alone (LR-33).
 The cone stage now takes only the outputs of registers, macros and pads from the layout and copies every gate, and ``equiv`` alone passed on its output before the layout was rebuilt.
 The run was stopped after the RTL check; its other checks until then, the bench, crossings, placement, parasitics, antennas, electrical limits, slack, clocks, grid, frozen, coverage, macros, routing, power and the gate-level runs, had passed.
+
+Run 40: the whole cones copied
+------------------------------
+
+The cone stage that copies every gate added 1,741 cells and removed 1,388, and ``equiv`` alone passed on its output in 17 seconds.
+Legalized into the free sites nearest their ideal places, the new cells left the detailed router with 6,127 violations after its second iteration, 35 minutes into the route stage, and the run was stopped (LR-35).
+Sharing the layout's gates of the same function on the same inputs took the copy to 1,330 cells with 411 gates shared and 1,142 removed, with ``equiv`` alone passing again, and the place stage now keeps a site free on each side of every new cell.

@@ -24,7 +24,7 @@ The figures come from sign-off run 35, the release run of Release 1.1 (commit `8
 | Core clock, `func`, slow corner | 135 MHz, no negative slack | setup met, worst slack +0.090 ns | run 35 |
 | Hold, both modes, slow to fast corner | no negative slack | met at every corner in both modes, worst slack +0.034 ns (`func`, fast corner) | run 35 |
 | Scan shift, `shift` | 25 MHz | setup and hold met (+2.74 and +0.052 ns at the slow and fast corners); every chain shifts | run 35, `scan-shift` |
-| Threshold valid after a precinct's last hull point reaches the lanes | at most 8 core cycles | Release 1.1: 8 from the end-of-precinct marker, 12 to 5,716 from the last hull point, missed (design review, LR-12); Release 1.2's ECO: at most 8 (8 after a last survivor, 7 after a null entry, a late `P_END` or a precinct without code-blocks) | own latency check on both RTL sets (`runs/latency_check.txt`); the ECO's RTL asserts the count in every bench run |
+| Threshold valid after a precinct's last hull point reaches the lanes | at most 8 core cycles | Release 1.1: 8 from the end-of-precinct marker, but 24 in the workload and up to 5,716 in the cases from the last hull point, missed (design review, LR-12); Release 1.2's ECO: at most 8 (8 after a last survivor, 7 after a null entry, a late `P_END` or a precinct without code-blocks) | own latency check on both RTL sets (`runs/latency_check.txt`); the ECO's RTL asserts the count in every bench run |
 | Hull compare-and-pop | one every two cycles | two cycles apart | RTL assertion in every bench run |
 | Placed cells | about 31,000 | 35,066 standard cells without the tree, hold and diode cells, 38,614 with them | run 35, `clock-report` |
 | Core utilization at RTL freeze | 53% | 53.1% placed; 54.0% on the final layout without tree, hold and diode cells (55.9% with them) | run 35, `clock-report` |
@@ -57,6 +57,23 @@ These weaknesses are open in both releases:
 - Two mutants survive in both draws with no test, the packet builder's `of_wr_valid` without a reset and the packet reader's `phase == BODY` stuck at 1, and Release 1.1's draw has two more (`runs/verification.rst`).
 - Every rate-buffer bank and every lane is active during the workload that the power check simulates, but at low duty (`runs/workload_activity.txt`): each bank is enabled in 1.80 to 1.83% of core cycles, and the lanes accumulate in 0.46 to 1.95%. The power and drop figures are those of that workload.
 - Simultaneous switching on the I/O supplies has not been simulated.
+
+## Release 1.2
+
+Release 1.2 is Release 1.1's chip with the threshold-latency ECO, and it has not been released yet.
+The hull tracker sends the end-of-precinct marker a cycle after the precinct's last survivor, reads the levels of the rest of that walk as 0 so that new thresholds cannot add a survivor, and hands the bank over behind a flag of its own; the rate controller compares the lanes' running totals in the snapshot cycle, a stage earlier (the specification's end-of-precinct and threshold-latency sections, design review TR-1 to TR-3).
+The change is a patch in `eco/threshold_latency/`, applied by make to copies of Release 1.1's RTL and bench, so that `make` still builds Release 1.1 and `signoff/gunnel_rc.toml` still signs it off.
+The ECO runs on Release 1.1's final database: the patched RTL through Release 1.1's synthesis script, the changed registers' cones copied into the routed layout and the dead gates removed (`flow/eco_latency_cones.py`), the new cells placed around the held ones, the changed nets routed, and Release 1.1's repair, final, GDS and view scripts in the ECO's own build tree (`make eco`).
+Its sign-off configuration, `signoff/gunnel_rc_eco.toml`, takes the locked limits, the patched RTL and bench and the resynthesized netlist, and its `[frozen]` table keeps ports, pins, pin order, outline, placement and clock tree apart from the cells that `scripts/eco_except.py` lists from the ECO's build.
+
+The cone stage finds the 36 register and clock-gate inputs that the patch changes, adds the two registers `block_done` and `marker_sent` to the core tree and a scan chain, and removes the lanes' snapshot flag (`runs/eco_latency.rst`).
+Its working builds found four faults of the ECO's own flow, now mended (design review, LR-32 to LR-35): numbered registers that the two syntheses name differently, new nets that the incremental router never saw, a copy that took layout nets for new ones on random-word evidence alone, which equivalence caught, and a route that crowded 1,741 new cells.
+Run 39, the last build that reached sign-off, had SIGNOFF FAIL on equivalence and the RTL check for that copy, with setup at +0.073 ns, hold at +0.050 ns and every other check run until then passing.
+Run 41 builds the mended ECO (1,330 cells added, 411 of the layout's gates shared, 1,142 removed); its sign-off and own checks are not yet made, so Release 1.2 has no figures of its own here.
+
+The threshold latency of the patched RTL, from the own latency check (`make latency-check`, `runs/latency_check.txt`) on the bench's workload and case runs and a case of precincts without code-blocks, is at most 8 cycles: 8 after a last survivor, 7 after a null entry, a late `P_END` or a precinct without code-blocks.
+On Release 1.1's RTL the same check reads 24 in the workload and up to 5,716 in the cases, where the marker waits for the truncation scan (`make latency-check-release-1.1`).
+The patched RTL passes the locked bench and its cases unchanged, and the ECO configuration's draw catches 29 of 30 mutants and 19 of 20 in control logic; its two survivors are Release 1.1's (`runs/verification.rst`).
 
 ## Release 1.1
 
@@ -113,7 +130,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests, `signoff run signoff/gunnel_rc.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check on the placed database, the pad order check, and `signoff run --early` on the placed database.
+It runs the reference model's tests, `signoff run signoff/gunnel_rc.toml --only lock,design,bench,coverage,mutants`, the ECO's `signoff run signoff/gunnel_rc_eco.toml --only lock,design,bench,mutants` on the patched RTL, the flow through placement, the floorplan and scan check on the placed database, the pad order check, and `signoff run --early` on the placed database.
+It needs `patch`, which `.ci/run` installs from Debian's packages where it is missing.
 
 | Command | Result |
 |---|---|
@@ -125,9 +143,14 @@ It runs the reference model's tests, `signoff run signoff/gunnel_rc.toml --only 
 | `make eco` | post-route repair in five passes of one corner each, each on the extraction of its input and keeping every routed wire that it does not change but the trunk's, with antenna diodes and fill: repair at the slow corner, hold repair at the fast corner, sizing at the slow corner, delay cells at the fast corner only where slow setup has room, and a last sizing pass that also buffers slow one-size stages; each database is extracted and judged in a session of its own, scaled as sign-off scales it |
 | `make final gds` | the final database, netlists and DEF, and the GDS with the kit's cell layouts, seal ring and metal and active fill |
 | `make views` | hand-off views in `build/views/`: abstract LEF, Liberty and SPEF for each corner, netlist, SDC for both modes |
-| `make signoff` | all of the above, the whole `signoff run`, and the own checks (`scan-shift`, `reset-x`, `clock-report`, `power-targets`, `pad-order`); 190 minutes on eight threads from an empty build in run 29, 107 of them the sign-off run and most of that its DRC; run 35 built synthesis to the detailed route in 32 minutes and the ECO to the views in 39, and its release run took 20 (Release 1.1, above) |
+| `make signoff-release-1.1` | Release 1.1's build, its whole `signoff run signoff/gunnel_rc.toml`, and its own checks (`scan-shift`, `reset-x`, `clock-report`, `power-targets`, `pad-order`); 190 minutes on eight threads from an empty build in run 29, 107 of them the sign-off run and most of that its DRC; run 35 built synthesis to the detailed route in 32 minutes and the ECO to the views in 39, and its release run took 20 (Release 1.1, above) |
+| `make eco` | the threshold-latency ECO on Release 1.1's final database, in `build/eco_latency/`: the patched sources (`eco-sources`), their synthesis by Release 1.1's script (`eco-synth`), the cone, place and route stages (`eco-cones`, `eco-place`, `eco-route`), Release 1.1's repair passes (`eco-repair`), and its final database, GDS and views (`eco-final`, `eco-gds`, `eco-views`); about 70 minutes on eight threads |
+| `make signoff-eco` | the ECO, its whole `signoff run signoff/gunnel_rc_eco.toml`, and its own checks (`eco-scan-shift`, `eco-reset-x`, `eco-clock-report`, `eco-power-targets`, `pad-order`, `latency-check`) |
+| `make signoff` | `signoff-eco` and `signoff-release-1.1` side by side on one build; not yet run in one piece |
+| `make eco-except` | the `[frozen]` table of the ECO's configuration (`signoff/gunnel_rc_eco.frozen.toml`), from the ECO's build |
+| `make latency-check` | the threshold latency of every precinct in the bench's workload and case runs and in the case `no_code_blocks`, counted by a probe bound into the bench, on the patched RTL (`runs/latency_check.txt`); `make latency-check-release-1.1` runs it on Release 1.1's RTL, where it fails |
 | `make handoff RUN=...` | the views, the pad table and scan map in `doc/`, the drop with each supply pad lost (`runs/pad_loss.txt`), the drop maps and their worst places (`runs/ir_vdd.png`, `runs/ir_vss.png`, `runs/ir_places.txt`), the output pads' drive (`runs/pad_drive.txt`) and the power grid's result tables (`doc/power_grid_results.rst`), from the final database and sign-off run |
-| `make antenna-strict` | the kit's antenna deck with diodes counted only on a gate's own net, on the final GDS (`runs/antenna_strict.txt`); over twenty minutes |
+| `make antenna-strict` | the kit's antenna deck with diodes counted only on a gate's own net, on the final GDS, the ECO's with `FINAL=build/eco_latency/build/final` (`runs/antenna_strict.txt`); over twenty minutes |
 | `make check` | the floorplan and scan targets on the placed database |
 | `make pad-order` | the pad table held to the coder's and the serializer's pin orders and to the floorplan order |
 | `make image` | `runs/placed.png`, `runs/routed.png`, the core clock tree (`runs/clock_tree.png`) and its trunk and taps (`runs/clock_trunk.png`) |
@@ -145,10 +168,11 @@ The pin order is in the specification's floorplan section and in `flow/pads.tcl`
 | `rtl/` | SystemVerilog, one module per file; `gunnel_rc` is the pad top |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference model and the case generator |
-| `tests/cases/` | stimulus and expected frames, generated by `model/make_cases.py` |
+| `tests/cases/` | stimulus and expected frames, generated by `model/make_cases.py`; `no_code_blocks` serves the own latency check only |
+| `eco/` | the threshold-latency ECO's patch to Release 1.1's RTL |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage |
 | `scripts/` | the floorplan check, the layout picture and the own sign-off checks |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of Release 1.1 and of the ECO, their shared settings, the ECO's generated `[frozen]` table, the locked limits and the pending list |
 | `doc/` | specification, interface description, integration notes, power grid, design review, and the generated pad table and scan map |
 | `runs/` | the table of runs, their records, report excerpts and pictures |
