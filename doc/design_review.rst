@@ -390,6 +390,11 @@ The TR rows are that review's faults, and the LR rows after them are cases that 
      - medium
      - The cone stage shares the layout's equal gates (1,330 new cells), and the place stage keeps a free site on each side of every new cell.
      - run 41
+   * - LR-36
+     - The two new registers' reset is the core reset behind the test bypass, which the cone stage built again from the reset synchronizer's own output, so that net gained loads in the tracker and was routed again; its new route left 27 shorts with the Metal4 straps beside the synchronizer after ten iterations and three antenna rounds (run 41).
+     - high
+     - A new net that also reaches an unchanged register input takes that input's net in the layout, and a register's output is taken from the end of its buffer tree, where a net has room for a load, before its own net.
+     - run 42
 
 The cases that were worked and found clean, each with what covers it:
 

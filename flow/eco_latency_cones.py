@@ -14,11 +14,8 @@ WIDTH = 1024
 MASK = (1 << WIDTH) - 1
 PREFIX = "eco_latency_"
 
-# a leaf buffer of the core tree drives at most eight registers, the kit's fanout limit
+# the end net of a buffer tree drives at most eight loads, the kit's fanout limit
 LEAF_LOADS = 8
-
-# a copy of a register's net with this many loads is taken only where no other copy serves
-CROWDED = 16
 
 LIBERTY_TOKEN = re.compile(r'(\w+)\s*\(([^()]*)\)\s*\{|\}|(\w+)\s*:\s*("[^"]*"|[^;\n]*?)\s*;')
 AUTO_NAME = re.compile(r"^_\d+_$")
@@ -356,6 +353,7 @@ class Editor:
             if net.startswith("clkbuf_leaf_"):
                 self.by_signature.setdefault(layout.both(net), []).append(net)
         self.built = {}
+        self.changed = set()
         self.new_nets = set()
         self.root = {}
         for net, (name, pin) in layout.driver.items():
@@ -403,15 +401,39 @@ class Editor:
                     found.append(pins["X"])
         return found
 
+    def register_input(self, net, near):
+        # a new net that also reaches an unchanged input of a register is that input's net in the layout,
+        # such as a reset behind the test bypass, which is then not built again
+        best = None
+        for name, pin in self.new.loads.get(net, []):
+            master = self.new.instances[name][0]
+            if not master.startswith("sg13g2_dfr"):
+                continue
+            layout_name = self.layout_names.get(self.new.identity(name))
+            if layout_name is None or (layout_name, pin) in self.changed:
+                continue
+            layout_net = self.layout.instances[layout_name][1].get(pin)
+            if layout_net is None:
+                continue
+            distance = math.dist(self.location(layout_name), near)
+            if best is None or distance < best[0]:
+                best = (distance, layout_net)
+        return self.odb_net(best[1]) if best else None
+
     def nearest_copy(self, root, near):
+        # a net at the end of a buffer tree with room for one more load, so that the new cells leave the
+        # tree's upper nets alone (a reset register's own net, rerouted to the tracker, shorted to the
+        # Metal4 straps beside it in run 41)
         best = None
         for net in self.copies(root):
             driver = self.layout.driver.get(net)
             delayed = driver is not None and self.layout.instances[driver[0]][0].startswith("sg13g2_dlygate")
-            crowded = len(self.layout.loads.get(net, [])) >= CROWDED
+            loads = self.layout.loads.get(net, [])
+            inner = any(self.layout.instances[name][0].startswith(("sg13g2_buf_", "sg13g2_dlygate")) for name, _ in loads)
+            crowded = len(loads) >= LEAF_LOADS
             where = self.net_location(net)
             distance = math.dist(where, near) if where and near else 0
-            key = (delayed, crowded, distance)
+            key = (delayed, inner, crowded, distance)
             if best is None or key < best[0]:
                 best = (key, net)
         return best[1]
@@ -484,6 +506,9 @@ class Editor:
         driver, pin = self.new.driver[net]
         master, pins = self.new.instances[driver]
         cell = self.new.cells.get(master)
+        shared = self.register_input(net, near)
+        if shared is not None:
+            return shared
         if cell is None or cell.sequential:
             layout_name = self.layout_names.get(self.new.identity(driver))
             if layout_name is None:
@@ -621,6 +646,7 @@ def main():
         print(f"cones: removed register {identity}")
 
     editor = Editor(database, block, layout, new)
+    editor.changed = {(name, pin) for name, pin, _ in changed}
     report = {"changed": [f"{name}/{pin}" for name, pin, _ in changed], "added_registers": [], "removed_registers": []}
 
     # new registers, as the layout's scan flip-flop, beside the changed registers of their own unit, on

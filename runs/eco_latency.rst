@@ -1,7 +1,7 @@
 Threshold-latency ECO
 =====================
 
-Runs 36 to 40 built the threshold-latency ECO of the specification's threshold-latency section on Release 1.1's routed database, with the stage scripts ``flow/eco_latency_*`` and Release 1.1's repair, final, GDS and view scripts run unchanged in the ECO's build tree.
+Runs 36 to 42 built the threshold-latency ECO of the specification's threshold-latency section on Release 1.1's routed database, with the stage scripts ``flow/eco_latency_*`` and Release 1.1's repair, final, GDS and view scripts run unchanged in the ECO's build tree.
 Their start database is Release 1.1's final database from run 35's build, whose inputs are the current commit's, and every figure below is the flow's own extraction of the stage named unless it says sign-off.
 
 The cone stage
@@ -19,7 +19,8 @@ The 36 inputs are the tracker's ``base`` (9), ``level_value`` (4), two state bit
 Release 1.1's synthesis names 24 of the packet reader's registers only by their output net, and the new synthesis names two of them by instance; matched by instance name alone they made the whole reader look changed, so a register is matched by its name or its output net's.
 The tx data pads first differed too, through the scan multiplexer ahead of them, until the test inputs were held low (design review, LR-32).
 
-Each changed input gets the new netlist's whole fan-in cone down to registers, macros and pads, whose outputs are taken from the same register of the layout or a copy of it behind buffers, whichever is nearest.
+Each changed input gets the new netlist's fan-in cone down to registers, macros and pads, whose outputs are taken from the same register of the layout, at the nearest end of its buffer tree with room for a load.
+A gate of the cone is taken from the layout where a gate of the same function has the same inputs, and a net that also reaches an unchanged register input is that input's net; every other gate is copied (runs 40 to 42).
 The two new registers go on the nearest leaf of the core tree with room (``clkbuf_leaf_1221``, 6 loads before) and into the chain ahead of ``precinct_pnum[0]``, and the lanes' snapshot flag leaves its chain, which is joined around it.
 Cells that then drive nothing are removed, with their antenna diodes.
 
@@ -71,3 +72,16 @@ Run 40: the whole cones copied
 The cone stage that copies every gate added 1,741 cells and removed 1,388, and ``equiv`` alone passed on its output in 17 seconds.
 Legalized into the free sites nearest their ideal places, the new cells left the detailed router with 6,127 violations after its second iteration, 35 minutes into the route stage, and the run was stopped (LR-35).
 Sharing the layout's gates of the same function on the same inputs took the copy to 1,330 cells with 411 gates shared and 1,142 removed, with ``equiv`` alone passing again, and the place stage now keeps a site free on each side of every new cell.
+
+Run 41: equal gates shared, new cells padded
+--------------------------------------------
+
+The route stage's first iteration left 3,278 violations and its tenth 9, and after three antenna rounds with their routes 27 remained, all shorts on Metal4::
+
+    violation type: Short
+      srcs: net:u_core.u_clock_reset.core_reset_sync.second net:VSS
+      bbox = (1519.1000, 1852.4750) - (1519.3000, 1859.9050) on Layer Metal4
+
+The new registers' reset is the core reset behind the test bypass, and the cone stage had built that bypass again from the reset synchronizer's output, whose net was then routed again to the tracker and met the straps beside the synchronizer (LR-36).
+A new net that also reaches an unchanged register input now takes that input's net in the layout, and register outputs are taken from the end of their buffer trees, which left the synchronizer's net untouched (1,312 cells added, 406 gates shared, 1,139 removed, ``equiv`` alone passing).
+The run was stopped in its route stage.

@@ -73,3 +73,24 @@ Run  Change                                                  Stage    func (ns) 
 Run 30's figures are from the global route's estimate, and run 32's and 33's from the flow's own extraction of the detailed route and of the ECO's first pass.
 Run 34's figures are those of the ECO's first pass, whose second pass stopped with DRT-0206, as run 33's did, and run 35's are sign-off's.
 
+
+Threshold-latency ECO runs
+--------------------------
+
+Runs 36 to 42 built the threshold-latency ECO on Release 1.1's final database (``eco_latency.rst``).
+Setup is the worst slack in ``func`` at the slow corner and hold the worst of both modes at the fast corner, from the flow's own extraction of the stage named; cells are those that the cone stage adds and removes.
+
+===  ================================================  ========  ==========  ==========  ===========  =============
+Run  Change                                            Stage     func (ns)   Hold (ns)   Cells added  Cells removed
+===  ================================================  ========  ==========  ==========  ===========  =============
+36   cone copy, new cells at their registers; stopped  route     --          --          572          485
+37   cells between sources and registers; stopped      route     --          --          572          485
+38   nets compared in both modes; new nets unrouted    signoff   +0.063      +0.050      572          444
+39   new nets routed; equivalence failed               signoff   +0.073      +0.050      572          444
+40   every gate copied; stopped                        route     --          --          1,741        1,388
+41   equal gates shared, new cells padded; 27 shorts   route     --          --          1,330        1,142
+42   registers' unchanged inputs reused                route     --          --          1,312        1,139
+===  ================================================  ========  ==========  ==========  ===========  =============
+
+Run 38's slack treated its 574 unrouted nets as ideal wires.
+Runs 38 and 39 reached sign-off and failed it: parasitics in run 38, equivalence and the RTL check in run 39.
