@@ -345,6 +345,7 @@ class Editor:
         self.new = new
         self.count = 0
         self.shared = 0
+        self.named = 0
         self.added = []
         self.touched = set()
         self.layout_names = by_identity(layout)
@@ -509,6 +510,12 @@ class Editor:
         shared = self.register_input(net, near)
         if shared is not None:
             return shared
+        # a net that keeps its RTL name in both netlists, and the same values, is taken as it is; equal
+        # values alone do not prove equal functions, but the name does name the same signal, and
+        # sign-off's equivalence proves the result
+        if not AUTO_NAME.match(net) and net in self.layout.driver and self.layout.both(net) == self.new.both(net):
+            self.named += 1
+            return self.odb_net(net)
         if cell is None or cell.sequential:
             layout_name = self.layout_names.get(self.new.identity(driver))
             if layout_name is None:
@@ -716,7 +723,7 @@ def main():
     report["added_cells"] = editor.added
     report["removed_cells"] = [name for name, _ in removed] + report["removed_registers"]
     report["touched_nets"] = sorted(net for net in editor.touched if block.findNet(net) is not None)
-    print(f"cones: {len(editor.added)} cells added, {editor.shared} gates of the layout shared, {len(removed)} cells removed, {len(report['touched_nets'])} nets touched")
+    print(f"cones: {len(editor.added)} cells added, {editor.shared} gates of the layout shared, {editor.named} named nets taken, {len(removed)} cells removed, {len(report['touched_nets'])} nets touched")
 
     os.makedirs(args.report, exist_ok=True)
     with open(os.path.join(args.report, "report.json"), "w") as handle:

@@ -1,7 +1,7 @@
 Threshold-latency ECO
 =====================
 
-Runs 36 to 42 built the threshold-latency ECO of the specification's threshold-latency section on Release 1.1's routed database, with the stage scripts ``flow/eco_latency_*`` and Release 1.1's repair, final, GDS and view scripts run unchanged in the ECO's build tree.
+Runs 36 to 43 built the threshold-latency ECO of the specification's threshold-latency section on Release 1.1's routed database, with the stage scripts ``flow/eco_latency_*`` and Release 1.1's repair, final, GDS and view scripts run unchanged in the ECO's build tree.
 Their start database is Release 1.1's final database from run 35's build, whose inputs are the current commit's, and every figure below is the flow's own extraction of the stage named unless it says sign-off.
 
 The cone stage
@@ -20,7 +20,7 @@ Release 1.1's synthesis names 24 of the packet reader's registers only by their 
 The tx data pads first differed too, through the scan multiplexer ahead of them, until the test inputs were held low (design review, LR-32).
 
 Each changed input gets the new netlist's fan-in cone down to registers, macros and pads, whose outputs are taken from the same register of the layout, at the nearest end of its buffer tree with room for a load.
-A gate of the cone is taken from the layout where a gate of the same function has the same inputs, and a net that also reaches an unchanged register input is that input's net; every other gate is copied (runs 40 to 42).
+A gate of the cone is taken from the layout where a gate of the same function has the same inputs, a net that also reaches an unchanged register input is that input's net, and a net that keeps its RTL name in both netlists with the same values is taken as it is; every other gate is copied (runs 40 to 43).
 The two new registers go on the nearest leaf of the core tree with room (``clkbuf_leaf_1221``, 6 loads before) and into the chain ahead of ``precinct_pnum[0]``, and the lanes' snapshot flag leaves its chain, which is joined around it.
 Cells that then drive nothing are removed, with their antenna diodes.
 
@@ -85,3 +85,21 @@ The route stage's first iteration left 3,278 violations and its tenth 9, and aft
 The new registers' reset is the core reset behind the test bypass, and the cone stage had built that bypass again from the reset synchronizer's output, whose net was then routed again to the tracker and met the straps beside the synchronizer (LR-36).
 A new net that also reaches an unchanged register input now takes that input's net in the layout, and register outputs are taken from the end of their buffer trees, which left the synchronizer's net untouched (1,312 cells added, 406 gates shared, 1,139 removed, ``equiv`` alone passing).
 The run was stopped in its route stage.
+
+Run 42: registers' unchanged inputs reused
+------------------------------------------
+
+The route stage ended after ten iterations with 6 violations, five shorts and one spacing miss on Metal2 between a new net and an old one near (1852.7, 1744.9) um, and its extraction read -2.85 ns of setup::
+
+    u_core.u_hull_tracker.level_value[1]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    8.98   11.83   -2.85 (VIOLATED)
+    u_core.u_hull_tracker.base[8]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)    9.29   10.26   -0.96 (VIOLATED)
+
+The level registers now take ``block_done ? 0 : probe_level``, and the cone stage had copied the lanes' whole probe-level logic, twelve comparisons of ``probe_slope`` with the thresholds, in smallest cells behind an ``sg13g2_inv_1`` with 30 loads.
+Runs 38 and 39 had taken the level net from the layout by its values alone.
+A net that keeps its RTL name in both netlists, ``u_core.probe_level[1]`` for one, with the same values in both modes, is now taken as it is, since the name names the same signal and equivalence proves the result; with it the cone stage adds 903 cells, takes 56 named nets, shares 12 gates and removes 666, and ``equiv`` alone passes on its output.
+The run was stopped in its first repair pass.
+
+Run 43: named nets taken
+------------------------
+
+The same chain with named nets taken (LR-33).
