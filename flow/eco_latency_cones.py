@@ -495,9 +495,8 @@ class Editor:
     def source(self, net, near):
         # A register's, macro's or pad's output is the same register's net in the layout, or a buffered
         # copy of it. A gate of the new logic is copied unless the layout has a gate of the same function
-        # on the same inputs, whose output is then taken. A layout net that only computes the same
-        # function by other gates is never taken, because equal signatures do not prove two functions
-        # equal.
+        # on the same inputs, whose output is then taken. An unnamed layout net with the same values is
+        # never taken, because equal values on random words do not prove two functions equal (run 39).
         if net in self.built:
             return self.built[net]
         if net in self.new.inputs:
