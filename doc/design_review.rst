@@ -378,8 +378,8 @@ The TR rows are that review's faults, and the LR rows after them are cases that 
    * - LR-33
      - The cone stage took a net of the layout for a new one wherever their signatures, their values on 1,024 random words, agreed. Random words do not tell apart two functions that differ only on rare inputs, such as comparisons of 14-bit values that differ only where the values are equal, and sign-off's equivalence and RTL checks found the next states of the controller's ``first[0]`` to ``first[11]`` different.
      - high
-     - Only the outputs of registers, macros and pads are taken from the layout, by name, or a copy of them behind buffers or delay cells, and a gate of the new logic is copied unless the layout has a gate of the same function on the same inputs. Copied whole, the ECO grew from 572 added cells to 1,741, and to 1,330 with the equal gates shared, and it copied the lanes' whole probe-level logic into the tracker's level register, at -2.85 ns of setup (run 42). A net that keeps its RTL name in both netlists, with the same values, is now taken as it is (56 nets, 903 cells added); the name names the same signal, and sign-off's equivalence, which passes on the cone stage's output, proves the result.
-     - runs 40 to 43; sign-off ``equiv`` and ``rtl``
+     - Only the outputs of registers, macros and pads are taken from the layout, by name, or a copy of them behind buffers or delay cells, and a gate of the new logic is copied unless the layout has a gate of the same function on the same inputs. Copied whole, the ECO grew from 572 added cells to 1,741, and to 1,330 with the equal gates shared, and it copied the lanes' whole probe-level logic into the tracker's level register, at -2.85 ns of setup (run 42). A net that keeps its RTL name in both netlists, with the same values, is now taken at the end of its buffer tree nearest the new cells (56 nets, 903 cells added); the name names the same signal, and sign-off's equivalence, which passes on the cone stage's output, proves the result. Taken at its driver, the scan's ``done_ready`` carried the new cells' wire on its own path, at -0.88 ns (run 43).
+     - runs 40 to 44; sign-off ``equiv`` and ``rtl``
    * - LR-34
      - The nets that the cone stage creates in its own session were skipped by the incremental global router, which reconnecting their pins does not wake, so 574 nets stayed without wires through the repair passes. Their extraction took them as ideal wires (setup +0.063 ns), and sign-off's parasitics check found 573 of them open.
      - high

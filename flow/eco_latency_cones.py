@@ -509,12 +509,14 @@ class Editor:
         shared = self.register_input(net, near)
         if shared is not None:
             return shared
-        # a net that keeps its RTL name in both netlists, and the same values, is taken as it is; equal
-        # values alone do not prove equal functions, but the name does name the same signal, and
-        # sign-off's equivalence proves the result
+        # a net that keeps its RTL name in both netlists, and the same values, is taken, at the end of
+        # its buffer tree nearest the new cells so that their wire loads no path of its own (the
+        # truncation scan's done_ready, taken at its driver, lost 0.9 ns in run 43); equal values alone
+        # do not prove equal functions, but the name does name the same signal, and sign-off's
+        # equivalence proves the result
         if not AUTO_NAME.match(net) and net in self.layout.driver and self.layout.both(net) == self.new.both(net):
             self.named += 1
-            return self.odb_net(net)
+            return self.odb_net(self.nearest_copy(net, near))
         if cell is None or cell.sequential:
             layout_name = self.layout_names.get(self.new.identity(driver))
             if layout_name is None:

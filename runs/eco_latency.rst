@@ -1,7 +1,7 @@
 Threshold-latency ECO
 =====================
 
-Runs 36 to 43 built the threshold-latency ECO of the specification's threshold-latency section on Release 1.1's routed database, with the stage scripts ``flow/eco_latency_*`` and Release 1.1's repair, final, GDS and view scripts run unchanged in the ECO's build tree.
+Runs 36 to 44 built the threshold-latency ECO of the specification's threshold-latency section on Release 1.1's routed database, with the stage scripts ``flow/eco_latency_*`` and Release 1.1's repair, final, GDS and view scripts run unchanged in the ECO's build tree.
 Their start database is Release 1.1's final database from run 35's build, whose inputs are the current commit's, and every figure below is the flow's own extraction of the stage named unless it says sign-off.
 
 The cone stage
@@ -20,7 +20,7 @@ Release 1.1's synthesis names 24 of the packet reader's registers only by their 
 The tx data pads first differed too, through the scan multiplexer ahead of them, until the test inputs were held low (design review, LR-32).
 
 Each changed input gets the new netlist's fan-in cone down to registers, macros and pads, whose outputs are taken from the same register of the layout, at the nearest end of its buffer tree with room for a load.
-A gate of the cone is taken from the layout where a gate of the same function has the same inputs, a net that also reaches an unchanged register input is that input's net, and a net that keeps its RTL name in both netlists with the same values is taken as it is; every other gate is copied (runs 40 to 43).
+A gate of the cone is taken from the layout where a gate of the same function has the same inputs, a net that also reaches an unchanged register input is that input's net, and a net that keeps its RTL name in both netlists with the same values is taken as it is; every other gate is copied (runs 40 to 44).
 The two new registers go on the nearest leaf of the core tree with room (``clkbuf_leaf_1221``, 6 loads before) and into the chain ahead of ``precinct_pnum[0]``, and the lanes' snapshot flag leaves its chain, which is joined around it.
 Cells that then drive nothing are removed, with their antenna diodes.
 
@@ -102,4 +102,16 @@ The run was stopped in its first repair pass.
 Run 43: named nets taken
 ------------------------
 
-The same chain with named nets taken (LR-33).
+The route stage reached 0 violations in its tenth iteration and stayed clean through two antenna rounds, and its extraction read -0.88 ns of setup with 109 endpoints under 0, most of them Release 1.1's paths in the truncation scan::
+
+    u_core.u_truncation_scan.block_kept[7]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    9.10    9.98   -0.88 (VIOLATED)
+      4.49 ^ _41749_/Y (sg13g2_nor3_2)    slew 1.17 ns, 1.15 ns of delay
+
+The tracker's hand-off logic reads the scan's ``done_ready``, and the cone stage had taken that named net at its driver, so the new cells' wire across to the tracker loaded the scan's own path.
+Named nets are now taken at the end of their buffer tree nearest the new cells, as register outputs are, which leaves ``done_ready``'s driver alone (903 cells added, 658 removed, ``equiv`` alone passing).
+The first repair pass estimated +0.061 ns after sizing 6 cells and adding 4 buffers, and the run was stopped in that pass's detailed route.
+
+Run 44: named nets taken at their nearest copy
+----------------------------------------------
+
+The same chain with the named nets taken at their nearest copy.

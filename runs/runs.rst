@@ -77,7 +77,7 @@ Run 34's figures are those of the ECO's first pass, whose second pass stopped wi
 Threshold-latency ECO runs
 --------------------------
 
-Runs 36 to 43 built the threshold-latency ECO on Release 1.1's final database (``eco_latency.rst``).
+Runs 36 to 44 built the threshold-latency ECO on Release 1.1's final database (``eco_latency.rst``).
 Setup is the worst slack in ``func`` at the slow corner and hold the worst of both modes at the fast corner, from the flow's own extraction of the stage named; cells are those that the cone stage adds and removes.
 
 ===  ================================================  ========  ==========  ==========  ===========  =============
@@ -90,7 +90,8 @@ Run  Change                                            Stage     func (ns)   Hol
 40   every gate copied; stopped                        route     --          --          1,741        1,388
 41   equal gates shared, new cells padded; 27 shorts   route     --          --          1,330        1,142
 42   registers' unchanged inputs reused; 6 shorts      route     -2.850      --          1,312        1,139
-43   named nets taken                                  --        --          --          903          666
+43   named nets taken; stopped                         route     -0.883      --          903          666
+44   named nets taken at their nearest copy            --        --          --          903          658
 ===  ================================================  ========  ==========  ==========  ===========  =============
 
 Run 38's slack treated its 574 unrouted nets as ideal wires.
