@@ -43,7 +43,9 @@ The figures come from sign-off run 35, the release run of Release 1.1 (commit `8
 `signoff/pending` is empty: every sign-off check and every own check passes on Release 1.1, which misses one requirement that neither checks, the threshold latency (design review, LR-12).
 Release 1.2 meets it on a working build (run 40, below) and is not released yet, so the release bars stay open for it:
 
-- Release 1.2 has no release commit. Its working build took Release 1.1's database from run 35's build of the same inputs instead of one `make signoff` from a clean checkout, its sign-off figures are not recorded in `runs/signoff.csv`, and `signoff run signoff/gunnel_rc_eco.toml --release` has not run.
+- No build of the ECO's current flow has been through sign-off: run 44 was still in its stages when this commit was made, and runs 38 and 39, the builds that reached sign-off, failed it on faults of the flow that is now mended (LR-33, LR-34). The `[frozen]` table in `signoff/gunnel_rc_eco.frozen.toml` is run 39's, and is to be written again by `make eco-except` from the build that is signed off.
+- The own check `clock-report` holds the final layout's utilization without tree, hold and diode cells to 53% within 1.0 point. Release 1.1 reads 53.95%, and the ECO's placed cones read 54.01% in run 43, so the ECO is expected to miss that item by a few hundredths of a point unless its cone stage shares more of the layout's gates.
+- Release 1.2 has no release commit. `make signoff` has not run from a clean checkout in one piece, its figures are not recorded in `runs/signoff.csv`, `signoff run signoff/gunnel_rc_eco.toml --release` has not run, and the strict antenna deck has not run on an ECO GDS that passed sign-off.
 - The hand-off is not regenerated: `doc/`'s pad table, scan map and power-grid results, and `runs/pad_loss.txt`, `runs/ir_*.png`, `runs/pad_drive.txt` and `runs/workload_activity.txt`, are still those of run 26 or 27, as their own text says; `runs/routed.png`, `runs/clock_tree.png`, `runs/clock_trunk.png`, `runs/power_targets.txt` and `runs/clock_power.rst` are Release 1.1's (run 35).
 
 These targets of Release 1.1's clock work belong to its frozen flow and stay open in both releases, with their figures from run 35:
