@@ -53,6 +53,7 @@ These targets of Release 1.1's clock work belong to its frozen flow and stay ope
 - The SRAM clocks lead the median core register by 0.60 to 0.98 ns at the slow corner, against a plan of 0.65 ns within 0.15 ns: six of the fourteen core-side SRAM clock pins lead by more than 0.80 ns, because the taps' delay stages below their feed points came after the feeds were chosen (design review, CR-5).
 - The detailed route reads -0.63 ns of setup before the ECO, against the aim of about 0.3 ns from closing; the ECO's passes close it (`runs/clock.rst`).
 - Release 1.1's core skew, 0.41 ns, meets the specification's 0.70 ns but not the aim of 0.40 ns, and its hold, +0.034 ns at the fast corner in `func`, meets sign-off's bar but not the aim of +0.05 ns.
+- The strict antenna deck (`make antenna-strict`) was not run on Release 1.1's GDS; `runs/antenna_strict.txt` is run 27's, and on run 29's GDS it found no gate shape over a ratio of 220.
 
 These weaknesses are open in both releases:
 
