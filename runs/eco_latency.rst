@@ -114,4 +114,11 @@ The first repair pass estimated +0.061 ns after sizing 6 cells and adding 4 buff
 Run 44: named nets taken at their nearest copy
 ----------------------------------------------
 
-The same chain with the named nets taken at their nearest copy.
+The route stage reached 0 violations in its ninth iteration, and again after two antenna rounds with 3 and 1 violations.
+Its extraction read -0.82 ns of setup with 12 endpoints under 0 and -5.6 ns in all, every one of them a new cone of the tracker (``base`` and ``limit``), against -0.88 ns and -56 ns in run 43::
+
+    u_core.u_hull_tracker.base[8]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)    9.30   10.12   -0.82 (VIOLATED)
+    u_core.u_hull_tracker.limit$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)    9.02    9.40   -0.37 (VIOLATED)
+
+The first repair pass buffered 55 nets with slew, capacitance or fanout misses (42 buffers), then sized 4 cells, added 3 buffers and swapped pins on 2, which it estimated at +0.057 ns.
+Its detailed route still had 757 violations after its second iteration when this record was written, and the rest of the chain, its sign-off and its own checks had not run.

@@ -72,7 +72,7 @@ Its sign-off configuration, `signoff/gunnel_rc_eco.toml`, takes the locked limit
 The cone stage finds the 36 register and clock-gate inputs that the patch changes, adds the two registers `block_done` and `marker_sent` to the core tree and a scan chain, and removes the lanes' snapshot flag (`runs/eco_latency.rst`).
 Its working builds found five faults of the ECO's own flow, now mended (design review, LR-32 to LR-36): numbered registers that the two syntheses name differently, new nets that the incremental router never saw, a copy that took layout nets for new ones on random-word evidence alone, which equivalence caught, a route that crowded 1,741 new cells, and a reset net routed again into shorts with the straps.
 Run 39, the last build that reached sign-off, had SIGNOFF FAIL on equivalence and the RTL check for that copy, with setup at +0.073 ns, hold at +0.050 ns and every other check run until then passing.
-Run 44 builds the mended ECO (903 cells added, 56 named nets and 12 gates of the layout taken, 658 removed, equivalence of its cone stage's output passing); its sign-off and own checks are not yet made, so Release 1.2 has no figures of its own here.
+Run 44 builds the mended ECO (903 cells added, 56 named nets and 12 gates of the layout taken, 658 removed, equivalence of its cone stage's output passing): its route is clean, with -0.82 ns of setup on the tracker's new `base` and `limit` cones before repair, and it was in its first repair pass when this commit was made; its sign-off and own checks are not yet made, so Release 1.2 has no figures of its own here.
 
 The threshold latency of the patched RTL, from the own latency check (`make latency-check`, `runs/latency_check.txt`) on the bench's workload and case runs and a case of precincts without code-blocks, is at most 8 cycles: 8 after a last survivor, 7 after a null entry, a late `P_END` or a precinct without code-blocks.
 On Release 1.1's RTL the same check reads 24 in the workload and up to 5,716 in the cases, where the marker waits for the truncation scan (`make latency-check-release-1.1`).
