@@ -24,7 +24,7 @@ ECO_PATCHES = $(wildcard eco/threshold_latency/*.patch)
 ECO_RTL = $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL_FILES))
 ECO_OPENROAD = cd $(ECO) && $(OPENROAD)
 
-.PHONY: eco-except signoff-eco signoff-release-1.1 eco-own-checks eco-scan-shift eco-reset-x eco-clock-report eco-power-targets eco-sources-check latency-check latency-check-release-1.1 eco-sources eco-synth eco-cones eco-place eco-route eco-repair eco-final eco-gds eco-views eco all synth scan floorplan pdn place cts groute route eco final gds views signoff own-checks scan-shift reset-x clock-report power-targets pad-order docs pad-loss ir-map pad-drive workload-activity clock-power handoff antenna-strict image congestion check early ci sources model-test cases clean FORCE
+.PHONY: eco-except signoff-eco signoff-release-1.1 eco-own-checks eco-scan-shift eco-reset-x eco-clock-report eco-power-targets eco-sources-check latency-check latency-check-release-1.1 eco-sources eco-synth eco-cones eco-place eco-route eco-repair eco-final eco-gds eco-views eco-latency all synth scan floorplan pdn place cts groute route eco final gds views signoff own-checks scan-shift reset-x clock-report power-targets pad-order docs pad-loss ir-map pad-drive workload-activity clock-power handoff antenna-strict image congestion check early ci sources model-test cases clean FORCE
 all: place
 
 # a stage's stamp changes only when the content of its inputs does, so make redoes exactly the stages
@@ -168,7 +168,7 @@ build/views/gunnel_rc.lef: build/views/inputs.sha
 signoff:
 	$(MAKE) -k -j 2 signoff-eco signoff-release-1.1
 
-signoff-eco: eco
+signoff-eco: eco-latency
 	status=0; \
 	signoff run signoff/gunnel_rc_eco.toml -j $(THREADS) || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
@@ -406,7 +406,7 @@ $(ECO)/build/views/gunnel_rc.lef: $(ECO)/build/views/inputs.sha
 	done
 	cp constraints/shift.sdc $(ECO)/build/views/gunnel_rc_shift.sdc
 
-eco: $(ECO)/build/final/gunnel_rc.gds $(ECO)/build/views/gunnel_rc.lef $(ECO)/build/synth/gunnel_rc_named.v
+eco-latency: $(ECO)/build/final/gunnel_rc.gds $(ECO)/build/views/gunnel_rc.lef $(ECO)/build/synth/gunnel_rc_named.v
 
 # the [frozen] table of the ECO's configuration, written again from the ECO's build; it is committed,
 # and sign-off's frozen check holds the build to it

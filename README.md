@@ -66,7 +66,7 @@ These weaknesses are open in both releases:
 Release 1.2 is Release 1.1's chip with the threshold-latency ECO, and it has not been released yet.
 The hull tracker sends the end-of-precinct marker a cycle after the precinct's last survivor, reads the levels of the rest of that walk as 0 so that new thresholds cannot add a survivor, and hands the bank over behind a flag of its own; the rate controller compares the lanes' running totals in the snapshot cycle, a stage earlier (the specification's end-of-precinct and threshold-latency sections, design review TR-1 to TR-3).
 The change is a patch in `eco/threshold_latency/`, applied by make to copies of Release 1.1's RTL and bench, so that `make` still builds Release 1.1 and `signoff/gunnel_rc.toml` still signs it off.
-The ECO runs on Release 1.1's final database: the patched RTL through Release 1.1's synthesis script, the changed registers' cones copied into the routed layout and the dead gates removed (`flow/eco_latency_cones.py`), the new cells placed around the held ones, the changed nets routed, and Release 1.1's repair, final, GDS and view scripts in the ECO's own build tree (`make eco`).
+The ECO runs on Release 1.1's final database: the patched RTL through Release 1.1's synthesis script, the changed registers' cones copied into the routed layout and the dead gates removed (`flow/eco_latency_cones.py`), the new cells placed around the held ones, the changed nets routed, and Release 1.1's repair, final, GDS and view scripts in the ECO's own build tree (`make eco-latency`).
 Its sign-off configuration, `signoff/gunnel_rc_eco.toml`, takes the locked limits, the patched RTL and bench and the resynthesized netlist, and its `[frozen]` table keeps ports, pins, pin order, outline, placement and clock tree apart from the cells that `scripts/eco_except.py` lists from the ECO's build.
 
 The cone stage finds the 36 register and clock-gate inputs that the patch changes, adds the two registers `block_done` and `marker_sent` to the core tree and a scan chain, and removes the lanes' snapshot flag (`runs/eco_latency.rst`).
@@ -147,7 +147,7 @@ It needs `patch`, which `.ci/run` installs from Debian's packages where it is mi
 | `make final gds` | the final database, netlists and DEF, and the GDS with the kit's cell layouts, seal ring and metal and active fill |
 | `make views` | hand-off views in `build/views/`: abstract LEF, Liberty and SPEF for each corner, netlist, SDC for both modes |
 | `make signoff-release-1.1` | Release 1.1's build, its whole `signoff run signoff/gunnel_rc.toml`, and its own checks (`scan-shift`, `reset-x`, `clock-report`, `power-targets`, `pad-order`); 190 minutes on eight threads from an empty build in run 29, 107 of them the sign-off run and most of that its DRC; run 35 built synthesis to the detailed route in 32 minutes and the ECO to the views in 39, and its release run took 20 (Release 1.1, above) |
-| `make eco` | the threshold-latency ECO on Release 1.1's final database, in `build/eco_latency/`: the patched sources (`eco-sources`), their synthesis by Release 1.1's script (`eco-synth`), the cone, place and route stages (`eco-cones`, `eco-place`, `eco-route`), Release 1.1's repair passes (`eco-repair`), and its final database, GDS and views (`eco-final`, `eco-gds`, `eco-views`); about 70 minutes on eight threads |
+| `make eco-latency` | the threshold-latency ECO on Release 1.1's final database, in `build/eco_latency/`: the patched sources (`eco-sources`), their synthesis by Release 1.1's script (`eco-synth`), the cone, place and route stages (`eco-cones`, `eco-place`, `eco-route`), Release 1.1's repair passes (`eco-repair`), and its final database, GDS and views (`eco-final`, `eco-gds`, `eco-views`); about 70 minutes on eight threads |
 | `make signoff-eco` | the ECO, its whole `signoff run signoff/gunnel_rc_eco.toml`, and its own checks (`eco-scan-shift`, `eco-reset-x`, `eco-clock-report`, `eco-power-targets`, `pad-order`, `latency-check`) |
 | `make signoff` | `signoff-eco` and `signoff-release-1.1` side by side on one build; not yet run in one piece |
 | `make eco-except` | the `[frozen]` table of the ECO's configuration (`signoff/gunnel_rc_eco.frozen.toml`), from the ECO's build |
