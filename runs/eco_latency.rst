@@ -120,5 +120,16 @@ Its extraction read -0.82 ns of setup with 12 endpoints under 0 and -5.6 ns in a
     u_core.u_hull_tracker.base[8]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)    9.30   10.12   -0.82 (VIOLATED)
     u_core.u_hull_tracker.limit$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)    9.02    9.40   -0.37 (VIOLATED)
 
-The first repair pass buffered 55 nets with slew, capacitance or fanout misses (42 buffers), then sized 4 cells, added 3 buffers and swapped pins on 2, which it estimated at +0.057 ns.
-Its detailed route still had 757 violations after its second iteration when this record was written, and the rest of the chain, its sign-off and its own checks had not run.
+The first repair pass buffered 55 nets with slew, capacitance or fanout misses (42 buffers), then sized 4 cells, added 3 buffers and swapped pins on 2; its detailed route took nine iterations to reach 0 violations (757 after the second), and extracted it read +0.058 ns.
+The fast pass put delay cells in front of ``tx_data[12]`` (+0.034 to +0.101 ns) and ``tx_data[2]`` (+0.050 to +0.073 ns).
+
+=========  ===============  ===============  ===============  ===============
+Stage      func setup slow  shift setup      func hold fast   shift hold fast
+=========  ===============  ===============  ===============  ===============
+route      -0.819           +2.715           --               --
+slow_1     +0.058           +2.747           +0.034           +0.052
+fast_1     +0.059           +2.747           +0.050           +0.052
+=========  ===============  ===============  ===============  ===============
+
+After the fast pass every target of the flow's own extraction is met: setup +0.059 ns against +0.05, hold +0.050 ns in ``func`` and +0.052 ns in ``shift``.
+The two sizing passes, the final database, GDS and views, the sign-off run and the own checks had not run when this record was written.
