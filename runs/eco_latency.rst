@@ -132,4 +132,15 @@ fast_1     +0.059           +2.747           +0.050           +0.052
 =========  ===============  ===============  ===============  ===============
 
 After the fast pass every target of the flow's own extraction is met: setup +0.059 ns against +0.05, hold +0.050 ns in ``func`` and +0.052 ns in ``shift``.
-The two sizing passes, the final database, GDS and views, the sign-off run and the own checks had not run when this record was written.
+The two sizing passes found nothing under 0.05 ns and changed no cell, and the figures stayed the same.
+
+On the final database, sign-off's equivalence, parasitics, electrical limits, slack, frozen and clocks checks pass, run alone (``--only``, so SIGNOFF PARTIAL)::
+
+    PASS  equiv        6 of 6 items passed, 27 s
+    PASS  parasitics   3 of 3 items passed, 58 s
+    PASS  slack        42 of 42 items passed, 59 s
+    PASS  frozen       7 of 7 items passed, 61 s
+    figures: period_ns=7.407 setup_slack_ns=0.058595 hold_slack_ns=0.050203
+
+The ``frozen`` check gives the ECO's size: 952 cells added (903 of the cone stage, its 2 registers, 45 repair buffers and 2 delay cells), 659 removed, 1 resized, none moved, and 2,420 nets routed again, the trunk and tap nets of each pass among them.
+The whole sign-off run, the own checks and the strict antenna deck had not run when this record was written.

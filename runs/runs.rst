@@ -91,8 +91,9 @@ Run  Change                                            Stage     func (ns)   Hol
 41   equal gates shared, new cells padded; 27 shorts   route     --          --          1,330        1,142
 42   registers' unchanged inputs reused; 6 shorts      route     -2.850      --          1,312        1,139
 43   named nets taken; stopped                         route     -0.883      --          903          666
-44   named nets taken at their nearest copy            fast_1    +0.059      +0.050      903          658
+44   named nets taken at their nearest copy            signoff   +0.059      +0.050      903          658
 ===  ================================================  ========  ==========  ==========  ===========  =============
 
 Run 38's slack treated its 574 unrouted nets as ideal wires.
 Runs 38 and 39 reached sign-off and failed it: parasitics in run 38, equivalence and the RTL check in run 39.
+Run 44's sign-off figures are those of its equivalence, parasitics, electrical, slack, frozen and clocks checks, run alone; its whole sign-off run was not made.

@@ -43,7 +43,7 @@ The figures come from sign-off run 35, the release run of Release 1.1 (commit `8
 `signoff/pending` is empty: every sign-off check and every own check passes on Release 1.1, which misses one requirement that neither checks, the threshold latency (design review, LR-12).
 Release 1.2 meets it on a working build (run 40, below) and is not released yet, so the release bars stay open for it:
 
-- No build of the ECO's current flow has been through sign-off: run 44 was in its sizing passes when this commit was made, and runs 38 and 39, the builds that reached sign-off, failed it on faults of the flow that is now mended (LR-33, LR-34). The `[frozen]` table in `signoff/gunnel_rc_eco.frozen.toml` is run 39's, and is to be written again by `make eco-except` from the build that is signed off.
+- No build of the ECO's current flow has been through a whole sign-off run: run 44 passed the six checks run alone (equivalence, parasitics, electrical, slack, frozen, clocks), and runs 38 and 39 failed theirs on faults of the flow that is now mended (LR-33, LR-34). The `[frozen]` table in `signoff/gunnel_rc_eco.frozen.toml` is run 44's.
 - The own check `clock-report` holds the final layout's utilization without tree, hold and diode cells to 53% within 1.0 point. Release 1.1 reads 53.95%, and the ECO's placed cones read 54.01% in run 43, so the ECO is expected to miss that item by a few hundredths of a point unless its cone stage shares more of the layout's gates.
 - Release 1.2 has no release commit. `make signoff` has not run from a clean checkout in one piece, its figures are not recorded in `runs/signoff.csv`, `signoff run signoff/gunnel_rc_eco.toml --release` has not run, and the strict antenna deck has not run on an ECO GDS that passed sign-off.
 - The hand-off is not regenerated: `doc/`'s pad table, scan map and power-grid results, and `runs/pad_loss.txt`, `runs/ir_*.png`, `runs/pad_drive.txt` and `runs/workload_activity.txt`, are still those of run 26 or 27, as their own text says; `runs/routed.png`, `runs/clock_tree.png`, `runs/clock_trunk.png`, `runs/power_targets.txt` and `runs/clock_power.rst` are Release 1.1's (run 35).
@@ -73,7 +73,8 @@ The cone stage finds the 36 register and clock-gate inputs that the patch change
 Its working builds found five faults of the ECO's own flow, now mended (design review, LR-32 to LR-36): numbered registers that the two syntheses name differently, new nets that the incremental router never saw, a copy that took layout nets for new ones on random-word evidence alone, which equivalence caught, a route that crowded 1,741 new cells, and a reset net routed again into shorts with the straps.
 Run 39, the last build that reached sign-off, had SIGNOFF FAIL on equivalence and the RTL check for that copy, with setup at +0.073 ns, hold at +0.050 ns and every other check run until then passing.
 Run 44 builds the mended ECO (903 cells added, 56 named nets and 12 gates of the layout taken, 658 removed, equivalence of its cone stage's output passing): its route is clean, with -0.82 ns of setup on the tracker's new `base` and `limit` cones before repair, and after Release 1.1's slow repair and fast hold passes the flow's own extraction reads +0.059 ns of setup and +0.050 ns of hold (+0.052 ns in `shift`), against Release 1.1's +0.090 and +0.034 ns.
-Its sizing passes, final database, sign-off and own checks had not run when this commit was made, so Release 1.2 has no signed-off figures here.
+On its final database, sign-off's equivalence, parasitics, electrical, slack, frozen and clocks checks pass when run alone: setup +0.059 ns and hold +0.050 ns, and the ECO's size is 952 cells added, 659 removed, 1 resized, none moved and 2,420 nets routed again.
+Its whole sign-off run and own checks had not run when this commit was made, so Release 1.2 has no signed-off figures here.
 
 The threshold latency of the patched RTL, from the own latency check (`make latency-check`, `runs/latency_check.txt`) on the bench's workload and case runs and a case of precincts without code-blocks, is at most 8 cycles: 8 after a last survivor, 7 after a null entry, a late `P_END` or a precinct without code-blocks.
 On Release 1.1's RTL the same check reads 24 in the workload and up to 5,716 in the cases, where the marker waits for the truncation scan (`make latency-check-release-1.1`).
