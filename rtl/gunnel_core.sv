@@ -96,7 +96,8 @@ module gunnel_core #(
     logic [13:0]            thr_base;
     logic [STEP_MULTIPLES*14-1:0] thr_multiples;
     logic                   thr_valid;
-    logic                   snap_valid;
+    logic                   marker_copy;
+    logic [NUM_LANES*14-1:0] running_totals;
     logic [NUM_LANES*14-1:0] lane_totals;
     logic [NUM_LANES*14-1:0] lane_thresholds;
     logic                   choice_valid;
@@ -308,7 +309,8 @@ module gunnel_core #(
         .bc_slope       (bc_slope),
         .bc_dr          (bc_dr),
         .bc_marker      (bc_marker),
-        .snap_valid     (snap_valid),
+        .marker_copy    (marker_copy),
+        .running_totals (running_totals),
         .totals         (lane_totals),
         .thresholds     (lane_thresholds)
     );
@@ -328,7 +330,8 @@ module gunnel_core #(
         .cfg_gain         (cfg_gain),
         .cfg_update       (cfg_update),
         .bc_marker        (bc_marker),
-        .snap_valid       (snap_valid),
+        .marker_copy      (marker_copy),
+        .running_totals   (running_totals),
         .totals           (lane_totals),
         .thresholds       (lane_thresholds),
         .thr_load         (thr_load),

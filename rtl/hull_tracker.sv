@@ -188,7 +188,12 @@ module hull_tracker #(
   logic        read_slot;
   logic        window_drained;
   logic        null_write;
+  logic        block_done;
+  logic        marker_sent;
+  logic        end_offered;
+  logic        points_sent;
   logic        marker_send;
+  logic        handoff;
   logic        bank_claim;
 
   // message intake
@@ -267,7 +272,14 @@ module hull_tracker #(
   assign window_drained = (read_index == depth) && !probe_valid && !level_valid && !arrive_valid && !held_valid;
   assign null_write = (state == WINDOW_END) && (survivors == 5'd0);
 
-  assign marker_send = (state == PRECINCT_WAIT) && thresholds_ready && !done_valid;
+  // The marker goes out as soon as the precinct's P_END is offered and its last code-block has sent its
+  // last survivor or written its null entry, so that the lanes' totals are complete a cycle later. The
+  // bank hand-off still waits in PRECINCT_WAIT for the scan to take the precinct before.
+  assign end_offered = (msg_valid && (msg_kind == KIND_PRECINCT_END)) || (state == PRECINCT_WAIT);
+  assign points_sent = (state == IDLE) || (state == PRECINCT_WAIT) || (state == BANK_WAIT) || null_write
+                       || (((state == WINDOW) || (state == WINDOW_END)) && block_done);
+  assign marker_send = end_offered && points_sent && thresholds_ready && !marker_sent;
+  assign handoff = (state == PRECINCT_WAIT) && (marker_sent || marker_send) && !done_valid;
   assign bank_claim = (state == BANK_WAIT) && bank_free[build_bank];
 
   // building bank request
@@ -349,7 +361,7 @@ module hull_tracker #(
         WINDOW_END:
           state <= IDLE;
         PRECINCT_WAIT:
-          if (marker_send)
+          if (handoff)
             state <= BANK_WAIT;
         BANK_WAIT:
           if (bank_claim)
@@ -572,7 +584,8 @@ module hull_tracker #(
       level_last <= probe_last;
       level_pi <= probe_pi;
       level_s <= probe_slope;
-      level_value <= probe_level;
+      // levels after the last survivor read 0, since the thresholds may change under the rest of the walk
+      level_value <= block_done ? 5'd0 : probe_level;
 
       arrive_valid <= level_valid;
       arrive_last <= level_last;
@@ -604,6 +617,16 @@ module hull_tracker #(
       probe_pi <= stack_read_pi;
       probe_last <= (read_index == depth - 6'd1);
     end
+  end
+
+  // the levels fall along the walk, so a survivor with no lower level after it is the last one
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      block_done <= 1'b0;
+    else if (accept_block_end)
+      block_done <= 1'b0;
+    else if (survive && (next_level == 5'd0))
+      block_done <= 1'b1;
   end
 
   clock_gate held_gate (
@@ -685,15 +708,16 @@ module hull_tracker #(
       precinct_flags <= 3'd0;
       thresholds_stale <= 1'b0;
       done_valid <= 1'b0;
+      marker_sent <= 1'b0;
     end else begin
       if (state == WINDOW_END)
         base <= base + ((survivors == 5'd0) ? 9'd1 : {4'd0, survivors});
-      else if (marker_send)
+      else if (handoff)
         base <= 9'd0;
 
       if (push_refused)
         limit <= 1'b1;
-      else if (marker_send)
+      else if (handoff)
         limit <= 1'b0;
 
       if (accept && (msg_kind == KIND_PRECINCT_END)) begin
@@ -707,16 +731,21 @@ module hull_tracker #(
       else if (!thr_valid)
         thresholds_stale <= 1'b0;
 
-      if (marker_send)
+      if (handoff)
         done_valid <= 1'b1;
       else if (done_ready)
         done_valid <= 1'b0;
+
+      if (handoff)
+        marker_sent <= 1'b0;
+      else if (marker_send)
+        marker_sent <= 1'b1;
     end
   end
 
   clock_gate done_gate (
     .clk        (clk),
-    .enable     (marker_send),
+    .enable     (handoff),
     .test_enable(test_mode),
     .gclk       (done_clk)
   );
@@ -743,7 +772,7 @@ module hull_tracker #(
       scan_bank <= 1'b0;
       banks_handed <= 2'd0;
     end else begin
-      if (marker_send)
+      if (handoff)
         build_bank <= !build_bank;
 
       for (int b = 0; b < 2; b++) begin
@@ -756,7 +785,7 @@ module hull_tracker #(
       if (scan_release)
         scan_bank <= !scan_bank;
 
-      banks_handed <= banks_handed + {1'b0, marker_send} - {1'b0, scan_release};
+      banks_handed <= banks_handed + {1'b0, handoff} - {1'b0, scan_release};
     end
   end
 
@@ -798,5 +827,46 @@ module hull_tracker #(
 
   assert property (@(posedge clk) disable iff (!rst_n) !scan_release || (banks_handed != 2'd0))
     else $error("release with no bank handed over");
+
+  // The new thresholds are valid at most 8 cycles after the precinct's last point is on the broadcast. A
+  // null entry counts from the cycle after its write, and a P_END that reaches the tracker later, or while
+  // the thresholds are not yet valid, from the cycle after it is offered while they are.
+  always @(posedge clk) begin : point_latency_check
+    int unsigned cycle;
+    int unsigned point_cycle;
+    int unsigned end_cycle;
+    int unsigned start;
+    logic        end_seen;
+    logic        marker_seen;
+    logic        valid_before;
+    if (!rst_n) begin
+      cycle = 0;
+      point_cycle = 0;
+      end_cycle = 0;
+      end_seen = 1'b0;
+      marker_seen = 1'b0;
+      valid_before = 1'b0;
+    end else begin
+      if (thr_valid && !valid_before && marker_seen) begin
+        start = (point_cycle > end_cycle) ? point_cycle : end_cycle;
+        assert (end_seen && (cycle - start <= 8))
+          else $error("thresholds valid %0d cycles after the precinct's last point", cycle - start);
+        end_seen = 1'b0;
+        marker_seen = 1'b0;
+      end
+      if (bc_valid)
+        point_cycle = cycle;
+      if (null_write)
+        point_cycle = cycle + 1;
+      if (!end_seen && end_offered && thresholds_ready && !marker_sent) begin
+        end_seen = 1'b1;
+        end_cycle = cycle + 1;
+      end
+      if (bc_marker)
+        marker_seen = 1'b1;
+      valid_before = thr_valid;
+      cycle = cycle + 1;
+    end
+  end
 
 endmodule

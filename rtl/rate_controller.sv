@@ -15,7 +15,8 @@ module rate_controller #(
     input  logic                    cfg_update,
 
     input  logic                    bc_marker,
-    input  logic                    snap_valid,
+    input  logic                    marker_copy,
+    input  logic [NUM_LANES*14-1:0] running_totals,
     input  logic [NUM_LANES*14-1:0] totals,
     input  logic [NUM_LANES*14-1:0] thresholds,
 
@@ -110,7 +111,8 @@ module rate_controller #(
   logic                        base_clk;
 
   // sequence
-  // snap_valid is stage 1, and the lanes load the new thresholds with thr_load after stage 5
+  // stage 1 runs in the cycle of the lanes' snapshot, and the lanes load the new thresholds with
+  // thr_load after stage 5
   assign apply = base_stage & (pending | cfg_update);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -124,7 +126,7 @@ module rate_controller #(
       thr_valid <= 1'b0;
     end else begin
       started <= 1'b1;
-      pick_stage <= snap_valid;
+      pick_stage <= marker_copy;
       fullness_stage <= pick_stage;
       correction_stage <= fullness_stage;
       base_stage <= correction_stage;
@@ -242,13 +244,14 @@ module rate_controller #(
   end
 
   // stage 1: lane fits when F + t - TARGET <= BUCKET, that is t <= BUCKET + TARGET - F
+  // the running totals still hold the whole precinct in the snapshot cycle, and stage 2 reads the snapshot
   for (genvar k = 0; k < NUM_LANES; k++) begin : compares
-    assign fits_next[k] = ~room_negative & (room_wide | (totals[k*14 +: 14] <= room_low));
+    assign fits_next[k] = ~room_negative & (room_wide | (running_totals[k*14 +: 14] <= room_low));
   end
 
   clock_gate fits_gate (
       .clk(clk),
-      .enable(snap_valid),
+      .enable(marker_copy),
       .test_enable(test_mode),
       .gclk(fits_clk)
   );
@@ -451,12 +454,12 @@ module rate_controller #(
       assert ($onehot(first));
   end
 
-  // new thresholds are valid at most 8 cycles after the tracker sends the marker, which the lanes
-  // register and act on a cycle later
+  // new thresholds are valid 7 cycles after the tracker sends the marker, which the lanes register and
+  // act on a cycle later
   always @(posedge clk) begin : latency_check
     logic       waiting;
     logic [3:0] waited;
-    if (rst_n && waiting && waited >= 4'd8)
+    if (rst_n && waiting && waited >= 4'd7)
       assert (thr_valid);
     if (!rst_n) begin
       waiting <= 1'b0;

@@ -20,6 +20,7 @@ module threshold_lane #(
     input  logic        marker,
 
     output logic [13:0] threshold,
+    output logic [13:0] running_total,
     output logic [13:0] snapshot
 );
 
@@ -75,6 +76,8 @@ module threshold_lane #(
     else
       total <= total + {1'b0, point_dr};
   end
+
+  assign running_total = total;
 
   // snapshot, loaded through the shared marker gate
   always_ff @(posedge snapshot_clk or negedge rst_n) begin

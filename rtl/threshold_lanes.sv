@@ -18,7 +18,8 @@ module threshold_lanes #(
     input  logic [12:0]               bc_dr,
     input  logic                      bc_marker,
 
-    output logic                      snap_valid,
+    output logic                      marker_copy,
+    output logic [NUM_LANES*14-1:0]   running_totals,
     output logic [NUM_LANES*14-1:0]   totals,
     output logic [NUM_LANES*14-1:0]   thresholds
 );
@@ -108,6 +109,7 @@ module threshold_lanes #(
         .point_dr(point_dr),
         .marker(marker),
         .threshold(thresholds[k*14 +: 14]),
+        .running_total(running_totals[k*14 +: 14]),
         .snapshot(totals[k*14 +: 14])
     );
   end
@@ -129,13 +131,8 @@ module threshold_lanes #(
       probe_level = probe_level | ({5{probe_edges[level]}} & 5'(level));
   end
 
-  // snapshot flag
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      snap_valid <= 1'b0;
-    else
-      snap_valid <= marker;
-  end
+  // the controller picks its lane from the running totals in the cycle of the snapshot
+  assign marker_copy = marker;
 
   // checks
   always @(posedge clk) begin
