@@ -25,7 +25,7 @@ module control_ring #(
     input  logic        precinct_valid,
     input  logic [2:0]  precinct_flags,
     input  logic        drop_event,
-    input  logic [15:0] drop_words,
+    input  logic [23:0] drop_words,
     input  logic        frame_start,
     input  logic        choice_valid,
     input  logic [4:0]  chosen_lane,
@@ -360,7 +360,7 @@ module control_ring #(
     assign {cfg_target, cfg_bucket, cfg_fill_target, cfg_step, cfg_base_init, cfg_gain} = config_next;
 
     // live status
-    assign dropped_sum = {1'b0, dropped_count} + {9'd0, drop_words};
+    assign dropped_sum = {1'b0, dropped_count} + {1'b0, drop_words};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

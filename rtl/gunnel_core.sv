@@ -42,7 +42,7 @@ module gunnel_core #(
     logic [15:0]            word_data;
     logic                   word_resync;
     logic                   drop_event;
-    logic [15:0]            drop_words;
+    logic [23:0]            drop_words;
 
     // rate buffer
     logic                   rb_wr_valid;

@@ -331,6 +331,11 @@ module record_parser (
                 precinct_open <= 1'b0;
             end
 
+            // the words lost before a marked word may belong to the precinct in progress
+            if (resync_take && precinct_open) begin
+                flag_drop <= 1'b1;
+            end
+
             if ((state == PASS) && emit) begin
                 block_passes <= block_passes + 6'd1;
                 block_bytes <= block_bytes + {2'd0, header_len};

@@ -13,7 +13,7 @@ module rx_link (
     output logic [15:0] word_data,
     output logic        word_resync,
     output logic        drop_event,
-    output logic [15:0] drop_words
+    output logic [23:0] drop_words
 );
 
     localparam int BUFFER_DEPTH = 4;
@@ -44,10 +44,10 @@ module rx_link (
     logic [7:0]  mem_wr_addr;
     logic [15:0] mem_wr_data;
     logic        hunting;
-    logic [15:0] drop_count;
+    logic [23:0] drop_count;
     logic        resync_toggle;
     logic [7:0]  resync_addr;
-    logic [15:0] resync_count;
+    logic [23:0] resync_count;
     logic        ack_toggle_rx;
     logic        full;
     logic        resync_busy;
@@ -149,7 +149,7 @@ module rx_link (
             if (resync) begin
                 drop_count <= '0;
             end else if (drop && (drop_count != '1)) begin
-                drop_count <= drop_count + 16'd1;
+                drop_count <= drop_count + 24'd1;
             end
         end
     end
