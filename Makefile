@@ -18,13 +18,7 @@ export RTL_FILES CLOCK_PERIOD
 OPENROAD = openroad -no_init -no_splash -exit
 LIBERTY = flow/liberty.tcl
 
-# the threshold-latency ECO's copies and build tree
-ECO = build/eco_latency
-ECO_PATCHES = $(wildcard eco/threshold_latency/*.patch)
-ECO_RTL = $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL_FILES))
-ECO_OPENROAD = cd $(ECO) && $(OPENROAD)
-
-.PHONY: eco-except signoff-eco signoff-release-1.1 eco-own-checks eco-scan-shift eco-reset-x eco-clock-report eco-power-targets eco-sources-check latency-check latency-check-release-1.1 eco-sources eco-synth eco-cones eco-place eco-route eco-repair eco-final eco-gds eco-views eco-latency all synth scan floorplan pdn place cts groute route eco final gds views signoff own-checks scan-shift reset-x clock-report power-targets pad-order docs pad-loss ir-map pad-drive workload-activity clock-power handoff antenna-strict image congestion check early ci sources model-test cases clean FORCE
+.PHONY: latency-check all synth scan floorplan pdn place cts groute route eco final gds views signoff own-checks scan-shift reset-x clock-report power-targets pad-order docs pad-loss ir-map pad-drive workload-activity clock-power handoff antenna-strict image congestion check early ci sources model-test cases clean FORCE
 all: place
 
 # a stage's stamp changes only when the content of its inputs does, so make redoes exactly the stages
@@ -162,28 +156,14 @@ build/views/gunnel_rc.lef: build/views/inputs.sha
 	done
 	cp constraints/shift.sdc build/views/gunnel_rc_shift.sdc
 
-# Release 1.2's sign-off: the ECO's whole sign-off run and its own checks on the ECO's build, and beside
-# them Release 1.1's on the database that the ECO started from; every part runs, and the target fails if
-# any part failed
-signoff:
-	$(MAKE) -k -j 2 signoff-eco signoff-release-1.1
-
-signoff-eco: eco-latency
-	status=0; \
-	signoff run signoff/gunnel_rc_eco.toml -j $(THREADS) || status=1; \
-	$(MAKE) -k eco-own-checks || status=1; \
-	exit $$status
-
-signoff-release-1.1: build/final/gunnel_rc.odb build/final/gunnel_rc.gds build/views/gunnel_rc.lef
+# sign-off: the command's whole run on the final build, then the project's own checks, which all run
+signoff: build/final/gunnel_rc.odb build/final/gunnel_rc.gds build/views/gunnel_rc.lef
 	status=0; \
 	signoff run signoff/gunnel_rc.toml -j $(THREADS) || status=1; \
 	$(MAKE) -k own-checks POWER_TARGETS=build/signoff/gunnel_rc/power_targets.txt || status=1; \
 	exit $$status
 
-own-checks: scan-shift reset-x clock-report power-targets pad-order
-
-# the same checks of the ECO's build, and its threshold latency
-eco-own-checks: eco-scan-shift eco-reset-x eco-clock-report eco-power-targets pad-order latency-check
+own-checks: scan-shift reset-x clock-report power-targets pad-order latency-check
 
 # the pad table and the scan map, generated from the final database, and the pad order held to the
 # specification's pin orders
@@ -225,8 +205,7 @@ clock-power:
 handoff: views docs pad-loss ir-map pad-drive workload-activity
 	$(MAKE) doc/power_grid_results.rst
 
-# the kit's antenna deck with a diode counted only on a gate's own net, on the final GDS (the ECO's with
-# FINAL=build/eco_latency/build/final); it takes over twenty minutes, and a ratio up to 220 may stand;
+# the kit's antenna deck with a diode counted only on a gate's own net, on the final GDS; it takes over twenty minutes, and a ratio up to 220 may stand;
 # a relative report path counts from the GDS's folder, where the deck could not write it, so the path
 # is absolute
 FINAL ?= build/final
@@ -257,24 +236,6 @@ POWER_TARGETS ?= runs/power_targets.txt
 power-targets: build/final/gunnel_rc.odb
 	openroad -python -no_splash -exit -threads 4 scripts/power_targets.py $(POWER_TARGETS)
 
-eco-scan-shift: $(ECO)/build/final/gunnel_rc.v
-	python3 -B scripts/scan_shift.py --netlist $(ECO)/build/final/gunnel_rc.v --work $(ECO)/scan_shift
-
-eco-reset-x: eco-sources
-	python3 -B scripts/reset_x.py --design $(ECO)/design.json --work $(ECO)/reset_x
-
-eco-clock-report: $(ECO)/build/final/gunnel_rc.odb
-	status=0; \
-	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-		CLOCK_CORNER=$${corner%%_*} CLOCK_DATABASE=$(ECO)/build/final/gunnel_rc.odb CLOCK_SPEF=build/signoff/gunnel_rc_eco/parasitics/$$corner.spef \
-			$(OPENROAD) -log $(ECO)/build/final/clock_$${corner%%_*}.log scripts/clock_report.tcl || status=1; \
-	done; \
-	exit $$status
-
-eco-power-targets: $(ECO)/build/final/gunnel_rc.odb
-	openroad -python -no_splash -exit -threads 4 scripts/power_targets.py $(POWER_TARGETS) \
-		--config signoff/gunnel_rc_eco.toml --signoff build/signoff/gunnel_rc_eco --odb $(ECO)/build/final/gunnel_rc.odb
-
 # pictures of the placed and the routed die, and of the core clock tree
 image: runs/placed.png runs/routed.png runs/clock_tree.png runs/clock_trunk.png
 runs/clock_tree.png: build/final/gunnel_rc.odb scripts/clock_image.py scripts/ir_map.py
@@ -297,130 +258,10 @@ check: build/place/gunnel_rc.odb
 early: build/place/gunnel_rc.odb
 	signoff run signoff/gunnel_rc.toml --early build/place/gunnel_rc.odb -j $(THREADS)
 
-# the threshold-latency ECO on Release 1.1's routed database; its RTL and bench are Release 1.1's with
-# the patches of eco/threshold_latency applied, in copies under build/eco_latency, whose own build tree
-# takes the stages of Release 1.1's scripts that the ECO repeats, run there unchanged
-
-eco-sources: $(ECO)/design.json
-$(ECO)/sources.sha: FORCE
-	$(call stamp,$(RTL_FILES) tb/gunnel_rc_tb.sv design.json $(ECO_PATCHES) scripts/eco_design.py)
-$(ECO)/design.json: $(ECO)/sources.sha
-	rm -rf $(ECO)/rtl $(ECO)/tb
-	mkdir -p $(ECO)/rtl $(ECO)/tb $(ECO)/build
-	cp $(RTL_FILES) $(ECO)/rtl/
-	cp tb/gunnel_rc_tb.sv $(ECO)/tb/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO) < $$patch || exit 1; done
-	ln -sfn $(CURDIR)/flow $(ECO)/flow
-	ln -sfn $(CURDIR)/constraints $(ECO)/constraints
-	python3 -B scripts/eco_design.py --copies $(ECO) --out $@
-
-# the patched RTL through Release 1.1's synthesis script
-eco-synth: $(ECO)/build/synth/gunnel_rc_named.v
-$(ECO)/build/synth/inputs.sha: $(ECO)/design.json FORCE
-	$(call stamp,$(ECO_RTL) flow/synth.tcl,NUM_LANES=$(NUM_LANES) CLOCK_PERIOD=$(CLOCK_PERIOD))
-$(ECO)/build/synth/gunnel_rc.v: $(ECO)/build/synth/inputs.sha
-	cd $(ECO) && RTL_FILES="$(abspath $(ECO_RTL))" yosys -q -l build/synth/log.txt -c flow/synth.tcl
-
-# the same netlist with each register named as in Release 1.1's, which sign-off's equivalence reads
-$(ECO)/build/synth/names.sha: $(ECO)/build/synth/gunnel_rc.v build/synth/gunnel_rc.v FORCE
-	$(call stamp,$(ECO)/build/synth/gunnel_rc.v build/synth/gunnel_rc.v flow/eco_latency_names.py)
-$(ECO)/build/synth/gunnel_rc_named.v: $(ECO)/build/synth/names.sha
-	python3 -B flow/eco_latency_names.py --release build/synth/gunnel_rc.v --netlist $(ECO)/build/synth/gunnel_rc.v --out $@
-
-# the changed registers' logic copied into Release 1.1's routed database and the dead gates removed
-eco-cones: $(ECO)/build/latency/cones.odb
-$(ECO)/build/latency/cones.sha: build/final/gunnel_rc.odb $(ECO)/build/synth/gunnel_rc.v FORCE
-	$(call stamp,build/final/gunnel_rc.odb $(ECO)/build/synth/gunnel_rc.v flow/eco_latency_cones.py $(LIBERTY))
-$(ECO)/build/latency/cones.odb: $(ECO)/build/latency/cones.sha
-	rm -f $@
-	cd $(ECO) && openroad -python -no_splash -exit flow/eco_latency_cones.py --odb $(CURDIR)/build/final/gunnel_rc.odb \
-		--netlist build/synth/gunnel_rc.v --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-		--out build/latency/cones.odb --report build/latency/cones > build/latency/cones.log
-	@grep -v ' changed ' $(ECO)/build/latency/cones.log
-
-# the new cells legalized around the held ones, then the changed nets routed again
-eco-place: $(ECO)/build/latency/place.odb
-$(ECO)/build/latency/place.sha: $(ECO)/build/latency/cones.odb FORCE
-	$(call stamp,$(ECO)/build/latency/cones.odb $(ECO)/build/latency/cones/added.txt flow/eco_latency_place.tcl)
-$(ECO)/build/latency/place.odb: $(ECO)/build/latency/place.sha
-	rm -f $@
-	$(ECO_OPENROAD) -log build/latency/place.log flow/eco_latency_place.tcl
-
-eco-route: $(ECO)/build/latency/route.odb
-$(ECO)/build/latency/route.sha: $(ECO)/build/latency/place.odb FORCE
-	$(call stamp,$(ECO)/build/latency/place.odb $(ECO)/build/latency/cones/touched.txt flow/eco_latency_route.tcl)
-$(ECO)/build/latency/route.odb: $(ECO)/build/latency/route.sha
-	rm -f $@
-	$(ECO_OPENROAD) -log build/latency/route.log flow/eco_latency_route.tcl
-
-# Release 1.1's post-route repair, in its build tree: a slow pass that repairs slew, setup and hold
-# where they miss, a fast pass that puts delay cells in front of the hold endpoints under 0.05 ns where
-# slow setup has room, and two slow passes that only size cells on paths under 0.05 ns of setup; each
-# legalizes around every cell that it leaves alone, and each routes the trunk again, which moves the
-# clock's arrivals by some 0.02 ns, so the second sizing pass meets what the first left under 0.05 ns
-ECO_PASSES = slow_1 repair, fast_1 hold, slow_2 size, slow_3 size
-eco-repair: $(ECO)/build/eco/gunnel_rc.odb
-$(ECO)/build/eco/inputs.sha: $(ECO)/build/latency/route.odb FORCE
-	$(call stamp,$(ECO)/build/latency/route.odb flow/eco.tcl flow/eco_edits.tcl flow/eco_extract.tcl flow/rc.tcl $(LIBERTY) constraints/func.sdc constraints/shift.sdc,$(ECO_PASSES))
-$(ECO)/build/eco/gunnel_rc.odb: $(ECO)/build/eco/inputs.sha
-	rm -f $@ $(ECO)/build/eco/*.odb
-	ln -s ../latency/route.odb $(ECO)/build/eco/route.odb
-	cd $(ECO) && $(call eco_extract,route,slow)
-	cd $(ECO) && $(call eco_pass,route,slow,slow_1,0)
-	cd $(ECO) && $(call eco_extract,slow_1,slow)
-	cd $(ECO) && $(call eco_extract,slow_1,fast)
-	cd $(ECO) && $(call eco_pass,slow_1,fast,fast_1,0,hold)
-	cd $(ECO) && $(call eco_extract,fast_1,fast)
-	cd $(ECO) && $(call eco_extract,fast_1,slow)
-	cd $(ECO) && $(call eco_pass,fast_1,slow,slow_2,0,size)
-	cd $(ECO) && $(call eco_extract,slow_2,slow)
-	cd $(ECO) && $(call eco_extract,slow_2,fast)
-	cd $(ECO) && $(call eco_pass,slow_2,slow,slow_3,0,size)
-	cd $(ECO) && $(call eco_extract,slow_3,slow)
-	cd $(ECO) && $(call eco_extract,slow_3,fast)
-	cp $(ECO)/build/eco/slow_3.odb $@
-
-# database, netlists, GDS and views of the ECO, by Release 1.1's scripts
-eco-final: $(ECO)/build/final/gunnel_rc.odb
-$(ECO)/build/final/inputs.sha: $(ECO)/build/eco/gunnel_rc.odb FORCE
-	$(call stamp,$(ECO)/build/eco/gunnel_rc.odb flow/final.tcl)
-$(ECO)/build/final/gunnel_rc.odb: $(ECO)/build/final/inputs.sha
-	rm -f $@
-	$(ECO_OPENROAD) -log build/final/log.txt flow/final.tcl
-$(ECO)/build/final/gunnel_rc.def $(ECO)/build/final/gunnel_rc.v: $(ECO)/build/final/gunnel_rc.odb ;
-
-eco-gds: $(ECO)/build/final/gunnel_rc.gds
-$(ECO)/build/final/gds.sha: $(ECO)/build/final/gunnel_rc.def FORCE
-	$(call stamp,$(ECO)/build/final/gunnel_rc.def flow/gds.py)
-$(ECO)/build/final/gunnel_rc.gds: $(ECO)/build/final/gds.sha
-	rm -f $@
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
-		klayout -n sg13g2 -zz -r flow/gds.py -rd def_file=$(ECO)/build/final/gunnel_rc.def -rd gds_file=$@
-
-eco-views: $(ECO)/build/views/gunnel_rc.lef
-$(ECO)/build/views/inputs.sha: $(ECO)/build/final/gunnel_rc.odb FORCE
-	$(call stamp,$(ECO)/build/final/gunnel_rc.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc)
-$(ECO)/build/views/gunnel_rc.lef: $(ECO)/build/views/inputs.sha
-	for corner in slow fast typ; do \
-		cd $(CURDIR)/$(ECO) && CORNER=$$corner $(OPENROAD) -log build/views/$$corner.log flow/views.tcl || exit 1; \
-	done
-	cp constraints/shift.sdc $(ECO)/build/views/gunnel_rc_shift.sdc
-
-eco-latency: $(ECO)/build/final/gunnel_rc.gds $(ECO)/build/views/gunnel_rc.lef $(ECO)/build/synth/gunnel_rc_named.v
-
-# the [frozen] table of the ECO's configuration, written again from the ECO's build; it is committed,
-# and sign-off's frozen check holds the build to it
-eco-except: $(ECO)/build/final/gunnel_rc.odb
-	openroad -python -no_splash -exit scripts/eco_except.py
-
 # threshold latency of every precinct in the bench's workload and case runs, and in a case of precincts
-# without code-blocks that only this check plays, counted by a probe bound into the bench; the ECO's RTL
-# must stay within 8 cycles, and Release 1.1's RTL is expected to fail
-latency-check: eco-sources
-	python3 -B scripts/latency_check.py --design $(ECO)/design.json --work build/latency_check/eco_latency --report runs/latency_check.txt
-
-latency-check-release-1.1:
-	python3 -B scripts/latency_check.py --design design.json --work build/latency_check/release_1.1 --report build/latency_check/release_1.1/latency_check.txt
+# without code-blocks that only this check plays, counted by a probe bound into the bench; at most 8 cycles
+latency-check:
+	python3 -B scripts/latency_check.py --design design.json --work build/latency_check --report runs/latency_check.txt
 
 # the reference model's own tests, and the bench's cases written again from it
 model-test:
@@ -433,13 +274,8 @@ cases:
 sources:
 	signoff run signoff/gunnel_rc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/sources
 
-# the ECO's sources: lock, design.json, the bench on the patched RTL, and mutants
-eco-sources-check: eco-sources
-	signoff run signoff/gunnel_rc_eco.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/eco_sources
-
-# what CI runs: the sources of Release 1.1 and of the ECO, the flow through placement with its checks,
-# and the early sign-off run
-ci: model-test sources eco-sources-check place check pad-order
+# what CI runs: the sources, the flow through placement with its checks, and the early sign-off run
+ci: model-test sources place check pad-order
 	signoff run signoff/gunnel_rc.toml --early build/place/gunnel_rc.odb -j $(THREADS) --out build/signoff/early
 
 clean:

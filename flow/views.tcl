@@ -19,9 +19,24 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# parasitics from the kit's extraction rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/views/gunnel_rc_$corner.spef
+# the extraction that sign-off judges at this corner: the kit's rules, the technology's cut resistances,
+# which the extractor takes only from the layers, and the capacitance scaled by 1.12 at the slow corner
+# and by 0.88 at the fast one; the timing model is written on the scaled SPEF read back
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef build/views/gunnel_rc_$corner.raw.spef
+set channel [open build/views/gunnel_rc_$corner.raw.spef]
+set text [read $channel]
+close $channel
+set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+set channel [open build/views/gunnel_rc_$corner.spef w]
+puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+close $channel
+file delete build/views/gunnel_rc_$corner.raw.spef
+read_spef build/views/gunnel_rc_$corner.spef
 write_timing_model -library_name gunnel_rc_$corner build/views/gunnel_rc_$corner.lib
 
 # the corner-free views once
