@@ -52,6 +52,7 @@ Reset           Edge    Clears                                            Minimu
 
 No port accepts a transfer while the logic behind it is in reset.
 A record that starts on the first three ``rx_clk`` edges after ``rx_rst_n`` rises is dropped, and one on the fourth edge may be, depending on the phase of ``core_clk``.
+After ``core_rst_n`` rises, records on the first four ``rx_clk`` edges are treated the same way and are also counted, and a record that starts on the fifth edge is received.
 A ring frame whose first bit is taken on the third ``ring_clk`` edge after ``ring_rst_n`` rises is run.
 
 Each reset alone has these effects, which the specification, section Resets, gives in full.

@@ -160,7 +160,7 @@ Register           Bits     Field
 ``PACKETS``        23:0     frames started on the transmit link since the core reset, modulo 2^24
 ``LAST_CHOICE``    18:14    chosen lane ``k*`` of the last precinct decided
 ``LAST_CHOICE``    13:0     that lane's threshold
-``FULLNESS``       19:0     fullness ``F`` after the last precinct decided
+``FULLNESS``       19:0     fullness ``F`` after step 2 of the last precinct decided, and 0 from when an update applied at its end sets ``F = 0``
 ``HANDSHAKE``      0        update pending
 ``HANDSHAKE``      1        capture done
 ``HANDSHAKE``      2        capture pending
@@ -228,6 +228,8 @@ core reset during a pending capture                    The capture either comple
 core reset during a pending update                     The update is lost, and the core restarts on the reset values.
 ring reset within two ``ring_clk`` cycles after an     The update is either cancelled or applied at the precinct end, never replaced
 ``UPDATE``                                             by reset values. A later ring reset leaves it to be applied.
+``UPDATE`` after a ring reset while the core holds an  The new values replace the held ones and are applied at that precinct end.
+update not yet applied
 ring reset during a pending capture                    The capture is cancelled at the ring. The core clears its sticky flags only if
                                                        it had already taken the snapshot.
 read and write on one rate-buffer bank in one cycle    The write goes first and the read is accepted one cycle later, so it returns

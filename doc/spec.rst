@@ -113,18 +113,21 @@ Recovery after dropped words
 
 When a word arrives and the receive FIFO is full, or the receive side is held by a core reset, the word is dropped and the drop counter counts it.
 Words that arrive while ``rx_rst_n`` itself holds the receive side are neither stored nor counted, because the counter is in reset too.
+Words on the first two ``rx_clk`` edges after ``rx_rst_n`` rises are neither stored nor counted, and from the third edge until the port leaves reset they are dropped and counted.
 After a drop, and after any reset or clear of the receive FIFO, the receive side drops every word until the next word marked ``rx_start``.
 That word is written into the FIFO as usual, and its FIFO address is held in a register.
 A toggle then tells the core side that this address holds a record header, together with the number of words dropped.
 A new resync waits until the core side has read the previous marked word, because the held address and count are single registers, and words dropped during that wait are counted too.
 After a reset of the receive domain alone, the first word written is marked in the same way, with a count that can be 0.
+After a core reset or power-up, the first word is marked only if words were dropped.
 The write pointer that includes the header word is published to the core side two ``rx_clk`` cycles after the toggle and the held address, so that the parser always sees the toggle first.
 The paths from the toggle, the held address and the Gray pointer to their first synchronizer stages are bounded by ``set_max_delay``.
 
 The core side of the FIFO marks the word at the held address when it reads it.
 When the parser reads a marked word, it abandons the record in progress and decodes the word as a header.
 Words of the abandoned record that were read before it are written to the rate buffer as pass bytes and count in the code-block's written bytes, but the pass is not accepted.
-The precinct in progress, or the new one if the header opens one, is flagged *receive drop*.
+An abandoned record's ``LCB`` counts as seen, and its ``LP`` closes nothing.
+The precinct in progress when the marked word is read is flagged *receive drop*, and so is the new one if the header opens one.
 
 Messages to the slope unit
 --------------------------
@@ -417,7 +420,7 @@ F2...  15:0     packet bytes, two to a word, the earlier in bits 15:8
 The limit flag is set by the parser's rules or by the hull's 256-entry rule.
 F1 counts the 0x00 that follows a final 0xFF.
 The last word of an odd-length packet carries 0x00 in bits 7:0.
-Frames follow each other without gaps in precinct order, but a frame can pause between words.
+Frames follow each other in precinct order, and the link can idle between frames as well as between the words of a frame.
 The packet builder writes the header twice, first only to count its bytes for F1, then into the output FIFO.
 The output FIFO raises almost-full at 248 of its 256 words, and the builder writes at most three words after it.
 
@@ -440,14 +443,14 @@ A precinct's bytes are freed as the packet builder reads or skips past them.
 
 Let ``W`` be a precinct's written bytes, ``M`` its number of records, ``H`` its header bytes and ``K`` its kept bytes.
 It takes at least ``(W + 8 M)`` bytes at 200 MB/s to arrive, and its frame takes ``(H + K + 4)`` bytes at 135 MB/s to send.
-The chip drops no word when, for every precinct ``N``:
-
-* the frame of ``N`` is sent within the arrival time of ``N+1``, ``N+2`` and ``N+3`` plus 2.56 us
-* ``W`` of ``N`` to ``N+3`` together is at most 16,384 bytes
+The chip drops no word when, with every frame sent at the link rate from the later of its precinct's last record and the end of the frame before it, each frame ends within the arrival time of the next three precincts plus 2.56 us, and the bytes written to the rate buffer and not yet read or skipped by the packet builder stay within 16,384.
 
 For example, an 8 KB precinct of 48 code-blocks that keeps 6.3 KB, with a header of about 150 bytes, takes about 48 us to send.
 Three following precincts of 2 KB with 60 records each take 3 x 12.6 us, plus 2.56 us, or 40.4 us, so a fourth short precinct overflows the receive FIFO.
 Three following precincts of 3 KB with 80 records each take 3 x 18.6 us plus 2.56 us, or 58.2 us, and nothing is lost.
+The rate buffer then holds the 8 KB precinct, less what has been sent, and the 3 KB precincts that have arrived, so it stays within 16,384 bytes although the four precincts write 17 KB.
+Precincts of 8 KB sent back to back at the full rate lose nothing as long as each frame ends before the next precinct has arrived, because one precinct fills the rate buffer while the other is read.
+One-record precincts sent back to back do not meet the condition, because each frame (60 to 75 ns) is longer than its record (40 to 60 ns), so the frames fall behind and the receive FIFO overflows after about 60 of them.
 Beyond the condition, the receive FIFO overflows and the recovery of the section above applies.
 
 Clocks
@@ -513,6 +516,8 @@ Reset           Minimum       Reason
 No port accepts a transfer while the logic behind it is in reset.
 The receive port leaves reset on the fifth rising edge of ``rx_clk`` after ``rx_rst_n`` rises, and a record that starts on that edge is received.
 Records that start on the first three edges are dropped, and one that starts on the fourth edge may be, depending on the phase of ``core_clk``.
+After ``core_rst_n`` rises, a record that starts on the fifth rising edge of ``rx_clk`` is received.
+Records that start on the first three edges are dropped and counted, and one that starts on the fourth may be, depending on the phase of ``core_clk``.
 The ring port leaves reset on the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, and a frame whose first bit is taken on that edge is run.
 The core leaves reset on the third rising edge of ``core_clk`` after ``core_rst_n`` rises.
 
