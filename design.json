@@ -109,12 +109,18 @@
       "tests/cases/keep_all.cfg",
       "tests/cases/reset_values.rx",
       "tests/cases/reset_values.tx",
-      "tests/cases/reset_values.cfg"
+      "tests/cases/reset_values.cfg",
+      "tests/cases/short_precincts.rx",
+      "tests/cases/short_precincts.tx",
+      "tests/cases/short_precincts.cfg",
+      "tests/cases/single_records.rx",
+      "tests/cases/single_records.tx",
+      "tests/cases/single_records.cfg"
     ],
     "seconds": 25,
     "plusargs": [
       "+test=workload",
-      "+test=cases +cases=limits,below_window,empty_precinct,closed_by_number,header_stuffing",
+      "+test=cases +cases=limits,below_window,empty_precinct,closed_by_number,header_stuffing,single_records,short_precincts",
       "+test=cases +cases=large_then_short,empty_code_block,configuration_update,hull_edges",
       "+test=reset_rx +rx_first_edge=5",
       "+test=reset_core",
