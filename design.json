@@ -115,7 +115,13 @@
       "tests/cases/short_precincts.cfg",
       "tests/cases/single_records.rx",
       "tests/cases/single_records.tx",
-      "tests/cases/single_records.cfg"
+      "tests/cases/single_records.cfg",
+      "tests/cases/overflow_records.rx",
+      "tests/cases/overflow_records.tx",
+      "tests/cases/overflow_records.cfg",
+      "tests/cases/reset_record.rx",
+      "tests/cases/reset_record.tx",
+      "tests/cases/reset_record.cfg"
     ],
     "seconds": 25,
     "plusargs": [

@@ -656,6 +656,9 @@ def no_code_blocks_case():
     return case
 
 
+KEEP_ALL_FRAMES = configuration_frames(target=65535, fill_target=0, step=0, base_init=1)
+
+
 def short_pass(rng, number, index, pass_index, zero_planes, last_pass, last_code_block):
     length = rng.randint(0, 3)
     data = bytes(rng.getrandbits(8) for _ in range(length + length % 2))
@@ -699,11 +702,50 @@ def single_records_case():
     return case
 
 
+def long_record(rng, number, length):
+    data = bytes(rng.getrandbits(8) for _ in range(length + length % 2))
+    return model.Record(number % 4, True, True, False, rng.randrange(48), 0, rng.randrange(16), length,
+                        rng.randint(1 << 20, 1 << 24), data)
+
+
+def overflow_records_case():
+    case = Case("overflow_records", 1616, [
+        "the configuration of keep_all, then a precinct of nearly 8 KB whose frame takes about 60 us,",
+        "followed at full rate by precincts of one record of about 1 KB with LP and LCB set",
+        "the input outruns the transmit link, so the receive FIFO overflows, mostly inside a record's bytes",
+    ], full_rate=True, paced=False, lossless=False)
+    case.initial_frames = KEEP_ALL_FRAMES
+    rng = case.rng
+    case.add(noise_precinct(rng, 0, indices=range(3), planes=3))
+    case.add(noise_precinct(rng, 1, scale=1e5, length_scale=1.08))
+    for number in range(2, 42):
+        case.add([long_record(rng, number, rng.randint(900, 1100))])
+    return case
+
+
+def reset_record_case():
+    case = Case("reset_record", 1717, [
+        "the configuration of keep_all; precinct 1 (P 1) has a pass of code-block 0, then code-block 1's",
+        "last record, with LP and LCB set and 400 bytes, inside which the testbench resets the receive domain",
+        "precinct 2 (P 2) is the first record after the reset",
+    ], idle_chance=0.0)
+    case.initial_frames = KEEP_ALL_FRAMES
+    rng = case.rng
+    case.add(noise_precinct(rng, 0, indices=range(3), planes=3))
+    records = code_block_records(rng, 1, 0, 3, [(40, 1 << 22)], False)
+    records += code_block_records(rng, 1, 1, 2, [(400, 1 << 24)], True)
+    case.add(records)
+    for number in range(2, 6):
+        case.add(noise_precinct(rng, number, indices=range(4), planes=3))
+    return case
+
+
 def build_cases():
     return [workload_case(), limits_case(), below_window_case(), empty_precinct_case(),
             large_then_short_case(), closed_by_number_case(), empty_code_block_case(),
             configuration_update_case(), hull_edges_case(), stuffing_case(), keep_all_case(),
-            reset_values_case(), no_code_blocks_case(), short_precincts_case(), single_records_case()]
+            reset_values_case(), no_code_blocks_case(), short_precincts_case(), single_records_case(),
+            overflow_records_case(), reset_record_case()]
 
 
 def main():

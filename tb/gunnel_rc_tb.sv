@@ -69,6 +69,12 @@ module gunnel_rc_tb;
   localparam int CLASS_MAY_FLAG = 2;
   localparam int CLASS_FREE = 3;
   localparam int CLASS_CUT = 4;
+  localparam int CLASS_DROPPED = 5;
+  localparam int CLASS_LOSSY = 6;
+
+  // lost words
+  localparam real RECORD_RESET_NS = 80.0;
+  localparam int RECORD_RESET_WORDS = 100;
 
   localparam real WATCHDOG_NS = 5.0e6;
 
@@ -596,17 +602,24 @@ module gunnel_rc_tb;
     check_start_frame = frame_first.size();
     flagged_frames = 0;
     status_flags_seen = 3'b000;
+    lossy_cut_frames = 0;
+    lossy_cut_entry = -1;
   endtask
 
   function automatic int check_from_frame();
     return check_start_frame;
   endfunction
 
+  // a dropped precinct must give a frame, whose content is free but which is flagged receive drop
+  function automatic bit frame_optional(int frame_class);
+    return frame_class == CLASS_FREE || frame_class == CLASS_CUT || frame_class == CLASS_LOSSY;
+  endfunction
+
   function automatic int required_frames();
     int count;
     count = 0;
     for (int i = check_position; i < check_class.size(); i++)
-      if (check_class[i] <= CLASS_MAY_FLAG)
+      if (!frame_optional(check_class[i]))
         count++;
     return count;
   endfunction
@@ -634,6 +647,92 @@ module gunnel_rc_tb;
     return int'(tx_memory[expected_first[check_index[position]]][15:14]);
   endfunction
 
+  // frames of precincts that may lose words
+  // a frame equal to a precinct's frame of the case, bit 12 of F0 aside, is that precinct's, and the
+  // precincts between had no frame. Any other frame was cut by lost words, belongs to the next precinct of
+  // its number and must be flagged receive drop. The first precinct after lost words opens at the
+  // resynchronizing header, so it is flagged too, where that is known: after precincts without a frame that
+  // follow a whole one, or after a cut precinct of one record when no precinct of its number was lost
+  // between, since a header of that number would have continued it.
+  int lossy_cut_frames;
+  int lossy_cut_entry;
+
+  function automatic bit frame_equals(int frame, int expected);
+    logic [15:0] got;
+    if (frame_words[frame] != expected_words[expected])
+      return 0;
+    for (int i = 0; i < frame_words[frame]; i++) begin
+      got = received_word[frame_first[frame] + i][15:0];
+      if (i == 0)
+        got[12] = tx_memory[expected_first[expected]][12];
+      if (got != tx_memory[expected_first[expected] + i][15:0])
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic int precinct_records(int index);
+    int count;
+    count = 0;
+    for (int line = precinct_first[index]; line <= precinct_last[index]; line++)
+      if (rx_memory[line][17] && rx_memory[line][16])
+        count++;
+    return count;
+  endfunction
+
+  task automatic check_lossy_frame(int frame);
+    int first;
+    int number;
+    int match;
+    bit resumed;
+    first = frame_first[frame];
+    number = int'(received_word[first][15:14]);
+    match = -1;
+    for (int i = check_position; i < check_index.size() && check_class[i] == CLASS_LOSSY && match < 0; i++)
+      if (frame_equals(frame, check_index[i]))
+        match = i;
+
+    if (match >= 0) begin
+      resumed = match > check_position && lossy_cut_entry < 0;
+      if (lossy_cut_entry >= 0 && precinct_records(check_index[lossy_cut_entry]) == 1) begin
+        resumed = 1;
+        for (int i = lossy_cut_entry + 1; i < match; i++)
+          if (expected_number(i) == expected_number(lossy_cut_entry))
+            resumed = 0;
+      end
+      if (verbose)
+        $display("[%0t] frame %0d: %s, case frame %0d, %0d precincts without a frame before it", $time, frame,
+                 frame_text(first), check_index[match], match - check_position);
+      if (resumed && !received_word[first][12])
+        fail($sformatf("frame %0d (%s) opens the first precinct after lost words and is not flagged receive drop",
+                       frame, frame_text(first)));
+      lossy_cut_entry = -1;
+      check_position = match + 1;
+      return;
+    end
+
+    while (check_position < check_index.size() && check_class[check_position] == CLASS_LOSSY
+           && number != expected_number(check_position))
+      check_position++;
+    if (check_position >= check_index.size() || check_class[check_position] != CLASS_LOSSY) begin
+      fail($sformatf("frame %0d (%s) is no frame of case %s, and no precinct of its number is left", frame,
+                     frame_text(first), case_name));
+      return;
+    end
+    lossy_cut_frames++;
+    if (verbose)
+      $display("[%0t] frame %0d: %s, %0d words, cut from case frame %0d", $time, frame, frame_text(first),
+               frame_words[frame], check_index[check_position]);
+    if (frame_words[frame] != frame_declared[frame])
+      fail($sformatf("frame %0d has %0d words, its length field gives %0d", frame, frame_words[frame],
+                     frame_declared[frame]));
+    if (!received_word[first][12])
+      fail($sformatf("frame %0d (%s) lost words of case %s frame %0d and is not flagged receive drop", frame,
+                     frame_text(first), case_name, check_index[check_position]));
+    lossy_cut_entry = check_position;
+    check_position++;
+  endtask
+
   // frame check
   task automatic check_frames_now(bit last_pass);
     int frame;
@@ -653,8 +752,13 @@ module gunnel_rc_tb;
       if (received_word[first][12])
         flagged_frames++;
 
+      if (check_position < check_index.size() && check_class[check_position] == CLASS_LOSSY) begin
+        check_lossy_frame(frame);
+        continue;
+      end
+
       // free precincts may have no frame at all
-      while (check_position < check_index.size() && check_class[check_position] >= CLASS_FREE
+      while (check_position < check_index.size() && frame_optional(check_class[check_position])
              && number != expected_number(check_position))
         check_position++;
       if (check_position >= check_index.size()) begin
@@ -665,12 +769,15 @@ module gunnel_rc_tb;
       if (verbose)
         $display("[%0t] frame %0d: %s, %0d words, entry %0d", $time, frame, frame_text(first), words, check_position);
 
-      if (check_class[check_position] >= CLASS_FREE) begin
+      if (frame_optional(check_class[check_position]) || check_class[check_position] == CLASS_DROPPED) begin
         if (number != expected_number(check_position))
           fail($sformatf("frame %0d carries precinct number %0d, expected %0d", frame, number,
                          expected_number(check_position)));
         if (words != frame_declared[frame] && check_class[check_position] != CLASS_CUT)
           fail($sformatf("frame %0d has %0d words, its length field gives %0d", frame, words, frame_declared[frame]));
+        if (check_class[check_position] == CLASS_DROPPED && !received_word[first][12])
+          fail($sformatf("frame %0d (%s) lost words of case %s frame %0d and is not flagged receive drop", frame,
+                         frame_text(first), case_name, expected));
       end else begin
         differing = 0;
         if (words != expected_words[expected])
@@ -700,7 +807,7 @@ module gunnel_rc_tb;
     end
     if (last_pass) begin
       for (; check_position < check_index.size(); check_position++)
-        if (check_class[check_position] < CLASS_FREE)
+        if (!frame_optional(check_class[check_position]))
           fail($sformatf("no frame for case %s frame %0d", case_name, check_index[check_position]));
     end
   endtask
@@ -1189,6 +1296,36 @@ module gunnel_rc_tb;
     expect_config_registers("after receive reset", 0);
   endtask
 
+  // receive reset inside a precinct's last record
+  // the case's precinct 1 has a pass of code-block 0 and a last record of 400 bytes for code-block 1. The
+  // reset falls after about 100 of its data words, and precinct 2, of another number, starts at the
+  // rx_first_edge-th edge after the release, so its header closes precinct 1.
+  task automatic run_reset_record(string name);
+    int line;
+    int target;
+    begin_stateless(name, 1, 1);
+    line = precinct_first[1] + 1;
+    while (!rx_memory[line][16] || !rx_memory[line][17])
+      line++;
+    line += 4 + RECORD_RESET_WORDS;
+    queue_lines(precinct_first[1], precinct_last[1]);
+    last_number = precinct_number[1];
+    mark_line = line;
+    @(mark_reached);
+
+    target = rx_cycle + cycles_for(RECORD_RESET_NS);
+    jump_cycle = target + rx_first_edge - 1;
+    release_cycle = target;
+    release_rx = 1;
+    expect_frame(1, CLASS_DROPPED);
+    play(2, CLASS_FLAGGED);
+    for (int i = 3; i < precinct_first.size(); i++)
+      play(i, CLASS_EXACT);
+    rx_rst_n = 1'b0;
+    wait (rx_rst_n === 1'b1);
+    finish_stateless("after receive reset in a record", 2, 1);
+  endtask
+
   // receive reset sweep over the core_clk period
   task automatic run_sweep_rx(string name, int steps);
     begin_stateless(name, 1, 2);
@@ -1574,6 +1711,34 @@ module gunnel_rc_tb;
     finish_stateless("after overflow", 1, 1);
   endtask
 
+  // overflow inside a record
+  // the case overflows the receive FIFO while long frames go out, mostly inside the bytes of a precinct of
+  // one record. Its precinct is then closed by a header of another number.
+  task automatic run_overflow_records(string name);
+    start_session(name);
+    skip_idle = 1;
+    pace_numerator = 1;
+    pace_denominator = 1;
+    pace_accumulator = 0;
+    expect_frame(0, CLASS_EXACT);
+    for (int i = 1; i < expected_first.size(); i++)
+      expect_frame(i, CLASS_LOSSY);
+    queue_lines(0, rx_lines - 1);
+    wait_receive_idle();
+    wait_frames(drain_limit_ns());
+    read_status({"after ", name});
+    $display("[%0t] case %s: %0d frames cut by lost words, %0d of %0d precincts without a frame", $time, name,
+             lossy_cut_frames, expected_first.size() - (frame_first.size() - check_from_frame()),
+             expected_first.size());
+    if (status_dropped == 0)
+      fail($sformatf("case %s: DROPPED_WORDS reads 0", name));
+    if (lossy_cut_frames == 0)
+      fail($sformatf("case %s: no frame lost words", name));
+    if (!status_flags_seen[1])
+      fail($sformatf("case %s: STATUS does not report a receive drop", name));
+    skip_idle = 0;
+  endtask
+
   // test mode with scan_en low
   // the ring domain runs on core_clk at the shift period, so ring inputs change 2 ns after a core_clk edge and
   // ring_dout is sampled 1 ns before the next one. Only the shift register and ID are used, because every
@@ -1800,7 +1965,10 @@ module gunnel_rc_tb;
         foreach (names[i])
           run_case(names[i], 0);
       end
-      "reset_rx": run_reset_rx(stateless_case);
+      "reset_rx": begin
+        run_reset_rx(stateless_case);
+        run_reset_record("reset_record");
+      end
       "reset_core": begin
         run_reset_core(stateless_case);
         run_reset_values("reset_values", 1);
@@ -1811,7 +1979,10 @@ module gunnel_rc_tb;
       "sweep_rx": run_sweep_rx(stateless_case, steps);
       "sweep_core": run_sweep_core(stateless_case, steps);
       "sweep_ring": run_sweep_ring(stateless_case, steps);
-      "overflow": run_overflow(stateless_case);
+      "overflow": begin
+        run_overflow(stateless_case);
+        run_overflow_records("overflow_records");
+      end
       "ring": begin
         run_test_mode();
         run_ring_traffic("workload");
