@@ -123,7 +123,7 @@
       "tests/cases/reset_record.tx",
       "tests/cases/reset_record.cfg"
     ],
-    "seconds": 25,
+    "seconds": 26,
     "plusargs": [
       "+test=workload",
       "+test=cases +cases=limits,below_window,empty_precinct,closed_by_number,header_stuffing,single_records,short_precincts",

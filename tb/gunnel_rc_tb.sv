@@ -75,6 +75,9 @@ module gunnel_rc_tb;
   // lost words
   localparam real RECORD_RESET_NS = 80.0;
   localparam int RECORD_RESET_WORDS = 100;
+  localparam real LONG_RESET_NS = 700000.0;
+  localparam int RESUME_CYCLES = 20;
+  localparam int RESET_CROSSING_WORDS = 4;
 
   localparam real WATCHDOG_NS = 5.0e6;
 
@@ -1379,6 +1382,66 @@ module gunnel_rc_tb;
       ring_write(REG_UPDATE, 24'h1);
   endtask
 
+  // drop count over a long core reset
+  // the input runs at full rate through a core reset held for 70,000 receive cycles, and the first header
+  // comes RESUME_CYCLES after the release. Every word from the assertion up to that header is dropped and
+  // counted, apart from those that arrive before the reset has crossed into the receive domain through its
+  // two-flop synchronizer.
+  task automatic run_long_core_reset(string name);
+    int partial;
+    int target;
+    int index;
+    longint queued;
+    longint first_word;
+    longint sent;
+    begin_stateless(name, 1, 1);
+    play_some(1, CLASS_EXACT);
+    play_until(0, 100, partial);
+    expect_frame(partial, CLASS_CUT);
+    queued = 0;
+    while (queued * RX_PERIOD_NS < LONG_RESET_NS + 10000.0) begin
+      index = pick_precinct(0, 1 << 30);
+      queue_lines(precinct_first[index], precinct_last[index]);
+      last_number = precinct_number[index];
+      queued += precinct_words[index];
+    end
+
+    // the word launched just before the assertion arrives with the reset asserted
+    @(launched);
+    #1;
+    core_rst_n = 1'b0;
+    first_word = words_sent - longint'(rx_valid);
+    lose_pending_frames();
+    #(LONG_RESET_NS);
+
+    // every frame from before the reset is out, so none can take the place of a later one
+    check_frames(1);
+
+    segment_first.delete();
+    segment_last.delete();
+    target = rx_cycle + 1;
+    release_cycle = target;
+    release_core = 1;
+    jump_cycle = target + RESUME_CYCLES;
+    play(pick_precinct(600, 1 << 30), CLASS_FREE);
+    play_some(2, CLASS_EXACT);
+    do
+      @(launched);
+    while (rx_cycle < target + RESUME_CYCLES);
+    if (!rx_valid || !rx_start)
+      fail("no header was sent after the long core reset");
+    sent = words_sent - 1 - first_word;
+    if (core_rst_n !== 1'b1)
+      fail("the long core reset was not released");
+    ring_write(REG_UPDATE, 24'h1);
+
+    finish_stateless("after a long core reset", 1, 0);
+    $display("[%0t] long core reset: %0d words from the assertion to the first header after it", $time, sent);
+    if (longint'(status_dropped) > sent || longint'(status_dropped) + RESET_CROSSING_WORDS < sent)
+      fail($sformatf("DROPPED_WORDS reads %0d after a core reset of %0.0f us, %0d words were sent from its assertion to the first header after it",
+                     status_dropped, LONG_RESET_NS / 1000.0, sent));
+  endtask
+
   // reset configuration in use
   task automatic expect_reset_configuration(string what);
     logic [23:0] value;
@@ -1973,6 +2036,7 @@ module gunnel_rc_tb;
         run_reset_core(stateless_case);
         run_reset_values("reset_values", 1);
         run_reset_values("reset_values", 2);
+        run_long_core_reset(stateless_case);
       end
       "reset_ring": run_reset_ring(stateless_case);
       "reset_all": run_reset_all(stateless_case, 3);
