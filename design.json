@@ -126,8 +126,8 @@
     "seconds": 26,
     "plusargs": [
       "+test=workload",
-      "+test=cases +cases=limits,below_window,empty_precinct,closed_by_number,header_stuffing,single_records,short_precincts",
-      "+test=cases +cases=large_then_short,empty_code_block,configuration_update,hull_edges",
+      "+test=cases +cases=limits,below_window,empty_precinct,closed_by_number,header_stuffing,short_precincts",
+      "+test=cases +cases=large_then_short,empty_code_block,configuration_update,hull_edges,single_records",
       "+test=reset_rx +rx_first_edge=5",
       "+test=reset_core",
       "+test=reset_ring +ring_first_edge=3",
