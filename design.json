@@ -109,13 +109,25 @@
       "tests/cases/keep_all.cfg",
       "tests/cases/reset_values.rx",
       "tests/cases/reset_values.tx",
-      "tests/cases/reset_values.cfg"
+      "tests/cases/reset_values.cfg",
+      "tests/cases/short_precincts.rx",
+      "tests/cases/short_precincts.tx",
+      "tests/cases/short_precincts.cfg",
+      "tests/cases/single_records.rx",
+      "tests/cases/single_records.tx",
+      "tests/cases/single_records.cfg",
+      "tests/cases/overflow_records.rx",
+      "tests/cases/overflow_records.tx",
+      "tests/cases/overflow_records.cfg",
+      "tests/cases/reset_record.rx",
+      "tests/cases/reset_record.tx",
+      "tests/cases/reset_record.cfg"
     ],
-    "seconds": 25,
+    "seconds": 26,
     "plusargs": [
       "+test=workload",
-      "+test=cases +cases=limits,below_window,empty_precinct,closed_by_number,header_stuffing",
-      "+test=cases +cases=large_then_short,empty_code_block,configuration_update,hull_edges",
+      "+test=cases +cases=limits,below_window,empty_precinct,closed_by_number,header_stuffing,short_precincts",
+      "+test=cases +cases=large_then_short,empty_code_block,configuration_update,hull_edges,single_records",
       "+test=reset_rx +rx_first_edge=5",
       "+test=reset_core",
       "+test=reset_ring +ring_first_edge=3",
