@@ -23,6 +23,7 @@
     "rtl/threshold_lanes.sv",
     "rtl/rate_controller.sv",
     "rtl/truncation_scan.sv",
+    "rtl/word_queue.sv",
     "rtl/tag_tree_coder.sv",
     "rtl/bit_packer.sv",
     "rtl/body_reader.sv",

@@ -4,20 +4,19 @@ module bit_packer (
     input  logic        test_mode,
 
     input  logic        start,
-    input  logic        first_bit,
     input  logic        enable,
 
     input  logic        field_valid,
     output logic        field_ready,
     input  logic        field_last,
-    input  logic [2:0]  inclusion_bits,
-    input  logic [1:0]  inclusion_width,
-    input  logic [4:0]  root_zeros,
+    input  logic [23:0] prefix_bits,
+    input  logic [6:0]  root_position,
     input  logic        root_one,
-    input  logic [4:0]  node_zeros,
+    input  logic [6:0]  node_position,
     input  logic        node_one,
-    input  logic [4:0]  leaf_zeros,
+    input  logic [6:0]  leaf_position,
     input  logic        leaf_one,
+    input  logic [6:0]  tail_position,
     input  logic [30:0] tail_bits,
     input  logic [4:0]  tail_width,
 
@@ -27,55 +26,31 @@ module bit_packer (
     output logic        done
 );
 
-  logic        busy;
-  logic        more;
-  logic [31:0] field;
-  logic [5:0]  span;
-  logic [4:0]  taken;
-  logic [7:0]  pending;
-  logic [2:0]  pending_count;
-  logic        stuffed;
-  logic        active;
-  logic        state_clk;
+  localparam int WIDTH = 72;
+
+  logic             busy;
+  logic             more;
+  logic [WIDTH-1:0] field;
+  logic [6:0]       span;
+  logic [7:0]       pending;
+  logic [2:0]       pending_count;
+  logic             stuffed;
+  logic             active;
+  logic             state_clk;
 
   assign active = busy && enable;
 
-  // next field of the waiting set, in header order
-  logic [4:0]  present;
-  logic [4:0]  waiting;
-  logic [4:0]  pick;
-  logic        pick_final;
-  logic [31:0] next_field;
-  logic [5:0]  next_width;
-
-  assign present[0] = inclusion_width != 2'd0;
-  assign present[1] = root_zeros != 5'd0 || root_one;
-  assign present[2] = node_zeros != 5'd0 || node_one;
-  assign present[3] = leaf_zeros != 5'd0 || leaf_one;
-  assign present[4] = tail_width != 5'd0;
-  assign waiting = field_valid ? present & ~taken : 5'd0;
-  assign pick = waiting & -waiting;
-  assign pick_final = (waiting & ~pick) == 5'd0;
+  // a step's bits in one field: inclusion bits, the three zero bit-plane ones among their zeros, then the tail
+  logic [WIDTH-1:0] next_field;
+  logic [6:0]       next_width;
 
   always_comb begin
-    next_field = '0;
-    next_width = '0;
-    if (pick[0]) begin
-      next_field = {3'(inclusion_bits << (2'd3 - inclusion_width)), 29'd0};
-      next_width = {4'd0, inclusion_width};
-    end else if (pick[1]) begin
-      next_field = root_one ? 32'h8000_0000 >> root_zeros : 32'd0;
-      next_width = {1'b0, root_zeros} + {5'd0, root_one};
-    end else if (pick[2]) begin
-      next_field = node_one ? 32'h8000_0000 >> node_zeros : 32'd0;
-      next_width = {1'b0, node_zeros} + {5'd0, node_one};
-    end else if (pick[3]) begin
-      next_field = leaf_one ? 32'h8000_0000 >> leaf_zeros : 32'd0;
-      next_width = {1'b0, leaf_zeros} + {5'd0, leaf_one};
-    end else if (pick[4]) begin
-      next_field = {tail_bits, 1'b0};
-      next_width = {1'b0, tail_width};
-    end
+    next_field = {prefix_bits, (WIDTH - 24)'(0)} | ({tail_bits, (WIDTH - 31)'(0)} >> tail_position);
+    for (int i = 0; i < WIDTH; i++)
+      if ((root_one && root_position == 7'(i)) || (node_one && node_position == 7'(i))
+          || (leaf_one && leaf_position == 7'(i)))
+        next_field[WIDTH - 1 - i] = 1'b1;
+    next_width = tail_position + 7'(tail_width);
   end
 
   // up to sixteen bits per cycle, pending bits first
@@ -93,17 +68,16 @@ module bit_packer (
   logic        short_pair;
   logic [7:0]  pending_next;
   logic [2:0]  pending_count_next;
-  logic [5:0]  span_base;
-  logic [5:0]  span_next;
+  logic [6:0]  span_base;
+  logic [6:0]  span_next;
   logic        load;
-  logic        drop;
   logic        flush;
 
   // span is the remaining field bits plus the pending bits, kept as a register to shorten the field handshake
-  assign fits = span <= 6'd16;
+  assign fits = span <= 7'd16;
   assign room = 5'd16 - 5'(pending_count);
   assign total = fits ? span[4:0] : 5'd16;
-  assign window = {pending, 8'd0} | (field[31:16] >> pending_count);
+  assign window = {pending, 8'd0} | (field[WIDTH-1 -: 16] >> pending_count);
 
   // a byte after 0xff carries seven bits below a zero
   assign first_byte = stuffed ? {1'b0, window[15:9]} : window[15:8];
@@ -129,21 +103,20 @@ module bit_packer (
     end
   end
 
-  assign span_base = span + (load ? next_width : 6'd0);
+  assign span_base = span + (load ? next_width : 7'd0);
 
   always_comb begin
     if (second_full)
-      span_next = short_pair ? span_base - 6'd15 : span_base - 6'd16;
+      span_next = short_pair ? span_base - 7'd15 : span_base - 7'd16;
     else if (first_full)
-      span_next = stuffed ? span_base - 6'd7 : span_base - 6'd8;
+      span_next = stuffed ? span_base - 7'd7 : span_base - 7'd8;
     else
       span_next = span_base;
   end
 
-  assign load = active && fits && waiting != 5'd0;
-  assign drop = active && field_valid && waiting == 5'd0;
-  assign field_ready = (load && pick_final) || drop;
-  assign flush = active && !more && span == 6'(pending_count);
+  assign load = active && more && fits && field_valid;
+  assign field_ready = load;
+  assign flush = active && !more && span == 7'(pending_count);
 
   clock_gate state_gate (
       .clk(clk),
@@ -158,16 +131,14 @@ module bit_packer (
       more <= 1'b0;
       field <= '0;
       span <= '0;
-      taken <= '0;
       pending <= '0;
       pending_count <= '0;
       stuffed <= 1'b0;
     end else if (start) begin
       busy <= 1'b1;
-      more <= first_bit;
-      field <= {first_bit, 31'd0};
-      span <= 6'd1;
-      taken <= '0;
+      more <= 1'b1;
+      field <= '0;
+      span <= '0;
       pending <= '0;
       pending_count <= '0;
       stuffed <= 1'b0;
@@ -179,15 +150,11 @@ module bit_packer (
       stuffed <= 1'b0;
     end else begin
       if (fits)
-        field <= load ? next_field : 32'd0;
+        field <= load ? next_field : '0;
       else
         field <= field << room;
       span <= span_next;
-      if (field_ready)
-        taken <= '0;
-      else if (load)
-        taken <= taken | pick;
-      if (field_ready && field_last)
+      if (load && field_last)
         more <= 1'b0;
       pending <= pending_next;
       pending_count <= pending_count_next;
@@ -219,5 +186,9 @@ module bit_packer (
       end
     end
   end
+
+  // a field never reaches past the register
+  assert property (@(posedge clk) disable iff (!rst_n) !load || next_width <= 7'(WIDTH))
+    else $error("header step wider than the packer field");
 
 endmodule

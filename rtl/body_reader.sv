@@ -4,11 +4,13 @@ module body_reader (
     input  logic        test_mode,
 
     input  logic        start,
-    input  logic        enable,
+    input  logic [5:0]  start_count,
+    input  logic [13:0] start_written,
+    output logic        issue_idle,
 
     input  logic        summary_valid,
     output logic        summary_ready,
-    input  logic        summary_included,
+    input  logic [13:0] summary_offset,
     input  logic [12:0] summary_bytes,
 
     output logic        rd_valid,
@@ -18,61 +20,63 @@ module body_reader (
     input  logic [63:0] rsp_data,
     output logic [14:0] rb_free_ptr,
 
+    input  logic        body_phase,
+    input  logic        enable,
     output logic [1:0]  byte_count,
     output logic [7:0]  byte_first,
     output logic [7:0]  byte_second,
     output logic        done
 );
 
-  logic        busy;
+  // issue side, which may run one precinct ahead of the bytes sent
+  logic        issue_busy;
   logic [14:0] position;
-  logic [5:0]  code_block;
-  logic        second_word;
-  logic        included;
-  logic [12:0] kept;
+  logic [5:0]  words_left;
+  logic [13:0] written;
+  logic [1:0]  issue_precinct;
+  logic [14:0] precinct_end [2];
   logic        segment_active;
   logic [14:0] segment_pointer;
   logic [12:0] segment_left;
+  logic        take;
+  logic        issue_finish;
 
   // response ring, one rate-buffer word per entry
   logic [14:0] entry_end [4];
   logic [2:0]  entry_first [4];
   logic [2:0]  entry_left [4];
+  logic [3:0]  entry_tag;
   logic [63:0] entry_data [4];
   logic [2:0]  issue_pointer;
   logic [2:0]  fill_pointer;
   logic [2:0]  head_pointer;
 
-  // summaries arrive as word A then word B of each code-block
-  logic take_a;
-  logic take_b;
-  logic walked;
-
-  assign walked = code_block == 6'd48;
-  assign take_a = busy && !walked && !second_word && summary_valid;
-  assign take_b = busy && !walked && second_word && summary_valid && !segment_active;
-  assign summary_ready = take_a || take_b;
+  assign issue_idle = ~issue_busy;
+  assign take = issue_busy && words_left != 6'd0 && summary_valid && !segment_active;
+  assign summary_ready = take;
+  assign issue_finish = issue_busy && words_left == 6'd0 && !segment_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      code_block <= '0;
-      second_word <= 1'b0;
-      included <= 1'b0;
-      kept <= '0;
+      issue_busy <= 1'b0;
+      words_left <= '0;
+      written <= '0;
       position <= '0;
-    end else if (start) begin
-      code_block <= '0;
-      second_word <= 1'b0;
+      issue_precinct <= '0;
+      precinct_end[0] <= '0;
+      precinct_end[1] <= '0;
     end else begin
-      if (take_a) begin
-        included <= summary_included && summary_bytes != 13'd0;
-        kept <= summary_bytes;
-        second_word <= 1'b1;
-      end
-      if (take_b) begin
-        position <= position + 15'(summary_bytes);
-        second_word <= 1'b0;
-        code_block <= code_block + 6'd1;
+      if (start) begin
+        issue_busy <= 1'b1;
+        words_left <= start_count;
+        written <= start_written;
+        precinct_end[issue_precinct[0]] <= position + 15'(start_written);
+      end else if (issue_finish) begin
+        issue_busy <= 1'b0;
+        position <= position + 15'(written);
+        issue_precinct <= issue_precinct + 2'd1;
+      end else if (take) begin
+        words_left <= words_left - 6'd1;
       end
     end
   end
@@ -103,10 +107,10 @@ module body_reader (
       rd_addr <= '0;
       issue_pointer <= '0;
     end else begin
-      if (take_b) begin
-        segment_active <= included;
-        segment_pointer <= position;
-        segment_left <= kept;
+      if (take) begin
+        segment_active <= summary_bytes != 13'd0;
+        segment_pointer <= position + 15'(summary_offset);
+        segment_left <= summary_bytes;
       end else if (issue) begin
         segment_pointer <= word_end;
         segment_left <= segment_left - 13'(word_take);
@@ -125,10 +129,12 @@ module body_reader (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      entry_tag <= '0;
       for (int i = 0; i < 4; i++)
         entry_end[i] <= '0;
     end else if (issue) begin
       entry_end[issue_pointer[1:0]] <= word_end;
+      entry_tag[issue_pointer[1:0]] <= issue_precinct[0];
     end
   end
 
@@ -162,12 +168,15 @@ module body_reader (
     assign entry_data[i] = data;
   end
 
-  // byte extraction, two bytes per cycle across entry boundaries
+  // byte extraction, two bytes per cycle across entry boundaries, never across precincts
+  logic [1:0]  body_precinct;
   logic [3:0]  head_select;
   logic [3:0]  next_select;
   logic [1:0]  head;
   logic [1:0]  next;
   logic [2:0]  arrived;
+  logic        head_tag;
+  logic        next_tag;
   logic        head_ready;
   logic        next_ready;
   logic [7:0]  entry_byte [4];
@@ -180,6 +189,7 @@ module body_reader (
   logic [7:0]  head_after;
   logic [7:0]  next_byte;
   logic        head_single;
+  logic        open;
   logic        take_two;
   logic        pop_head;
   logic        pop_next;
@@ -190,8 +200,8 @@ module body_reader (
   assign next = head + 2'd1;
   assign next_select = {head_select[2:0], head_select[3]};
   assign arrived = fill_pointer - head_pointer;
-  assign head_ready = arrived != 3'd0;
-  assign next_ready = arrived > 3'd1;
+  assign head_ready = arrived != 3'd0 && head_tag == body_precinct[0];
+  assign next_ready = arrived > 3'd1 && next_tag == body_precinct[0];
 
   // each entry picks its own bytes, then the one-hot head picks the entry
   always_comb begin
@@ -202,6 +212,8 @@ module body_reader (
     head_byte = '0;
     head_after = '0;
     next_byte = '0;
+    head_tag = 1'b0;
+    next_tag = 1'b0;
     for (int i = 0; i < 4; i++) begin
       entry_byte[i] = entry_data[i][6'd63 - {entry_first[i], 3'd0} -: 8];
       entry_after[i] = entry_data[i][6'd55 - {entry_first[i], 3'd0} -: 8];
@@ -210,11 +222,13 @@ module body_reader (
         head_left |= entry_left[i];
         head_byte |= entry_byte[i];
         head_after |= entry_after[i];
+        head_tag |= entry_tag[i];
       end
       if (next_select[i]) begin
         next_first |= entry_first[i];
         next_left |= entry_left[i];
         next_byte |= entry_byte[i];
+        next_tag |= entry_tag[i];
       end
     end
   end
@@ -223,8 +237,10 @@ module body_reader (
   assign first_byte = head_byte;
   assign second_byte = head_single ? next_byte : head_after;
 
-  assign take_two = enable && head_ready && (!head_single || next_ready);
-  assign pop_head = enable && head_ready && head_left < 3'd2;
+  // the cycle after a body ends belongs to the frame before, so no byte is taken in it
+  assign open = enable && !done;
+  assign take_two = open && head_ready && (!head_single || next_ready);
+  assign pop_head = open && head_ready && head_left < 3'd2;
   assign pop_next = take_two && head_single && next_left == 3'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -264,7 +280,7 @@ module body_reader (
       byte_second <= '0;
     end else begin
       byte_count <= '0;
-      if (enable && head_ready) begin
+      if (open && head_ready) begin
         byte_count <= take_two ? 2'd2 : 2'd1;
         byte_first <= first_byte;
         byte_second <= second_byte;
@@ -272,45 +288,51 @@ module body_reader (
     end
   end
 
-  // free space behind the bytes already sent, and the whole precinct at the end
+  // the body ends once its precinct is issued and its last entry has gone; the whole precinct is then free
+  logic entries_left;
   logic finished;
 
-  assign finished = busy && walked && !segment_active && !rd_valid
-      && issue_pointer == head_pointer && byte_count == 2'd0;
+  assign entries_left = issue_pointer != head_pointer && head_tag == body_precinct[0];
+  assign finished = body_phase && !done && issue_precinct != body_precinct && !entries_left
+      && byte_count == 2'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy <= 1'b0;
+      body_precinct <= '0;
       done <= 1'b0;
       rb_free_ptr <= '0;
     end else begin
       done <= finished;
-      if (start)
-        busy <= 1'b1;
-      else if (finished)
-        busy <= 1'b0;
-      if (finished)
-        rb_free_ptr <= position;
-      else if (pop_next)
+      if (finished) begin
+        body_precinct <= body_precinct + 2'd1;
+        rb_free_ptr <= precinct_end[body_precinct[0]];
+      end else if (pop_next) begin
         rb_free_ptr <= entry_end[next];
-      else if (pop_head)
+      end else if (pop_head) begin
         rb_free_ptr <= entry_end[head];
+      end
     end
   end
 
-  // two bytes per cycle whenever two have arrived and the output is open
+  // two bytes per cycle whenever two of the precinct have arrived and the output is open
   function automatic int arrived_bytes();
     int sum = 0;
     for (int i = 0; i < 4; i++)
-      if (3'(i) < arrived)
+      if (3'(i) < arrived && entry_tag[head + 2'(i)] == body_precinct[0])
         sum += int'(entry_left[head + 2'(i)]) + 1;
     return sum;
   endfunction
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(enable && arrived_bytes() >= 2) || take_two)
+  assert property (@(posedge clk) disable iff (!rst_n) !(open && arrived_bytes() >= 2) || take_two)
     else $error("body reader took fewer than two bytes");
 
   assert property (@(posedge clk) disable iff (!rst_n) !rsp_valid || fill_pointer != issue_pointer)
     else $error("rate-buffer response without a request");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !start || !issue_busy)
+    else $error("body reader started while issuing");
+
+  assert property (@(posedge clk) disable iff (!rst_n) issue_precinct - body_precinct <= 2'd2)
+    else $error("body reader more than two precincts ahead");
 
 endmodule

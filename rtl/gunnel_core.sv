@@ -130,14 +130,17 @@ module gunnel_core #(
     logic                   tt_wr_ready;
     logic [7:0]             tt_wr_addr;
     logic [31:0]            tt_wr_data;
+    logic [7:0]             tt_free;
     logic                   pk_valid;
     logic                   pk_ready;
-    logic                   pk_slot;
     logic [1:0]             pk_pnum;
     logic [2:0]             pk_flags;
     logic [4:0]             pk_lane;
     logic [149:0]           pk_nodes;
     logic                   pk_any_included;
+    logic [5:0]             pk_count;
+    logic [13:0]            pk_kept;
+    logic [13:0]            pk_written;
 
     // output fifo and transmit
     logic                   of_wr_valid;
@@ -365,14 +368,17 @@ module gunnel_core #(
         .tt_wr_ready     (tt_wr_ready),
         .tt_wr_addr      (tt_wr_addr),
         .tt_wr_data      (tt_wr_data),
+        .tt_free         (tt_free),
         .pk_valid        (pk_valid),
         .pk_ready        (pk_ready),
-        .pk_slot         (pk_slot),
         .pk_pnum         (pk_pnum),
         .pk_flags        (pk_flags),
         .pk_lane         (pk_lane),
         .pk_nodes        (pk_nodes),
-        .pk_any_included (pk_any_included)
+        .pk_any_included (pk_any_included),
+        .pk_count        (pk_count),
+        .pk_kept         (pk_kept),
+        .pk_written      (pk_written)
     );
 
     packet_builder u_packet_builder (
@@ -381,16 +387,19 @@ module gunnel_core #(
         .test_mode       (test_mode),
         .pk_valid        (pk_valid),
         .pk_ready        (pk_ready),
-        .pk_slot         (pk_slot),
         .pk_pnum         (pk_pnum),
         .pk_flags        (pk_flags),
         .pk_lane         (pk_lane),
         .pk_nodes        (pk_nodes),
         .pk_any_included (pk_any_included),
+        .pk_count        (pk_count),
+        .pk_kept         (pk_kept),
+        .pk_written      (pk_written),
         .tt_wr_valid     (tt_wr_valid),
         .tt_wr_ready     (tt_wr_ready),
         .tt_wr_addr      (tt_wr_addr),
         .tt_wr_data      (tt_wr_data),
+        .tt_free         (tt_free),
         .rd_valid        (rb_rd_valid),
         .rd_ready        (rb_rd_ready),
         .rd_addr         (rb_rd_addr),

@@ -5,17 +5,20 @@ module packet_builder (
 
     input  logic         pk_valid,
     output logic         pk_ready,
-    input  logic         pk_slot,
     input  logic [1:0]   pk_pnum,
     input  logic [2:0]   pk_flags,
     input  logic [4:0]   pk_lane,
     input  logic [149:0] pk_nodes,
     input  logic         pk_any_included,
+    input  logic [5:0]   pk_count,
+    input  logic [13:0]  pk_kept,
+    input  logic [13:0]  pk_written,
 
     input  logic         tt_wr_valid,
     output logic         tt_wr_ready,
     input  logic [7:0]   tt_wr_addr,
     input  logic [31:0]  tt_wr_data,
+    output logic [7:0]   tt_free,
 
     output logic         rd_valid,
     input  logic         rd_ready,
@@ -29,33 +32,53 @@ module packet_builder (
     input  logic         of_almost_full
 );
 
+  // the header unit codes one precinct while the frame unit sends the one before
   typedef enum logic [2:0] {
-    IDLE,
-    COUNT,
-    LENGTH,
-    EMIT,
-    BODY,
-    FINISH
-  } phase_t;
+    HEADER_IDLE,
+    HEADER_PASS,
+    HEADER_READY,
+    HEADER_REPLAY,
+    HEADER_SECOND
+  } header_state_t;
 
-  phase_t phase;
-  phase_t phase_next;
+  typedef enum logic [2:0] {
+    FRAME_IDLE,
+    FRAME_F0,
+    FRAME_F1,
+    FRAME_HEADER,
+    FRAME_BODY,
+    FRAME_FINISH
+  } frame_phase_t;
+
+  localparam int BUFFER_WORDS = 8;
+  // a header that fits leaves room for the words in flight, so a full buffer always drains
+  localparam logic [9:0] BUFFER_BYTES = 10'(2 * BUFFER_WORDS - 5);
+
+  header_state_t header_state;
+  frame_phase_t  phase;
+  frame_phase_t  phase_next;
 
   logic accept;
   logic pass_start;
-  logic body_start;
+  logic replay;
+  logic transfer;
   logic packer_done;
   logic body_done;
+  logic frame_done;
 
-  // precinct held for the whole packet
+  // precinct in the header unit
   logic        capture_clk;
-  logic        slot;
-  logic [1:0]  pnum;
-  logic [2:0]  flags;
-  logic [4:0]  lane;
+  logic [1:0]  header_pnum;
+  logic [2:0]  header_flags;
+  logic [4:0]  header_lane;
   logic        any_included;
   logic [14:0] inclusion_nodes;
   logic [74:0] zero_nodes;
+  logic [5:0]  header_count;
+  logic [13:0] header_kept;
+  logic [13:0] header_written;
+  logic [6:0]  header_base;
+  logic [6:0]  accepted_pairs;
 
   assign accept = pk_valid && pk_ready;
 
@@ -69,18 +92,21 @@ module packet_builder (
   // node field f = subband * 10 + tree * 5 + node, five bits each, node 4 the root
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot <= 1'b0;
-      pnum <= '0;
-      flags <= '0;
-      lane <= '0;
+      header_pnum <= '0;
+      header_flags <= '0;
+      header_lane <= '0;
       any_included <= 1'b0;
       inclusion_nodes <= '0;
       zero_nodes <= '0;
+      header_count <= '0;
+      header_kept <= '0;
+      header_written <= '0;
+      header_base <= '0;
+      accepted_pairs <= '0;
     end else begin
-      slot <= pk_slot;
-      pnum <= pk_pnum;
-      flags <= pk_flags;
-      lane <= pk_lane;
+      header_pnum <= pk_pnum;
+      header_flags <= pk_flags;
+      header_lane <= pk_lane;
       any_included <= pk_any_included;
       for (int s = 0; s < 3; s++) begin
         for (int n = 0; n < 5; n++) begin
@@ -88,72 +114,135 @@ module packet_builder (
           zero_nodes[(s * 5 + n) * 5 +: 5] <= pk_nodes[(s * 10 + 5 + n) * 5 +: 5];
         end
       end
+      header_count <= pk_count;
+      header_kept <= pk_kept;
+      header_written <= pk_written;
+      header_base <= accepted_pairs;
+      accepted_pairs <= accepted_pairs + 7'(pk_count);
     end
   end
 
-  // tag-tree memory, scan writes win over reads
-  logic        write;
-  logic        read_request;
-  logic        read_grant;
-  logic        reading;
-  logic        body_mode;
-  logic [6:0]  read_index;
-  logic [2:0]  credit;
+  // tag-tree memory, shared in turn by the scan's writes, header words and body words
+  logic        write_request;
+  logic        header_request;
+  logic        body_request;
+  logic        write_grant;
+  logic        header_grant;
+  logic        body_grant;
+  logic [1:0]  turn;
+  logic [6:0]  header_pair;
+  logic [5:0]  header_left;
+  logic [2:0]  header_credit;
+  logic [6:0]  body_pair;
+  logic [5:0]  body_left;
+  logic [2:0]  body_credit;
   logic        mem_en;
   logic        mem_we;
   logic        mem_re;
+  logic        mem_header;
   logic [7:0]  mem_addr;
   logic [31:0] mem_wdata;
   logic [31:0] mem_rdata;
   logic        mem_wdata_clk;
-  logic        returning;
-  logic        summary_pop;
-  logic        popped;
+  logic        header_return;
+  logic        body_return;
+  logic        header_pop;
+  logic        body_pop;
+  logic        body_start;
+  logic [5:0]  body_start_count;
 
-  assign write = tt_wr_valid && tt_wr_ready;
-  assign reading = read_index != 7'd96;
-  assign read_request = reading && credit != 3'd4;
-  assign read_grant = read_request && !write;
+  assign write_request = tt_wr_valid;
+  assign header_request = header_left != 6'd0 && header_credit != 3'd4;
+  assign body_request = body_left != 6'd0 && body_credit != 3'd4;
+
+  // the last one served goes to the back
+  always_comb begin
+    write_grant = 1'b0;
+    header_grant = 1'b0;
+    body_grant = 1'b0;
+    case (turn)
+      2'd0: begin
+        write_grant = write_request;
+        header_grant = !write_request && header_request;
+        body_grant = !write_request && !header_request && body_request;
+      end
+      2'd1: begin
+        header_grant = header_request;
+        body_grant = !header_request && body_request;
+        write_grant = !header_request && !body_request && write_request;
+      end
+      default: begin
+        body_grant = body_request;
+        write_grant = !body_request && write_request;
+        header_grant = !body_request && !write_request && header_request;
+      end
+    endcase
+  end
+
+  assign tt_wr_ready = write_grant;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tt_wr_ready <= 1'b0;
-      read_index <= 7'd96;
-      body_mode <= 1'b0;
-      credit <= '0;
+      turn <= '0;
+      header_pair <= '0;
+      header_left <= '0;
+      header_credit <= '0;
+      body_pair <= '0;
+      body_left <= '0;
+      body_credit <= '0;
       mem_en <= 1'b0;
       mem_we <= 1'b0;
       mem_re <= 1'b0;
+      mem_header <= 1'b0;
       mem_addr <= '0;
-      returning <= 1'b0;
-      popped <= 1'b0;
+      header_return <= 1'b0;
+      body_return <= 1'b0;
     end else begin
-      tt_wr_ready <= 1'b1;
-      if (pass_start) begin
-        read_index <= any_included ? 7'd0 : 7'd96;
-        body_mode <= 1'b0;
-      end else if (body_start) begin
-        read_index <= 7'd0;
-        body_mode <= 1'b1;
-      end else if (read_grant) begin
-        read_index <= read_index + (body_mode ? 7'd1 : 7'd2);
+      if (write_grant)
+        turn <= 2'd1;
+      else if (header_grant)
+        turn <= 2'd2;
+      else if (body_grant)
+        turn <= 2'd0;
+
+      if (accept) begin
+        header_pair <= accepted_pairs;
+        header_left <= pk_count;
+      end else if (replay) begin
+        header_pair <= header_base;
+        header_left <= header_count;
+      end else if (header_grant) begin
+        header_pair <= header_pair + 7'd1;
+        header_left <= header_left - 6'd1;
       end
-      popped <= summary_pop;
-      credit <= credit + 3'(read_grant) - 3'(popped);
-      mem_en <= write || read_grant;
-      mem_we <= write;
-      mem_re <= read_grant;
-      if (write)
+      header_credit <= header_credit + 3'(header_grant) - 3'(header_pop);
+
+      if (body_start)
+        body_left <= body_start_count;
+      else if (body_grant)
+        body_left <= body_left - 6'd1;
+      if (body_grant)
+        body_pair <= body_pair + 7'd1;
+      body_credit <= body_credit + 3'(body_grant) - 3'(body_pop);
+
+      mem_en <= write_grant || header_grant || body_grant;
+      mem_we <= write_grant;
+      mem_re <= header_grant || body_grant;
+      mem_header <= header_grant;
+      if (write_grant)
         mem_addr <= tt_wr_addr;
-      else if (read_grant)
-        mem_addr <= {slot, read_index};
-      returning <= mem_re;
+      else if (header_grant)
+        mem_addr <= {header_pair, 1'b0};
+      else if (body_grant)
+        mem_addr <= {body_pair, 1'b1};
+      header_return <= mem_re && mem_header;
+      body_return <= mem_re && !mem_header;
     end
   end
 
   clock_gate mem_wdata_gate (
       .clk(clk),
-      .enable(write),
+      .enable(write_grant),
       .test_enable(test_mode),
       .gclk(mem_wdata_clk)
   );
@@ -176,107 +265,83 @@ module packet_builder (
       .rdata(mem_rdata)
   );
 
-  // summary queue, loaded straight from the memory output
-  logic [23:0] queue_entry [4];
-  logic [2:0]  queue_write;
-  logic [2:0]  queue_read;
-  logic [3:0]  queue_select;
-  logic        queue_valid;
-  logic [23:0] queue_head;
+  // word queues, loaded straight from the memory output
+  logic [28:0] header_head;
+  logic        header_valid;
+  logic [26:0] body_head;
+  logic        body_valid;
 
-  // entry: included, pass count less one, zero bit-planes, byte count
-  for (genvar i = 0; i < 4; i++) begin : queue
-    logic        entry_clk;
-    logic [23:0] entry;
+  word_queue #(
+      .WIDTH(29)
+  ) header_queue (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_mode(test_mode),
+      .push(header_return),
+      .push_data(mem_rdata[28:0]),
+      .pop(header_pop),
+      .head_valid(header_valid),
+      .head_data(header_head)
+  );
 
-    clock_gate entry_gate (
-        .clk(clk),
-        .enable(returning && queue_write[1:0] == 2'(i)),
-        .test_enable(test_mode),
-        .gclk(entry_clk)
-    );
-
-    always_ff @(posedge entry_clk or negedge rst_n) begin
-      if (!rst_n)
-        entry <= '0;
-      else
-        entry <= {mem_rdata[31:21], mem_rdata[12:0]};
-    end
-
-    assign queue_entry[i] = entry;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_write <= '0;
-      queue_read <= '0;
-      queue_select <= 4'b0001;
-    end else begin
-      if (returning)
-        queue_write <= queue_write + 3'd1;
-      if (summary_pop) begin
-        queue_read <= queue_read + 3'd1;
-        queue_select <= {queue_select[2:0], queue_select[3]};
-      end
-    end
-  end
-
-  // one-hot copy of the read pointer selects the head
-  always_comb begin
-    queue_head = '0;
-    for (int i = 0; i < 4; i++)
-      if (queue_select[i])
-        queue_head |= queue_entry[i];
-  end
-
-  assign queue_valid = queue_write != queue_read;
+  word_queue #(
+      .WIDTH(27)
+  ) body_queue (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_mode(test_mode),
+      .push(body_return),
+      .push_data(mem_rdata[26:0]),
+      .pop(body_pop),
+      .head_valid(body_valid),
+      .head_data(body_head)
+  );
 
   // header coding
-  logic        header_phase;
-  logic        leaf_ready;
   logic        field_valid;
   logic        field_ready;
   logic        field_last;
-  logic [2:0]  inclusion_bits;
-  logic [1:0]  inclusion_width;
-  logic [4:0]  root_zeros;
+  logic [23:0] prefix_bits;
+  logic [6:0]  root_position;
   logic        root_one;
-  logic [4:0]  node_zeros;
+  logic [6:0]  node_position;
   logic        node_one;
-  logic [4:0]  leaf_zeros;
+  logic [6:0]  leaf_position;
   logic        leaf_one;
+  logic [6:0]  tail_position;
   logic [30:0] tail_bits;
   logic [4:0]  tail_width;
-  logic [1:0]  header_count;
+  logic [1:0]  header_bytes;
   logic [7:0]  header_first;
   logic [7:0]  header_second;
-
-  assign header_phase = phase == COUNT || phase == EMIT;
+  logic        packer_enable;
 
   tag_tree_coder coder (
       .clk(clk),
       .rst_n(rst_n),
       .test_mode(test_mode),
       .start(pass_start),
+      .any_included(any_included),
+      .leaf_count(header_count),
       .inclusion_nodes(inclusion_nodes),
       .zero_nodes(zero_nodes),
-      .leaf_valid(header_phase && queue_valid),
-      .leaf_ready(leaf_ready),
-      .leaf_included(queue_head[23]),
-      .leaf_passes(queue_head[22:18]),
-      .leaf_zero_planes(queue_head[17:13]),
-      .leaf_kept(queue_head[12:0]),
+      .leaf_valid(header_valid),
+      .leaf_ready(header_pop),
+      .leaf_code_block(header_head[28:23]),
+      .leaf_passes(header_head[22:18]),
+      .leaf_zero_planes(header_head[17:13]),
+      .leaf_kept(header_head[12:0]),
       .field_valid(field_valid),
       .field_ready(field_ready),
       .field_last(field_last),
-      .inclusion_bits(inclusion_bits),
-      .inclusion_width(inclusion_width),
-      .root_zeros(root_zeros),
+      .prefix_bits(prefix_bits),
+      .root_position(root_position),
       .root_one(root_one),
-      .node_zeros(node_zeros),
+      .node_position(node_position),
       .node_one(node_one),
-      .leaf_zeros(leaf_zeros),
+      .leaf_position(leaf_position),
       .leaf_one(leaf_one),
+      .tail_position(tail_position),
       .tail_bits(tail_bits),
       .tail_width(tail_width)
   );
@@ -286,78 +351,287 @@ module packet_builder (
       .rst_n(rst_n),
       .test_mode(test_mode),
       .start(pass_start),
-      .first_bit(any_included),
-      .enable(phase == COUNT || !of_almost_full),
+      .enable(packer_enable),
       .field_valid(field_valid),
       .field_ready(field_ready),
       .field_last(field_last),
-      .inclusion_bits(inclusion_bits),
-      .inclusion_width(inclusion_width),
-      .root_zeros(root_zeros),
+      .prefix_bits(prefix_bits),
+      .root_position(root_position),
       .root_one(root_one),
-      .node_zeros(node_zeros),
+      .node_position(node_position),
       .node_one(node_one),
-      .leaf_zeros(leaf_zeros),
+      .leaf_position(leaf_position),
       .leaf_one(leaf_one),
+      .tail_position(tail_position),
       .tail_bits(tail_bits),
       .tail_width(tail_width),
-      .byte_count(header_count),
+      .byte_count(header_bytes),
       .byte_first(header_first),
       .byte_second(header_second),
       .done(packer_done)
   );
 
-  // body copy
-  logic       body_ready;
-  logic [1:0] body_count;
-  logic [7:0] body_first;
-  logic [7:0] body_second;
+  // header buffer
+  // a header that fits is kept here, so its frame needs no second pass; a longer one is only
+  // counted, and its second pass streams through the buffer once its frame has sent F1
+  logic [16:0] buffer_entry [BUFFER_WORDS];
+  logic [3:0]  buffer_write;
+  logic [3:0]  buffer_read;
+  logic [3:0]  buffer_start;
+  logic [3:0]  buffer_used;
+  logic        buffer_push;
+  logic [16:0] buffer_push_data;
+  logic        buffer_pop;
+  logic [16:0] buffer_head;
+  logic        pass_active;
+  logic        second_pass;
+  logic        overflow;
+  logic        keep;
+  logic        spill;
+  logic        pair_valid;
+  logic [7:0]  pair_byte;
+  logic        half_pending;
+  logic [1:0]  pair_total;
+  logic [9:0]  counted_bytes;
+  logic [9:0]  counted_next;
+
+  assign buffer_used = buffer_write - buffer_read;
+  assign pair_total = 2'(pair_valid) + header_bytes;
+  assign counted_next = counted_bytes + 10'(header_bytes);
+  assign keep = pass_active && (second_pass || !overflow);
+  assign spill = pass_active && !second_pass && !overflow && counted_next > BUFFER_BYTES;
+  assign packer_enable = !keep || buffer_used <= 4'(BUFFER_WORDS - 3);
+
+  // bytes pair into words, and the odd last byte of a header goes in as a half word a cycle later
+  always_comb begin
+    buffer_push = 1'b0;
+    buffer_push_data = {1'b0, pair_valid ? pair_byte : header_first, pair_valid ? header_first : header_second};
+    if (half_pending) begin
+      buffer_push = 1'b1;
+      buffer_push_data = {1'b1, pair_byte, 8'h00};
+    end else if (keep && !spill && pair_total[1]) begin
+      buffer_push = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_active <= 1'b0;
+      overflow <= 1'b0;
+      pair_valid <= 1'b0;
+      pair_byte <= '0;
+      half_pending <= 1'b0;
+      counted_bytes <= '0;
+      buffer_write <= '0;
+      buffer_start <= '0;
+    end else begin
+      half_pending <= packer_done && keep && !spill && pair_total[0];
+      if (pass_start) begin
+        pass_active <= 1'b1;
+        counted_bytes <= '0;
+        buffer_start <= buffer_write;
+        pair_valid <= 1'b0;
+        if (!second_pass)
+          overflow <= 1'b0;
+      end else begin
+        counted_bytes <= counted_next;
+        if (spill)
+          overflow <= 1'b1;
+        if (spill || half_pending) begin
+          pair_valid <= 1'b0;
+        end else if (keep && pair_total != 2'd0) begin
+          pair_valid <= pair_total[0];
+          if (pair_total != 2'd1 || !pair_valid)
+            pair_byte <= header_bytes == 2'd2 ? header_second : header_first;
+        end
+        if (half_pending || (packer_done && !(keep && !spill && pair_total[0])))
+          pass_active <= 1'b0;
+      end
+      if (spill)
+        buffer_write <= buffer_start;
+      else if (buffer_push)
+        buffer_write <= buffer_write + 4'd1;
+    end
+  end
+
+  for (genvar i = 0; i < BUFFER_WORDS; i++) begin : buffer
+    logic entry_clk;
+
+    clock_gate entry_gate (
+        .clk(clk),
+        .enable(buffer_push && buffer_write[2:0] == 3'(i)),
+        .test_enable(test_mode),
+        .gclk(entry_clk)
+    );
+
+    logic [16:0] word;
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n)
+        word <= '0;
+      else
+        word <= buffer_push_data;
+    end
+
+    assign buffer_entry[i] = word;
+  end
+
+  assign buffer_head = buffer_entry[buffer_read[2:0]];
+
+  // header unit
+  header_state_t header_next;
+  logic [9:0]    header_length;
+
+  always_comb begin
+    header_next = header_state;
+    case (header_state)
+      HEADER_IDLE:
+        if (accept)
+          header_next = HEADER_PASS;
+      HEADER_PASS:
+        if (packer_done)
+          header_next = HEADER_READY;
+      HEADER_READY:
+        if (transfer)
+          header_next = overflow ? HEADER_REPLAY : HEADER_IDLE;
+      HEADER_REPLAY:
+        if (replay)
+          header_next = HEADER_SECOND;
+      default:
+        if (packer_done)
+          header_next = HEADER_IDLE;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_state <= HEADER_IDLE;
+      pk_ready <= 1'b0;
+      pass_start <= 1'b0;
+      second_pass <= 1'b0;
+      header_length <= '0;
+    end else begin
+      header_state <= header_next;
+      pk_ready <= header_next == HEADER_IDLE;
+      pass_start <= accept || replay;
+      if (accept)
+        second_pass <= 1'b0;
+      else if (replay)
+        second_pass <= 1'b1;
+      if (header_state == HEADER_PASS && packer_done)
+        header_length <= counted_next;
+    end
+  end
+
+  // precinct in the frame unit
+  logic        frame_valid;
+  logic [1:0]  frame_pnum;
+  logic [2:0]  frame_flags;
+  logic [4:0]  frame_lane;
+  logic [5:0]  frame_count;
+  logic [9:0]  frame_header;
+  logic [13:0] frame_kept;
+  logic        frame_stored;
+  logic [13:0] frame_written;
+  logic        frame_clk;
+  logic [9:0]  header_remaining;
+
+  assign transfer = header_state == HEADER_READY && !frame_valid;
+
+  clock_gate frame_gate (
+      .clk(clk),
+      .enable(transfer),
+      .test_enable(test_mode),
+      .gclk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_pnum <= '0;
+      frame_flags <= '0;
+      frame_lane <= '0;
+      frame_count <= '0;
+      frame_header <= '0;
+      frame_kept <= '0;
+      frame_stored <= 1'b0;
+    end else begin
+      frame_pnum <= header_pnum;
+      frame_flags <= header_flags;
+      frame_lane <= header_lane;
+      frame_count <= header_count;
+      frame_header <= header_length;
+      frame_kept <= header_kept;
+      frame_stored <= !overflow;
+    end
+  end
+
+  // body reader, started on each precinct in turn as soon as it is free
+  logic        issue_idle;
+  logic        frame_body_started;
+  logic        header_body_started;
+  logic        body_from_frame;
+  logic        body_from_header;
+  logic [13:0] body_start_written;
+  logic [1:0]  body_bytes;
+  logic [7:0]  body_first;
+  logic [7:0]  body_second;
+
+  assign body_from_frame = frame_valid && !frame_body_started;
+  assign body_from_header = (header_state == HEADER_PASS || header_state == HEADER_READY) && !header_body_started
+      && (!frame_valid || frame_body_started);
+  assign body_start = issue_idle && (body_from_frame || body_from_header);
+  assign body_start_count = body_from_frame ? frame_count : header_count;
+  assign body_start_written = body_from_frame ? frame_written : header_written;
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n)
+      frame_written <= '0;
+    else
+      frame_written <= header_written;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_body_started <= 1'b0;
+      header_body_started <= 1'b0;
+    end else begin
+      if (transfer) begin
+        frame_body_started <= header_body_started || (body_start && body_from_header);
+        header_body_started <= 1'b0;
+      end else begin
+        if (body_start && body_from_frame)
+          frame_body_started <= 1'b1;
+        if (body_start && body_from_header)
+          header_body_started <= 1'b1;
+      end
+    end
+  end
 
   body_reader reader (
       .clk(clk),
       .rst_n(rst_n),
       .test_mode(test_mode),
       .start(body_start),
-      .enable(!of_almost_full),
-      .summary_valid(phase == BODY && queue_valid),
-      .summary_ready(body_ready),
-      .summary_included(queue_head[23]),
-      .summary_bytes(queue_head[12:0]),
+      .start_count(body_start_count),
+      .start_written(body_start_written),
+      .issue_idle(issue_idle),
+      .summary_valid(body_valid),
+      .summary_ready(body_pop),
+      .summary_offset(body_head[26:13]),
+      .summary_bytes(body_head[12:0]),
       .rd_valid(rd_valid),
       .rd_ready(rd_ready),
       .rd_addr(rd_addr),
       .rsp_valid(rsp_valid),
       .rsp_data(rsp_data),
       .rb_free_ptr(rb_free_ptr),
-      .byte_count(body_count),
+      .body_phase(phase == FRAME_BODY),
+      .enable(phase == FRAME_BODY && !of_almost_full),
+      .byte_count(body_bytes),
       .byte_first(body_first),
       .byte_second(body_second),
       .done(body_done)
   );
-
-  assign summary_pop = leaf_ready || body_ready;
-
-  // packet length from the counting pass
-  logic [9:0]  header_bytes;
-  logic [13:0] body_bytes;
-  logic [12:0] counted_bytes;
-  logic        f0_pending;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      header_bytes <= '0;
-      body_bytes <= '0;
-      counted_bytes <= '0;
-    end else if (accept) begin
-      header_bytes <= '0;
-      body_bytes <= '0;
-      counted_bytes <= '0;
-    end else if (phase == COUNT) begin
-      header_bytes <= header_bytes + 10'(header_count);
-      counted_bytes <= (leaf_ready && queue_head[23]) ? queue_head[12:0] : 13'd0;
-      body_bytes <= body_bytes + 14'(counted_bytes);
-    end
-  end
 
   // frame words and byte pairing
   logic        send_f0;
@@ -371,18 +645,21 @@ module packet_builder (
   logic        word_valid;
   logic [15:0] word;
 
-  assign send_f0 = f0_pending && !of_almost_full;
-  assign send_f1 = phase == LENGTH && !f0_pending && !of_almost_full;
-  assign send_pad = phase == FINISH && !of_almost_full && held_valid;
+  assign send_f0 = phase == FRAME_F0 && !of_almost_full;
+  assign send_f1 = phase == FRAME_F1 && !of_almost_full;
+  assign send_pad = phase == FRAME_FINISH && !of_almost_full && held_valid;
+  assign buffer_pop = phase == FRAME_HEADER && !of_almost_full && buffer_used != 4'd0;
+  assign replay = send_f1 && !frame_stored;
+  assign frame_done = phase == FRAME_FINISH && !of_almost_full;
 
   always_comb begin
     in_count = '0;
-    in_first = header_first;
-    in_second = header_second;
-    if (phase == EMIT) begin
-      in_count = header_count;
-    end else if (phase == BODY) begin
-      in_count = body_count;
+    in_first = buffer_head[15:8];
+    in_second = buffer_head[7:0];
+    if (buffer_pop) begin
+      in_count = buffer_head[16] ? 2'd1 : 2'd2;
+    end else if (phase == FRAME_BODY) begin
+      in_count = body_bytes;
       in_first = body_first;
       in_second = body_second;
     end
@@ -393,10 +670,10 @@ module packet_builder (
     word = {held_byte, in_first};
     if (send_f0) begin
       word_valid = 1'b1;
-      word = {pnum, flags[0], flags[1], flags[2], lane, 6'd0};
+      word = {frame_pnum, frame_flags[0], frame_flags[1], frame_flags[2], frame_lane, 6'd0};
     end else if (send_f1) begin
       word_valid = 1'b1;
-      word = 16'(header_bytes) + 16'(body_bytes);
+      word = 16'(frame_header) + 16'(frame_kept);
     end else if (send_pad) begin
       word_valid = 1'b1;
       word = {held_byte, 8'h00};
@@ -414,6 +691,8 @@ module packet_builder (
       held_byte <= '0;
       of_wr_valid <= 1'b0;
       of_wr_data <= '0;
+      buffer_read <= '0;
+      header_remaining <= '0;
     end else begin
       if (send_pad) begin
         held_valid <= 1'b0;
@@ -427,55 +706,67 @@ module packet_builder (
       of_wr_valid <= word_valid;
       if (word_valid)
         of_wr_data <= word;
+      if (buffer_pop)
+        buffer_read <= buffer_read + 4'd1;
+      if (send_f1)
+        header_remaining <= frame_header;
+      else if (buffer_pop)
+        header_remaining <= header_remaining - 10'(in_count);
     end
   end
 
-  // phases
+  // frame phases
   always_comb begin
     phase_next = phase;
     case (phase)
-      IDLE:
-        if (accept)
-          phase_next = COUNT;
-      COUNT:
-        if (packer_done)
-          phase_next = LENGTH;
-      LENGTH:
+      FRAME_IDLE:
+        if (transfer)
+          phase_next = FRAME_F0;
+      FRAME_F0:
+        if (send_f0)
+          phase_next = FRAME_F1;
+      FRAME_F1:
         if (send_f1)
-          phase_next = EMIT;
-      EMIT:
-        if (packer_done)
-          phase_next = BODY;
-      BODY:
+          phase_next = FRAME_HEADER;
+      FRAME_HEADER:
+        if (buffer_pop && header_remaining == 10'(in_count))
+          phase_next = FRAME_BODY;
+      FRAME_BODY:
         if (body_done)
-          phase_next = FINISH;
-      FINISH:
-        if (!of_almost_full)
-          phase_next = IDLE;
+          phase_next = FRAME_FINISH;
+      default:
+        if (frame_done)
+          phase_next = FRAME_IDLE;
     endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase <= IDLE;
-      pk_ready <= 1'b0;
-      pass_start <= 1'b0;
-      body_start <= 1'b0;
-      f0_pending <= 1'b0;
+      phase <= FRAME_IDLE;
+      frame_valid <= 1'b0;
+      tt_free <= '0;
     end else begin
       phase <= phase_next;
-      pk_ready <= phase_next == IDLE;
-      pass_start <= accept || send_f1;
-      body_start <= phase == EMIT && packer_done;
-      if (accept)
-        f0_pending <= 1'b1;
-      else if (send_f0)
-        f0_pending <= 1'b0;
+      if (transfer)
+        frame_valid <= 1'b1;
+      else if (frame_done)
+        frame_valid <= 1'b0;
+      if (frame_done)
+        tt_free <= tt_free + 8'(frame_count);
     end
   end
 
-  // a word follows every two body bytes
-  assert property (@(posedge clk) disable iff (!rst_n) !(phase == BODY && body_count == 2'd2) || word_valid)
+  // checks
+  assert property (@(posedge clk) disable iff (!rst_n) !(phase == FRAME_BODY && body_bytes == 2'd2) || word_valid)
     else $error("body bytes without an output word");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !buffer_push || buffer_used != 4'(BUFFER_WORDS))
+    else $error("header buffer overflow");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !header_return || !body_return)
+    else $error("two memory returns in one cycle");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(header_state == HEADER_SECOND && spill))
+    else $error("second pass spilled");
 
 endmodule

@@ -4,12 +4,14 @@ module tag_tree_coder (
     input  logic        test_mode,
 
     input  logic        start,
+    input  logic        any_included,
+    input  logic [5:0]  leaf_count,
     input  logic [14:0] inclusion_nodes,
     input  logic [74:0] zero_nodes,
 
     input  logic        leaf_valid,
     output logic        leaf_ready,
-    input  logic        leaf_included,
+    input  logic [5:0]  leaf_code_block,
     input  logic [4:0]  leaf_passes,
     input  logic [4:0]  leaf_zero_planes,
     input  logic [12:0] leaf_kept,
@@ -17,87 +19,23 @@ module tag_tree_coder (
     output logic        field_valid,
     input  logic        field_ready,
     output logic        field_last,
-    output logic [2:0]  inclusion_bits,
-    output logic [1:0]  inclusion_width,
-    output logic [4:0]  root_zeros,
+    output logic [23:0] prefix_bits,
+    output logic [6:0]  root_position,
     output logic        root_one,
-    output logic [4:0]  node_zeros,
+    output logic [6:0]  node_position,
     output logic        node_one,
-    output logic [4:0]  leaf_zeros,
+    output logic [6:0]  leaf_position,
     output logic        leaf_one,
+    output logic [6:0]  tail_position,
     output logic [30:0] tail_bits,
     output logic [4:0]  tail_width
 );
 
-  logic       advance;
-  logic       take;
-  logic       stage_clk;
-  logic [5:0] code_block;
-
-  // leaf input registers
-  logic        input_valid;
-  logic [5:0]  input_code_block;
-  logic        input_included;
-  logic [4:0]  input_passes;
-  logic [4:0]  input_zero_planes;
-  logic [12:0] input_kept;
-
-  // root level registers
-  logic        root_valid;
-  logic        root_last;
-  logic        root_included;
-  logic [4:0]  root_zero_planes;
-  logic [12:0] root_kept;
-  logic        root_inclusion_bit;
-  logic        root_inclusion_width;
-  logic        root_inclusion_low;
-  logic [4:0]  root_run_zeros;
-  logic        root_run_one;
-  logic [4:0]  root_zero_low;
-  logic [8:0]  root_count_code;
-  logic [3:0]  root_count_width;
-  logic [3:0]  root_length_base;
-  logic [3:0]  root_kept_bits;
-  logic [1:0]  root_group;
-  logic        root_first;
-  logic        root_group_inclusion;
-  logic [4:0]  root_group_bound;
-  logic        root_group_below;
-
-  // node level registers
-  logic        node_valid;
-  logic        node_last;
-  logic        node_included;
-  logic [4:0]  node_zero_planes;
-  logic [12:0] node_kept;
-  logic [1:0]  node_inclusion_bits;
-  logic [1:0]  node_inclusion_width;
-  logic        node_inclusion_low;
-  logic [4:0]  node_root_zeros;
-  logic        node_root_one;
-  logic [4:0]  node_run_zeros;
-  logic        node_run_one;
-  logic [4:0]  node_zero_low;
-  logic [8:0]  node_count_code;
-  logic [3:0]  node_count_width;
-  logic [10:0] node_lblock_code;
-  logic [4:0]  node_total_width;
-  logic [4:0]  node_kept_shift;
-
-  // tree state of the subband being coded
-  logic       inclusion_root_low;
-  logic       inclusion_root_known;
-  logic [4:0] zero_root_low;
-  logic       zero_root_known;
-  logic [3:0] inclusion_node_low;
-  logic [3:0] inclusion_node_known;
-  logic [4:0] zero_node_low [4];
-  logic [3:0] zero_node_known;
+  logic advance;
+  logic stage_clk;
 
   // pipeline moves as a whole when its output is free
   assign advance = !field_valid || field_ready;
-  assign take = advance && leaf_valid && code_block != 6'd48 && !start;
-  assign leaf_ready = take;
 
   clock_gate stage_gate (
       .clk(clk),
@@ -106,66 +44,259 @@ module tag_tree_coder (
       .gclk(stage_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      code_block <= '0;
-    else if (start)
-      code_block <= '0;
-    else if (take)
-      code_block <= code_block + 6'd1;
+  // inclusion values of the three subbands, a node is 1 when none of its leaves is included
+  function automatic logic [4:0] inclusion_of(logic [1:0] subband);
+    case (subband)
+      2'd0: return inclusion_nodes[4:0];
+      2'd1: return inclusion_nodes[9:5];
+      default: return inclusion_nodes[14:10];
+    endcase
+  endfunction
+
+  // leaves 0, 2, 8 and 10 are the first of their 2 by 2 group in raster order
+  function automatic logic group_first(logic [3:0] leaf);
+    return leaf[2] == 1'b0 && leaf[0] == 1'b0;
+  endfunction
+
+  // leaves of a subband that send inclusion bits when they are not included
+  function automatic logic [15:0] sending_leaves(logic [4:0] values);
+    logic [15:0] sending;
+    for (int l = 0; l < 16; l++)
+      sending[l] = !values[4] && (l == 0 || group_first(4'(l)) || !values[{l[3], l[1]}]);
+    return sending;
+  endfunction
+
+  // step generator
+  // a step is one included leaf with all its fields, or the inclusion bits of the leaves that are
+  // not included between two included leaves, up to the end of a subband and over empty subbands
+  logic        generating;
+  logic        opened;
+  logic [1:0]  subband;
+  logic [4:0]  position;
+  logic [5:0]  leaves_left;
+  logic        subband_started;
+  logic        have_leaf;
+  logic        leaf_wait;
+  logic [1:0]  target_subband;
+  logic [3:0]  target_leaf;
+  logic        in_subband;
+  logic [4:0]  subband_values;
+  logic [15:0] range_low;
+  logic [15:0] range_high;
+  logic [15:0] gap_leaves;
+  logic        gap_before;
+  logic        gap_after;
+  logic        emit;
+  logic        emit_gap;
+  logic        emit_leaf;
+  logic        emit_close;
+  logic        step_last;
+
+  assign have_leaf = leaves_left != 6'd0;
+  assign leaf_wait = have_leaf && !leaf_valid;
+  assign target_subband = have_leaf ? leaf_code_block[5:4] : 2'd3;
+  assign target_leaf = leaf_code_block[3:0];
+  assign in_subband = have_leaf && target_subband == subband;
+  assign subband_values = inclusion_of(subband);
+
+  for (genvar l = 0; l < 16; l++) begin : ranges
+    assign range_low[l] = 5'(l) >= position;
+    assign range_high[l] = 4'(l) < target_leaf;
   end
 
-  // the leaf is registered here, so that the queue head select and the root level take a cycle each
-  always_ff @(posedge stage_clk or negedge rst_n) begin
+  assign gap_leaves = sending_leaves(subband_values) & range_low;
+  assign gap_before = |(gap_leaves & range_high);
+  assign gap_after = subband_values[4] ? position == 5'd0 : |gap_leaves;
+
+  assign emit = generating && advance && !start && !leaf_wait;
+  assign emit_leaf = emit && any_included && in_subband && !gap_before;
+  assign emit_gap = emit && any_included && in_subband && gap_before;
+  assign emit_close = emit && !in_subband;
+  assign step_last = !any_included || !have_leaf;
+  assign leaf_ready = emit_leaf;
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      input_valid <= 1'b0;
-      input_code_block <= '0;
-      input_included <= 1'b0;
-      input_passes <= '0;
-      input_zero_planes <= '0;
-      input_kept <= '0;
-    end else begin
-      input_valid <= take;
-      input_code_block <= code_block;
-      input_included <= leaf_included;
-      input_passes <= leaf_passes;
-      input_zero_planes <= leaf_zero_planes;
-      input_kept <= leaf_kept;
+      generating <= 1'b0;
+      opened <= 1'b0;
+      subband <= '0;
+      position <= '0;
+      leaves_left <= '0;
+      subband_started <= 1'b0;
+    end else if (start) begin
+      generating <= 1'b1;
+      opened <= 1'b0;
+      subband <= '0;
+      position <= '0;
+      leaves_left <= leaf_count;
+      subband_started <= 1'b0;
+    end else if (emit) begin
+      opened <= 1'b1;
+      if (emit_leaf) begin
+        position <= {1'b0, target_leaf} + 5'd1;
+        leaves_left <= leaves_left - 6'd1;
+        subband_started <= 1'b1;
+      end else if (emit_gap) begin
+        position <= {1'b0, target_leaf};
+      end else begin
+        subband <= target_subband;
+        position <= '0;
+        subband_started <= 1'b0;
+        if (step_last)
+          generating <= 1'b0;
+      end
     end
   end
 
-  // node values of the subband being coded, node 4 the root
-  logic [4:0] inclusion_value;
+  // step registers
+  logic        step_valid;
+  logic        step_final;
+  logic        step_leaf;
+  logic        step_open;
+  logic        step_open_bit;
+  logic [1:0]  step_subband;
+  logic [4:0]  step_low;
+  logic [4:0]  step_high;
+  logic [1:0]  step_empty;
+  logic        step_first;
+  logic [5:0]  step_code_block;
+  logic [4:0]  step_passes;
+  logic [4:0]  step_zero_planes;
+  logic [12:0] step_kept;
+
+  // a closing gap that sends nothing moves on without a step
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_valid <= 1'b0;
+      step_final <= 1'b0;
+      step_leaf <= 1'b0;
+      step_open <= 1'b0;
+      step_open_bit <= 1'b0;
+      step_subband <= '0;
+      step_low <= '0;
+      step_high <= '0;
+      step_empty <= '0;
+      step_first <= 1'b0;
+      step_code_block <= '0;
+      step_passes <= '0;
+      step_zero_planes <= '0;
+      step_kept <= '0;
+    end else begin
+      step_valid <= emit && (emit_leaf || emit_gap || gap_after || !opened || step_last
+          || target_subband > subband + 2'd1);
+      step_final <= step_last && emit_close;
+      step_leaf <= emit_leaf;
+      step_open <= !opened;
+      step_open_bit <= any_included;
+      step_subband <= subband;
+      step_low <= position;
+      step_high <= !any_included ? position : in_subband ? {1'b0, target_leaf} : 5'd16;
+      step_empty <= (!any_included || in_subband) ? 2'd0 : 2'(target_subband - subband - 2'd1);
+      step_first <= !subband_started;
+      step_code_block <= leaf_code_block;
+      step_passes <= leaf_passes;
+      step_zero_planes <= leaf_zero_planes;
+      step_kept <= leaf_kept;
+    end
+  end
+
+  // inclusion bits of a gap
+  // a subband's bits for leaves that are not included: the root at leaf 0, each group's bit at its
+  // first leaf, and a 0 for every leaf of a group that holds an included leaf
+  logic [4:0]  gap_values;
+  logic [20:0] gap_pattern;
+  logic [4:0]  gap_start;
+  logic [4:0]  gap_end;
+  logic [4:0]  gap_width;
+  logic [20:0] gap_slice;
+  logic [20:0] gap_mask;
+  logic [23:0] gap_bits;
+  logic [4:0]  gap_total;
+  logic [2:0]  own_width;
+  logic [23:0] own_bits;
+
+  assign gap_values = inclusion_of(step_subband);
+
+  function automatic logic [4:0] pattern_offset(logic [4:0] values, logic [4:0] leaves);
+    logic [4:0] offset;
+    offset = 5'(leaves != 5'd0);
+    if (!values[4])
+      for (int l = 0; l < 16; l++)
+        if (5'(l) < leaves)
+          offset = offset + 5'(group_first(4'(l))) + 5'(!values[{l[3], l[1]}]);
+    return offset;
+  endfunction
+
+  always_comb begin
+    int bit_index;
+    gap_pattern = '0;
+    bit_index = 1;
+    if (!gap_values[4]) begin
+      gap_pattern[20] = 1'b1;
+      for (int l = 0; l < 16; l++) begin
+        if (group_first(4'(l))) begin
+          gap_pattern[20 - bit_index] = !gap_values[{l[3], l[1]}];
+          bit_index = bit_index + 1;
+        end
+        if (!gap_values[{l[3], l[1]}])
+          bit_index = bit_index + 1;
+      end
+    end
+  end
+
+  assign gap_start = pattern_offset(gap_values, step_low);
+  assign gap_end = pattern_offset(gap_values, step_high);
+  assign gap_width = gap_end - gap_start;
+  assign gap_mask = ~(21'h1fffff >> gap_width);
+  assign gap_slice = (gap_pattern << gap_start) & gap_mask;
+  assign gap_bits = step_open ? {step_open_bit, gap_slice, 2'b00} : {gap_slice, 3'b000};
+  assign gap_total = 5'(step_open) + gap_width + 5'(step_empty);
+
+  // an included leaf sends 1 for the root at leaf 0, for its group at the group's first leaf, and for itself
+  assign own_width = 3'(step_code_block[3:0] == 4'd0) + 3'(group_first(step_code_block[3:0])) + 3'd1;
+  assign own_bits = ~(24'hffffff >> (5'(step_open) + 5'(own_width)));
+
+  // zero bit-plane node values of the subband being coded, node 4 the root
   logic [4:0] zero_value [5];
 
   always_comb begin
     for (int n = 0; n < 5; n++) begin
-      case (input_code_block[5:4])
-        2'd0: begin
-          inclusion_value[n] = inclusion_nodes[n];
-          zero_value[n] = zero_nodes[n * 5 +: 5];
-        end
-        2'd1: begin
-          inclusion_value[n] = inclusion_nodes[5 + n];
-          zero_value[n] = zero_nodes[25 + n * 5 +: 5];
-        end
-        default: begin
-          inclusion_value[n] = inclusion_nodes[10 + n];
-          zero_value[n] = zero_nodes[50 + n * 5 +: 5];
-        end
+      case (step_code_block[5:4])
+        2'd0: zero_value[n] = zero_nodes[n * 5 +: 5];
+        2'd1: zero_value[n] = zero_nodes[25 + n * 5 +: 5];
+        default: zero_value[n] = zero_nodes[50 + n * 5 +: 5];
       endcase
     end
   end
 
+  // root level registers
+  logic        root_valid;
+  logic        root_final;
+  logic        root_leaf;
+  logic        root_first;
+  logic [23:0] root_prefix;
+  logic [4:0]  root_prefix_width;
+  logic [4:0]  root_zero_planes;
+  logic [12:0] root_kept;
+  logic [4:0]  root_run_zeros;
+  logic        root_run_one;
+  logic [4:0]  root_zero_low;
+  logic [8:0]  root_count_code;
+  logic [3:0]  root_count_width;
+  logic [3:0]  root_length_base;
+  logic [3:0]  root_kept_bits;
+  logic [1:0]  root_group;
+  logic [4:0]  root_group_bound;
+  logic        root_group_below;
+
+  // tree state of the subband being coded
+  logic [4:0] zero_root_low;
+  logic       zero_root_known;
+  logic [4:0] zero_node_low [4];
+  logic [3:0] zero_node_known;
+
   // root level
   logic [3:0] leaf;
-  logic       first_leaf;
-  logic       inclusion_root_low_seen;
-  logic       inclusion_root_known_seen;
-  logic       inclusion_root_value;
-  logic       inclusion_root_final;
-  logic       inclusion_root_zero;
-  logic       inclusion_root_one;
   logic [4:0] zero_root_low_seen;
   logic       zero_root_known_seen;
   logic [4:0] zero_root_value;
@@ -182,32 +313,24 @@ module tag_tree_coder (
   logic [8:0] count_code;
   logic [3:0] count_width;
 
-  assign leaf = input_code_block[3:0];
-  assign first_leaf = leaf == 4'd0;
+  assign leaf = step_code_block[3:0];
 
-  assign inclusion_root_low_seen = first_leaf ? 1'b0 : inclusion_root_low;
-  assign inclusion_root_known_seen = first_leaf ? 1'b0 : inclusion_root_known;
-  assign inclusion_root_value = inclusion_value[4];
-  assign inclusion_root_final = inclusion_root_low_seen | inclusion_root_value;
-  assign inclusion_root_zero = inclusion_root_value & !inclusion_root_low_seen;
-  assign inclusion_root_one = !inclusion_root_final & !inclusion_root_known_seen;
-
-  assign zero_root_low_seen = first_leaf ? 5'd0 : zero_root_low;
-  assign zero_root_known_seen = first_leaf ? 1'b0 : zero_root_known;
+  assign zero_root_low_seen = step_first ? 5'd0 : zero_root_low;
+  assign zero_root_known_seen = step_first ? 1'b0 : zero_root_known;
   assign zero_root_value = zero_value[4];
   // a node value above the zero bit-planes is at least one above them, so the bound fits five bits
-  assign next_plane = input_zero_planes + 5'd1;
-  assign zero_root_bound = (zero_root_value <= input_zero_planes) ? zero_root_value : next_plane;
+  assign next_plane = step_zero_planes + 5'd1;
+  assign zero_root_bound = (zero_root_value <= step_zero_planes) ? zero_root_value : next_plane;
   assign zero_root_final = (zero_root_low_seen > zero_root_bound) ? zero_root_low_seen : zero_root_bound;
-  assign zero_root_below = zero_root_final <= input_zero_planes;
+  assign zero_root_below = zero_root_final <= step_zero_planes;
 
   // node operands that do not depend on the root
   assign leaf_group = {leaf[3], leaf[1]};
   assign zero_group_value = zero_value[{1'b0, leaf_group}];
-  assign zero_group_value_below = zero_group_value <= input_zero_planes;
+  assign zero_group_value_below = zero_group_value <= step_zero_planes;
 
   // pass count codeword and length field size
-  assign passes_plus_one = {1'b0, input_passes} + 6'd1;
+  assign passes_plus_one = {1'b0, step_passes} + 6'd1;
 
   always_comb begin
     count_log = 3'd0;
@@ -219,37 +342,37 @@ module tag_tree_coder (
   always_comb begin
     kept_bits = 4'd0;
     for (int i = 0; i < 13; i++)
-      if (input_kept[i])
+      if (step_kept[i])
         kept_bits = 4'(i + 1);
   end
 
   always_comb begin
-    if (input_passes == 5'd0) begin
+    if (step_passes == 5'd0) begin
       count_code = 9'b0_0000_0000;
       count_width = 4'd1;
-    end else if (input_passes == 5'd1) begin
+    end else if (step_passes == 5'd1) begin
       count_code = 9'b10_000_0000;
       count_width = 4'd2;
-    end else if (input_passes < 5'd5) begin
-      count_code = {2'b11, 2'(input_passes - 5'd2), 5'b00000};
+    end else if (step_passes < 5'd5) begin
+      count_code = {2'b11, 2'(step_passes - 5'd2), 5'b00000};
       count_width = 4'd4;
     end else begin
-      count_code = {4'b1111, input_passes - 5'd5};
+      count_code = {4'b1111, step_passes - 5'd5};
       count_width = 4'd9;
     end
   end
 
-  // leaf fields load on every step, and the valid bit marks a leaf
+  // step fields load on every move, and the valid bit marks a step
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       root_valid <= 1'b0;
-      root_last <= 1'b0;
-      root_included <= 1'b0;
+      root_final <= 1'b0;
+      root_leaf <= 1'b0;
+      root_first <= 1'b0;
+      root_prefix <= '0;
+      root_prefix_width <= '0;
       root_zero_planes <= '0;
       root_kept <= '0;
-      root_inclusion_bit <= 1'b0;
-      root_inclusion_width <= 1'b0;
-      root_inclusion_low <= 1'b0;
       root_run_zeros <= '0;
       root_run_one <= 1'b0;
       root_zero_low <= '0;
@@ -258,29 +381,25 @@ module tag_tree_coder (
       root_length_base <= '0;
       root_kept_bits <= '0;
       root_group <= '0;
-      root_first <= 1'b0;
-      root_group_inclusion <= 1'b0;
       root_group_bound <= '0;
       root_group_below <= 1'b0;
     end else begin
-      root_valid <= input_valid && !start;
-      root_last <= input_code_block == 6'd47;
-      root_included <= input_included;
-      root_zero_planes <= input_zero_planes;
-      root_kept <= input_kept;
-      root_inclusion_bit <= inclusion_root_one;
-      root_inclusion_width <= inclusion_root_zero | inclusion_root_one;
-      root_inclusion_low <= inclusion_root_final;
-      root_run_zeros <= input_included ? zero_root_final - zero_root_low_seen : 5'd0;
-      root_run_one <= input_included & zero_root_below & !zero_root_known_seen;
+      root_valid <= step_valid && !start;
+      root_final <= step_final;
+      root_leaf <= step_leaf;
+      root_first <= step_first;
+      root_prefix <= step_leaf ? own_bits : gap_bits;
+      root_prefix_width <= step_leaf ? 5'(step_open) + 5'(own_width) : gap_total;
+      root_zero_planes <= step_zero_planes;
+      root_kept <= step_kept;
+      root_run_zeros <= step_leaf ? zero_root_final - zero_root_low_seen : 5'd0;
+      root_run_one <= step_leaf & zero_root_below & !zero_root_known_seen;
       root_zero_low <= zero_root_final;
       root_count_code <= count_code;
       root_count_width <= count_width;
       root_length_base <= 4'd3 + {1'b0, count_log};
       root_kept_bits <= kept_bits;
       root_group <= leaf_group;
-      root_first <= first_leaf;
-      root_group_inclusion <= inclusion_value[{1'b0, leaf_group}];
       root_group_bound <= zero_group_value_below ? zero_group_value : next_plane;
       root_group_below <= zero_group_value_below;
     end
@@ -289,27 +408,34 @@ module tag_tree_coder (
   // tree state changes only for a leaf
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
-      inclusion_root_low <= 1'b0;
-      inclusion_root_known <= 1'b0;
       zero_root_low <= '0;
       zero_root_known <= 1'b0;
-    end else if (input_valid) begin
-      inclusion_root_low <= inclusion_root_final;
-      inclusion_root_known <= inclusion_root_known_seen | !inclusion_root_final;
-      zero_root_low <= input_included ? zero_root_final : zero_root_low_seen;
-      zero_root_known <= input_included ? zero_root_known_seen | zero_root_below : zero_root_known_seen;
+    end else if (step_valid && step_leaf) begin
+      zero_root_low <= zero_root_final;
+      zero_root_known <= zero_root_known_seen | zero_root_below;
     end
   end
 
+  // node level registers
+  logic        node_valid;
+  logic        node_final;
+  logic        node_leaf;
+  logic [23:0] node_prefix;
+  logic [4:0]  node_zero_planes;
+  logic [12:0] node_kept;
+  logic [6:0]  node_root_position;
+  logic        node_root_one;
+  logic [6:0]  node_after_root;
+  logic [4:0]  node_run_zeros;
+  logic        node_run_one;
+  logic [4:0]  node_zero_low;
+  logic [8:0]  node_count_code;
+  logic [3:0]  node_count_width;
+  logic [10:0] node_lblock_code;
+  logic [4:0]  node_total_width;
+  logic [4:0]  node_kept_shift;
+
   // node level
-  logic [3:0]  inclusion_node_low_seen;
-  logic [3:0]  inclusion_node_known_seen;
-  logic        inclusion_group_start;
-  logic        inclusion_group_known;
-  logic        inclusion_group_value;
-  logic        inclusion_group_final;
-  logic        inclusion_group_zero;
-  logic        inclusion_group_one;
   logic [4:0]  zero_node_low_seen [4];
   logic [3:0]  zero_node_known_seen;
   logic [4:0]  zero_group_start;
@@ -321,22 +447,14 @@ module tag_tree_coder (
   logic [3:0]  lblock_missing;
   logic [10:0] lblock_code;
   logic [4:0]  total_width;
+  logic [6:0]  root_position_next;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      inclusion_node_low_seen[i] = root_first ? 1'b0 : inclusion_node_low[i];
-      inclusion_node_known_seen[i] = root_first ? 1'b0 : inclusion_node_known[i];
       zero_node_low_seen[i] = root_first ? 5'd0 : zero_node_low[i];
       zero_node_known_seen[i] = root_first ? 1'b0 : zero_node_known[i];
     end
   end
-
-  assign inclusion_group_start = root_inclusion_low | inclusion_node_low_seen[root_group];
-  assign inclusion_group_known = inclusion_node_known_seen[root_group];
-  assign inclusion_group_value = root_group_inclusion;
-  assign inclusion_group_final = inclusion_group_start | inclusion_group_value;
-  assign inclusion_group_zero = inclusion_group_value & !inclusion_group_start;
-  assign inclusion_group_one = !inclusion_group_final & !inclusion_group_known;
 
   // the final low is below the threshold only if both the incoming low and the node value are
   assign zero_group_start = (root_zero_low > zero_node_low_seen[root_group]) ? root_zero_low : zero_node_low_seen[root_group];
@@ -348,6 +466,7 @@ module tag_tree_coder (
   assign length_width = (root_kept_bits > root_length_base) ? root_kept_bits : root_length_base;
   assign lblock_missing = length_width - root_length_base;
   assign total_width = 5'(root_count_width) + 5'(lblock_missing) + 5'd1 + 5'(length_width);
+  assign root_position_next = 7'(root_prefix_width) + 7'(root_run_zeros);
 
   always_comb begin
     for (int i = 0; i < 11; i++)
@@ -357,15 +476,14 @@ module tag_tree_coder (
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       node_valid <= 1'b0;
-      node_last <= 1'b0;
-      node_included <= 1'b0;
+      node_final <= 1'b0;
+      node_leaf <= 1'b0;
+      node_prefix <= '0;
       node_zero_planes <= '0;
       node_kept <= '0;
-      node_inclusion_bits <= '0;
-      node_inclusion_width <= '0;
-      node_inclusion_low <= 1'b0;
-      node_root_zeros <= '0;
+      node_root_position <= '0;
       node_root_one <= 1'b0;
+      node_after_root <= '0;
       node_run_zeros <= '0;
       node_run_one <= 1'b0;
       node_zero_low <= '0;
@@ -376,48 +494,36 @@ module tag_tree_coder (
       node_kept_shift <= '0;
     end else begin
       node_valid <= root_valid && !start;
-      node_last <= root_last;
-      node_included <= root_included;
+      node_final <= root_final;
+      node_leaf <= root_leaf;
+      node_prefix <= root_prefix;
       node_zero_planes <= root_zero_planes;
       node_kept <= root_kept;
-      if (inclusion_group_zero | inclusion_group_one) begin
-        node_inclusion_bits <= {root_inclusion_bit, inclusion_group_one};
-        node_inclusion_width <= {1'b0, root_inclusion_width} + 2'd1;
-      end else begin
-        node_inclusion_bits <= {1'b0, root_inclusion_bit};
-        node_inclusion_width <= {1'b0, root_inclusion_width};
-      end
-      node_inclusion_low <= inclusion_group_final;
-      node_root_zeros <= root_run_zeros;
+      node_root_position <= root_position_next;
       node_root_one <= root_run_one;
-      node_run_zeros <= root_included ? zero_group_zeros : 5'd0;
-      node_run_one <= root_included & zero_group_below & !zero_group_known;
+      node_after_root <= root_position_next + 7'(root_run_one);
+      node_run_zeros <= root_leaf ? zero_group_zeros : 5'd0;
+      node_run_one <= root_leaf & zero_group_below & !zero_group_known;
       node_zero_low <= zero_group_final;
       node_count_code <= root_count_code;
       node_count_width <= root_count_width;
       node_lblock_code <= lblock_code;
-      node_total_width <= root_included ? total_width : 5'd0;
+      node_total_width <= root_leaf ? total_width : 5'd0;
       node_kept_shift <= 5'd31 - total_width;
     end
   end
 
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
-      inclusion_node_low <= '0;
-      inclusion_node_known <= '0;
       zero_node_known <= '0;
       for (int i = 0; i < 4; i++)
         zero_node_low[i] <= '0;
-    end else if (root_valid) begin
+    end else if (root_valid && root_leaf) begin
       for (int i = 0; i < 4; i++) begin
         if (2'(i) == root_group) begin
-          inclusion_node_low[i] <= inclusion_group_final;
-          inclusion_node_known[i] <= inclusion_group_known | !inclusion_group_final;
-          zero_node_low[i] <= root_included ? zero_group_final : zero_node_low_seen[i];
-          zero_node_known[i] <= root_included ? zero_group_known | zero_group_below : zero_group_known;
+          zero_node_low[i] <= zero_group_final;
+          zero_node_known[i] <= zero_group_known | zero_group_below;
         end else begin
-          inclusion_node_low[i] <= inclusion_node_low_seen[i];
-          inclusion_node_known[i] <= inclusion_node_known_seen[i];
           zero_node_low[i] <= zero_node_low_seen[i];
           zero_node_known[i] <= zero_node_known_seen[i];
         end
@@ -426,53 +532,61 @@ module tag_tree_coder (
   end
 
   // leaf level
-  logic        inclusion_leaf_value;
-  logic        inclusion_leaf_zero;
-  logic        inclusion_leaf_one;
   logic [4:0]  zero_leaf_final;
+  logic [4:0]  leaf_zeros;
+  logic        leaf_sends_one;
+  logic [6:0]  node_position_next;
+  logic [6:0]  after_node;
+  logic [6:0]  leaf_position_next;
   logic [30:0] tail;
 
-  assign inclusion_leaf_value = !node_included;
-  assign inclusion_leaf_zero = inclusion_leaf_value & !node_inclusion_low;
-  assign inclusion_leaf_one = !inclusion_leaf_value & !node_inclusion_low;
   assign zero_leaf_final = (node_zero_low > node_zero_planes) ? node_zero_low : node_zero_planes;
+  assign leaf_zeros = node_leaf ? zero_leaf_final - node_zero_low : 5'd0;
+  assign leaf_sends_one = node_leaf & (node_zero_low <= node_zero_planes);
+  assign node_position_next = node_after_root + 7'(node_run_zeros);
+  assign after_node = node_after_root + 7'(node_run_zeros) + 7'(node_run_one);
+  assign leaf_position_next = after_node + 7'(leaf_zeros);
 
-  assign tail = {node_count_code, 22'd0}
-      | ({node_lblock_code, 20'd0} >> node_count_width)
-      | (31'(node_kept) << node_kept_shift);
+  // a gap carries no tail, and the packer relies on zeros past a field's width
+  assign tail = !node_leaf ? 31'd0
+      : {node_count_code, 22'd0} | ({node_lblock_code, 20'd0} >> node_count_width) | (31'(node_kept) << node_kept_shift);
 
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       field_valid <= 1'b0;
       field_last <= 1'b0;
-      inclusion_bits <= '0;
-      inclusion_width <= '0;
-      root_zeros <= '0;
+      prefix_bits <= '0;
+      root_position <= '0;
       root_one <= 1'b0;
-      node_zeros <= '0;
+      node_position <= '0;
       node_one <= 1'b0;
-      leaf_zeros <= '0;
+      leaf_position <= '0;
       leaf_one <= 1'b0;
+      tail_position <= '0;
       tail_bits <= '0;
       tail_width <= '0;
     end else begin
       field_valid <= node_valid && !start;
-      field_last <= node_last;
-      if (inclusion_leaf_zero | inclusion_leaf_one) begin
-        inclusion_bits <= {node_inclusion_bits, inclusion_leaf_one};
-        inclusion_width <= node_inclusion_width + 2'd1;
-      end else begin
-        inclusion_bits <= {1'b0, node_inclusion_bits};
-        inclusion_width <= node_inclusion_width;
-      end
-      root_zeros <= node_root_zeros;
+      field_last <= node_final;
+      prefix_bits <= node_prefix;
+      root_position <= node_root_position;
       root_one <= node_root_one;
-      node_zeros <= node_run_zeros;
+      node_position <= node_position_next;
       node_one <= node_run_one;
-      leaf_zeros <= node_included ? zero_leaf_final - node_zero_low : 5'd0;
-      leaf_one <= node_included & (node_zero_low <= node_zero_planes);
+      leaf_position <= leaf_position_next;
+      leaf_one <= leaf_sends_one;
+      tail_position <= leaf_position_next + 7'(leaf_sends_one);
       tail_bits <= tail;
       tail_width <= node_total_width;
+    end
+  end
+
+  // checks
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!emit_leaf || !have_leaf || target_subband >= subband);
+      assert (!(step_valid && step_leaf) || own_width != 3'd0);
+      assert (!(field_valid && !field_last) || !start);
     end
   end
 

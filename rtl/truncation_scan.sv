@@ -21,15 +21,18 @@ module truncation_scan (
     input  logic         tt_wr_ready,
     output logic [7:0]   tt_wr_addr,
     output logic [31:0]  tt_wr_data,
+    input  logic [7:0]   tt_free,
 
     output logic         pk_valid,
     input  logic         pk_ready,
-    output logic         pk_slot,
     output logic [1:0]   pk_pnum,
     output logic [2:0]   pk_flags,
     output logic [4:0]   pk_lane,
     output logic [149:0] pk_nodes,
-    output logic         pk_any_included
+    output logic         pk_any_included,
+    output logic [5:0]   pk_count,
+    output logic [13:0]  pk_kept,
+    output logic [13:0]  pk_written
 );
 
   localparam logic [5:0] CODE_BLOCKS = 6'd48;
@@ -71,42 +74,47 @@ module truncation_scan (
   logic        entry_final;
 
   // code-block in progress
-  logic        block_open;
-  logic [5:0]  block_cb;
   logic        block_clk;
   logic        block_included;
   logic [12:0] block_kept;
   logic [4:0]  block_passes;
 
-  // summary waiting for its writes
-  logic        summary_clk;
-  logic        summary_valid;
-  logic [5:0]  summary_cb;
-  logic        summary_included;
-  logic [4:0]  summary_passes;
-  logic [4:0]  summary_zbp;
-  logic [12:0] summary_kept;
-  logic [12:0] summary_written;
+  // code-block result
+  logic        result_included;
+  logic [12:0] result_kept;
+  logic [4:0]  result_passes;
+  logic        included_end;
+
+  // precinct totals
+  logic        totals_clk;
+  logic [13:0] written_sum;
+  logic [5:0]  next_index;
+  logic        tail_open;
+  logic        tail_close;
 
   // writer
-  logic [5:0]  write_index;
-  logic        write_second;
   logic        write_free;
-  logic        write_received;
-  logic        write_gap;
-  logic        write_issue;
-  logic [31:0] write_data;
+  logic        ring_room;
+  logic        writer_free;
+  logic [7:0]  write_pair;
   logic        write_clk;
+  logic        hold_clk;
+  logic        hold_valid;
+  logic [26:0] hold_data;
+  logic        hold_move;
   logic        finish;
 
   // tag-tree nodes, per subband
   logic        node_clk;
   logic        node_update;
   logic [1:0]  leaf_subband;
-  logic [1:0]  leaf_node;
-  logic        leaf_inclusion;
-  logic [4:0]  leaf_zbp;
   logic [3:0]  leaf_group;
+  logic [5:0]  range_end;
+  logic [47:0] range_above;
+  logic [47:0] range_below;
+  logic [47:0] range_hit;
+  logic [11:0] group_cleared;
+  logic [2:0]  root_cleared;
   logic [11:0] inclusion_nodes;
   logic [2:0]  inclusion_roots;
   logic [59:0] zbp_nodes;
@@ -167,10 +175,10 @@ module truncation_scan (
   assign entry_hit = entry_level > pk_lane;
 
   // reader
-  // a code-block's last entry waits for a free summary, and the read pipeline has no room to hold it,
+  // an included code-block's last entry waits for the writer, and the read pipeline has no room to hold it,
   // so the entry is dropped and read again, and the reads behind it are discarded
-  assign take = arrive_valid & (~entry_last | ~summary_valid);
-  assign retry = arrive_valid & entry_last & summary_valid;
+  assign take = arrive_valid & (~entry_last | ~included_end | writer_free);
+  assign retry = arrive_valid & entry_last & included_end & ~writer_free;
   assign block_end = take & entry_last;
   assign entry_final = take & ({1'b0, arrive_address} == entry_count - 9'd1);
   assign read_issue = scanning & (retry | (read_next < entry_count));
@@ -211,19 +219,14 @@ module truncation_scan (
 
   always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
-      block_open <= 1'b0;
-      block_cb <= '0;
       block_included <= 1'b0;
       block_kept <= '0;
       block_passes <= '0;
     end else if (start || entry_last) begin
-      block_open <= 1'b0;
       block_included <= 1'b0;
       block_kept <= '0;
       block_passes <= '0;
     end else begin
-      block_open <= 1'b1;
-      block_cb <= entry_cb;
       block_included <= block_included | entry_hit;
       if (entry_hit) begin
         block_kept <= entry_kept;
@@ -232,69 +235,92 @@ module truncation_scan (
     end
   end
 
-  // summary
-  clock_gate summary_gate (
+  // the kept point is the last entry above the chosen lane
+  assign result_included = block_included | entry_hit;
+  assign result_kept = entry_hit ? entry_kept : block_kept;
+  assign result_passes = entry_hit ? entry_passes : block_passes;
+  assign included_end = entry_last & result_included;
+
+  // precinct totals
+  // a code-block's bytes start after the written bytes of every code-block received before it
+  assign tail_close = tail_open & entries_done;
+
+  clock_gate totals_gate (
       .clk(clk),
-      .enable(block_end),
+      .enable(start | block_end | tail_close),
       .test_enable(test_mode),
-      .gclk(summary_clk)
+      .gclk(totals_clk)
   );
 
-  always_ff @(posedge summary_clk or negedge rst_n) begin
+  always_ff @(posedge totals_clk or negedge rst_n) begin
     if (!rst_n) begin
-      summary_cb <= '0;
-      summary_included <= 1'b0;
-      summary_passes <= '0;
-      summary_zbp <= '0;
-      summary_kept <= '0;
-      summary_written <= '0;
+      written_sum <= '0;
+      next_index <= '0;
+      tail_open <= 1'b0;
+      pk_count <= '0;
+      pk_kept <= '0;
+    end else if (start) begin
+      written_sum <= '0;
+      next_index <= '0;
+      tail_open <= 1'b1;
+      pk_count <= '0;
+      pk_kept <= '0;
+    end else if (tail_close) begin
+      tail_open <= 1'b0;
     end else begin
-      summary_cb <= entry_cb;
-      summary_included <= block_included | entry_hit;
-      summary_passes <= entry_hit ? entry_passes : block_passes;
-      summary_zbp <= entry_zbp;
-      summary_kept <= entry_hit ? entry_kept : block_kept;
-      summary_written <= entry_written;
+      written_sum <= written_sum + 14'(entry_written);
+      next_index <= entry_cb + 6'd1;
+      if (result_included) begin
+        pk_count <= pk_count + 6'd1;
+        pk_kept <= pk_kept + 14'(result_kept);
+      end
     end
   end
+
+  assign pk_written = written_sum;
 
   // writer
-  // every index gets words A and B, so indices that never arrived are written as not received
-  // gaps below a code-block are written while its entries stream, ahead of its summary
+  // an included code-block writes its header word and then its body word into the next pair of the ring
   assign write_free = ~tt_wr_valid | tt_wr_ready;
-  assign write_received = summary_valid & (summary_cb == write_index);
-  assign write_gap = summary_valid ? (summary_cb != write_index)
-                                   : (entries_done | (block_open & (block_cb != write_index)));
-  assign write_issue = scanning & write_free & (write_index != CODE_BLOCKS) & (write_received | write_gap);
-  assign finish = scanning & entries_done & (write_index == CODE_BLOCKS) & ~tt_wr_valid;
-
-  always_comb begin
-    write_data = '0;
-    if (write_received && write_second)
-      write_data[12:0] = summary_written;
-    else if (write_received) begin
-      write_data[31] = summary_included;
-      write_data[30:26] = summary_passes;
-      write_data[25:21] = summary_zbp;
-      write_data[12:0] = summary_kept;
-    end
-  end
+  assign ring_room = (write_pair - tt_free) != 8'h80;
+  assign writer_free = write_free & ~hold_valid & ring_room;
+  assign hold_move = hold_valid & write_free;
+  assign finish = scanning & entries_done & ~tail_open & ~tt_wr_valid & ~hold_valid;
 
   clock_gate write_gate (
       .clk(clk),
-      .enable(write_issue),
+      .enable((block_end & result_included) | hold_move),
       .test_enable(test_mode),
       .gclk(write_clk)
   );
 
+  // header word: code-block, pass count less one, zero bit-planes, kept bytes
   always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       tt_wr_addr <= '0;
       tt_wr_data <= '0;
+    end else if (hold_move) begin
+      tt_wr_addr <= {write_pair[6:0], 1'b1};
+      tt_wr_data <= {5'd0, hold_data};
     end else begin
-      tt_wr_addr <= {pk_slot, write_index, write_second};
-      tt_wr_data <= write_data;
+      tt_wr_addr <= {write_pair[6:0], 1'b0};
+      tt_wr_data <= {3'd0, entry_cb, result_passes, entry_zbp, result_kept};
     end
+  end
+
+  // body word: start in the precinct's bytes, kept bytes
+  clock_gate hold_gate (
+      .clk(clk),
+      .enable(block_end & result_included),
+      .test_enable(test_mode),
+      .gclk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n)
+      hold_data <= '0;
+    else
+      hold_data <= {written_sum, result_kept};
   end
 
   // sequence
@@ -303,12 +329,10 @@ module truncation_scan (
       scanning <= 1'b0;
       entries_done <= 1'b0;
       scan_release <= 1'b0;
-      summary_valid <= 1'b0;
-      write_index <= '0;
-      write_second <= 1'b0;
+      hold_valid <= 1'b0;
+      write_pair <= '0;
       tt_wr_valid <= 1'b0;
       pk_valid <= 1'b0;
-      pk_slot <= 1'b0;
     end else begin
       scan_release <= (start && done_count == 9'd0) || entry_final;
 
@@ -322,41 +346,47 @@ module truncation_scan (
       else if (entry_final)
         entries_done <= 1'b1;
 
-      if (block_end)
-        summary_valid <= 1'b1;
-      else if (write_issue && write_received && write_second)
-        summary_valid <= 1'b0;
-
-      if (start) begin
-        write_index <= '0;
-        write_second <= 1'b0;
-      end else if (write_issue) begin
-        write_second <= ~write_second;
-        if (write_second)
-          write_index <= write_index + 6'd1;
+      if (block_end && result_included) begin
+        tt_wr_valid <= 1'b1;
+        hold_valid <= 1'b1;
+      end else if (hold_move) begin
+        tt_wr_valid <= 1'b1;
+        hold_valid <= 1'b0;
+        write_pair <= write_pair + 8'd1;
+      end else if (tt_wr_ready) begin
+        tt_wr_valid <= 1'b0;
       end
-
-      if (write_free)
-        tt_wr_valid <= write_issue;
 
       if (finish)
         pk_valid <= 1'b1;
       else if (pk_ready)
         pk_valid <= 1'b0;
-
-      if (pk_valid && pk_ready)
-        pk_slot <= ~pk_slot;
     end
   end
 
   // tag-tree nodes
-  // a node holds the least value of its leaves, so it starts at the largest value and only falls
-  assign node_update = write_issue & ~write_second;
-  assign leaf_subband = write_index[5:4];
-  assign leaf_node = {write_index[3], write_index[1]};
-  assign leaf_group = {leaf_subband, leaf_node};
-  assign leaf_inclusion = ~(write_received & summary_included);
-  assign leaf_zbp = write_received ? summary_zbp : 5'd0;
+  // a node holds the least value of its leaves, so it starts at the largest value and only falls;
+  // indices that never arrived count as zero bit-planes, so each code-block end and the end of the
+  // precinct clear the nodes over the indices skipped since the code-block before
+  assign node_update = block_end | tail_close;
+  assign leaf_subband = entry_cb[5:4];
+  assign leaf_group = {entry_cb[5:4], entry_cb[3], entry_cb[1]};
+  assign range_end = tail_close ? CODE_BLOCKS : entry_cb;
+
+  for (genvar i = 0; i < 48; i++) begin : ranges
+    assign range_above[i] = 6'(i) >= next_index;
+    assign range_below[i] = 6'(i) < range_end;
+    assign range_hit[i] = range_above[i] & range_below[i];
+  end
+
+  for (genvar g = 0; g < 12; g++) begin : group_ranges
+    localparam int FIRST = (g / 4) * 16 + ((g % 4) / 2) * 8 + (g % 2) * 2;
+    assign group_cleared[g] = range_hit[FIRST] | range_hit[FIRST + 1] | range_hit[FIRST + 4] | range_hit[FIRST + 5];
+  end
+
+  for (genvar b = 0; b < 3; b++) begin : root_ranges
+    assign root_cleared[b] = |range_hit[b*16 +: 16];
+  end
 
   clock_gate node_gate (
       .clk(clk),
@@ -379,18 +409,20 @@ module truncation_scan (
     end else begin
       // constant slices: yosys mis-reads a variable part-select write with a stride of five
       for (int group = 0; group < 12; group++) begin
-        if (leaf_group == 4'(group)) begin
-          inclusion_nodes[group] <= inclusion_nodes[group] & leaf_inclusion;
-          if (leaf_zbp < zbp_nodes[group*5 +: 5])
-            zbp_nodes[group*5 +: 5] <= leaf_zbp;
-        end
+        if (group_cleared[group])
+          zbp_nodes[group*5 +: 5] <= 5'd0;
+        else if (block_end && leaf_group == 4'(group) && entry_zbp < zbp_nodes[group*5 +: 5])
+          zbp_nodes[group*5 +: 5] <= entry_zbp;
+        if (block_end && leaf_group == 4'(group))
+          inclusion_nodes[group] <= inclusion_nodes[group] & ~result_included;
       end
       for (int subband = 0; subband < 3; subband++) begin
-        if (leaf_subband == 2'(subband)) begin
-          inclusion_roots[subband] <= inclusion_roots[subband] & leaf_inclusion;
-          if (leaf_zbp < zbp_roots[subband*5 +: 5])
-            zbp_roots[subband*5 +: 5] <= leaf_zbp;
-        end
+        if (root_cleared[subband])
+          zbp_roots[subband*5 +: 5] <= 5'd0;
+        else if (block_end && leaf_subband == 2'(subband) && entry_zbp < zbp_roots[subband*5 +: 5])
+          zbp_roots[subband*5 +: 5] <= entry_zbp;
+        if (block_end && leaf_subband == 2'(subband))
+          inclusion_roots[subband] <= inclusion_roots[subband] & ~result_included;
       end
     end
   end
@@ -411,10 +443,11 @@ module truncation_scan (
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(choice_valid && queued == 2'd2 && !start));
-      assert (!summary_valid || summary_cb >= write_index);
-      assert (!block_open || summary_valid || block_cb >= write_index);
-      assert (!summary_valid || summary_cb < CODE_BLOCKS);
+      assert (!block_end || entry_cb >= next_index);
+      assert (!block_end || entry_cb < CODE_BLOCKS);
       assert (!entry_final || entry_last);
+      assert (!(block_end && tail_close));
+      assert (!(block_end && result_included) || writer_free);
     end
   end
 
