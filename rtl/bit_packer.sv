@@ -3,7 +3,6 @@ module bit_packer (
     input  logic        rst_n,
     input  logic        test_mode,
 
-    input  logic        start,
     input  logic        enable,
 
     input  logic        field_valid,
@@ -38,6 +37,7 @@ module bit_packer (
   logic             active;
   logic             state_clk;
 
+  // the packer takes headers one after the other, and rests for a cycle after each
   assign active = busy && enable;
 
   // a step's bits in one field: inclusion bits, the three zero bit-plane ones among their zeros, then the tail
@@ -120,7 +120,7 @@ module bit_packer (
 
   clock_gate state_gate (
       .clk(clk),
-      .enable(start || active),
+      .enable(!busy || active),
       .test_enable(test_mode),
       .gclk(state_clk)
   );
@@ -134,16 +134,12 @@ module bit_packer (
       pending <= '0;
       pending_count <= '0;
       stuffed <= 1'b0;
-    end else if (start) begin
+    end else if (!busy) begin
       busy <= 1'b1;
       more <= 1'b1;
-      field <= '0;
-      span <= '0;
-      pending <= '0;
-      pending_count <= '0;
-      stuffed <= 1'b0;
     end else if (flush) begin
       busy <= 1'b0;
+      field <= '0;
       span <= '0;
       pending <= '0;
       pending_count <= '0;

@@ -315,12 +315,14 @@ module packet_builder (
   logic [7:0]  header_first;
   logic [7:0]  header_second;
   logic        packer_enable;
+  logic        generating;
 
   tag_tree_coder coder (
       .clk(clk),
       .rst_n(rst_n),
       .test_mode(test_mode),
       .start(pass_start),
+      .generating(generating),
       .any_included(any_included),
       .leaf_count(header_count),
       .inclusion_nodes(inclusion_nodes),
@@ -350,7 +352,6 @@ module packet_builder (
       .clk(clk),
       .rst_n(rst_n),
       .test_mode(test_mode),
-      .start(pass_start),
       .enable(packer_enable),
       .field_valid(field_valid),
       .field_ready(field_ready),
@@ -383,7 +384,6 @@ module packet_builder (
   logic [16:0] buffer_push_data;
   logic        buffer_pop;
   logic [16:0] buffer_head;
-  logic        pass_active;
   logic        second_pass;
   logic        overflow;
   logic        keep;
@@ -395,11 +395,12 @@ module packet_builder (
   logic [9:0]  counted_bytes;
   logic [9:0]  counted_next;
 
+  // headers leave the packer one after the other, each ending with packer_done
   assign buffer_used = buffer_write - buffer_read;
   assign pair_total = 2'(pair_valid) + header_bytes;
   assign counted_next = counted_bytes + 10'(header_bytes);
-  assign keep = pass_active && (second_pass || !overflow);
-  assign spill = pass_active && !second_pass && !overflow && counted_next > BUFFER_BYTES;
+  assign keep = second_pass || !overflow;
+  assign spill = !second_pass && !overflow && counted_next > BUFFER_BYTES;
   assign packer_enable = !keep || buffer_used <= 4'(BUFFER_WORDS - 3);
 
   // bytes pair into words, and the odd last byte of a header goes in as a half word a cycle later
@@ -416,7 +417,6 @@ module packet_builder (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pass_active <= 1'b0;
       overflow <= 1'b0;
       pair_valid <= 1'b0;
       pair_byte <= '0;
@@ -426,31 +426,30 @@ module packet_builder (
       buffer_start <= '0;
     end else begin
       half_pending <= packer_done && keep && !spill && pair_total[0];
-      if (pass_start) begin
-        pass_active <= 1'b1;
+      if (packer_done) begin
         counted_bytes <= '0;
-        buffer_start <= buffer_write;
-        pair_valid <= 1'b0;
-        if (!second_pass)
-          overflow <= 1'b0;
+        overflow <= 1'b0;
       end else begin
         counted_bytes <= counted_next;
         if (spill)
           overflow <= 1'b1;
-        if (spill || half_pending) begin
-          pair_valid <= 1'b0;
-        end else if (keep && pair_total != 2'd0) begin
-          pair_valid <= pair_total[0];
-          if (pair_total != 2'd1 || !pair_valid)
-            pair_byte <= header_bytes == 2'd2 ? header_second : header_first;
-        end
-        if (half_pending || (packer_done && !(keep && !spill && pair_total[0])))
-          pass_active <= 1'b0;
+      end
+      if (spill || half_pending) begin
+        pair_valid <= 1'b0;
+      end else if (keep && pair_total != 2'd0) begin
+        pair_valid <= pair_total[0];
+        if (pair_total != 2'd1 || !pair_valid)
+          pair_byte <= header_bytes == 2'd2 ? header_second : header_first;
       end
       if (spill)
         buffer_write <= buffer_start;
       else if (buffer_push)
         buffer_write <= buffer_write + 4'd1;
+      // the next header starts behind the half word, which the packer's rest cycle leaves room for
+      if (half_pending)
+        buffer_start <= buffer_write + 4'd1;
+      else if (packer_done && !(keep && !spill && pair_total[0]))
+        buffer_start <= buffer_write + 4'(buffer_push);
     end
   end
 
@@ -479,8 +478,18 @@ module packet_builder (
   assign buffer_head = buffer_entry[buffer_read[2:0]];
 
   // header unit
+  // a precinct with at most one included code-block has a header that always fits the buffer, so it
+  // goes to the frame unit as soon as its steps are out, and the next precinct's pass follows it
   header_state_t header_next;
   logic [9:0]    header_length;
+  logic          header_overflow;
+  logic          early;
+  logic          early_pending;
+  logic          header_done;
+
+  assign early = header_state == HEADER_PASS && !pass_start && !generating && header_count <= 6'd1
+      && !frame_valid && !early_pending && !packer_done;
+  assign header_done = packer_done && !early_pending;
 
   always_comb begin
     header_next = header_state;
@@ -489,16 +498,18 @@ module packet_builder (
         if (accept)
           header_next = HEADER_PASS;
       HEADER_PASS:
-        if (packer_done)
+        if (early)
+          header_next = HEADER_IDLE;
+        else if (header_done)
           header_next = HEADER_READY;
       HEADER_READY:
         if (transfer)
-          header_next = overflow ? HEADER_REPLAY : HEADER_IDLE;
+          header_next = header_overflow ? HEADER_REPLAY : HEADER_IDLE;
       HEADER_REPLAY:
         if (replay)
           header_next = HEADER_SECOND;
       default:
-        if (packer_done)
+        if (header_done)
           header_next = HEADER_IDLE;
     endcase
   end
@@ -510,16 +521,24 @@ module packet_builder (
       pass_start <= 1'b0;
       second_pass <= 1'b0;
       header_length <= '0;
+      header_overflow <= 1'b0;
+      early_pending <= 1'b0;
     end else begin
       header_state <= header_next;
       pk_ready <= header_next == HEADER_IDLE;
       pass_start <= accept || replay;
-      if (accept)
-        second_pass <= 1'b0;
-      else if (replay)
+      if (replay)
         second_pass <= 1'b1;
-      if (header_state == HEADER_PASS && packer_done)
+      else if (packer_done)
+        second_pass <= 1'b0;
+      if (header_state == HEADER_PASS && header_done) begin
         header_length <= counted_next;
+        header_overflow <= overflow || spill;
+      end
+      if (early)
+        early_pending <= 1'b1;
+      else if (packer_done)
+        early_pending <= 1'b0;
     end
   end
 
@@ -532,11 +551,12 @@ module packet_builder (
   logic [9:0]  frame_header;
   logic [13:0] frame_kept;
   logic        frame_stored;
+  logic        frame_counted;
   logic [13:0] frame_written;
   logic        frame_clk;
   logic [9:0]  header_remaining;
 
-  assign transfer = header_state == HEADER_READY && !frame_valid;
+  assign transfer = (header_state == HEADER_READY && !frame_valid) || early;
 
   clock_gate frame_gate (
       .clk(clk),
@@ -551,7 +571,6 @@ module packet_builder (
       frame_flags <= '0;
       frame_lane <= '0;
       frame_count <= '0;
-      frame_header <= '0;
       frame_kept <= '0;
       frame_stored <= 1'b0;
     end else begin
@@ -559,9 +578,21 @@ module packet_builder (
       frame_flags <= header_flags;
       frame_lane <= header_lane;
       frame_count <= header_count;
-      frame_header <= header_length;
       frame_kept <= header_kept;
-      frame_stored <= !overflow;
+      frame_stored <= early || !header_overflow;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_header <= '0;
+      frame_counted <= 1'b0;
+    end else if (transfer) begin
+      frame_header <= header_length;
+      frame_counted <= !early;
+    end else if (early_pending && packer_done) begin
+      frame_header <= counted_next;
+      frame_counted <= 1'b1;
     end
   end
 
@@ -646,7 +677,7 @@ module packet_builder (
   logic [15:0] word;
 
   assign send_f0 = phase == FRAME_F0 && !of_almost_full;
-  assign send_f1 = phase == FRAME_F1 && !of_almost_full;
+  assign send_f1 = phase == FRAME_F1 && !of_almost_full && frame_counted;
   assign send_pad = phase == FRAME_FINISH && !of_almost_full && held_valid;
   assign buffer_pop = phase == FRAME_HEADER && !of_almost_full && buffer_used != 4'd0;
   assign replay = send_f1 && !frame_stored;
@@ -766,7 +797,10 @@ module packet_builder (
   assert property (@(posedge clk) disable iff (!rst_n) !header_return || !body_return)
     else $error("two memory returns in one cycle");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(header_state == HEADER_SECOND && spill))
+  assert property (@(posedge clk) disable iff (!rst_n) !(second_pass && spill))
     else $error("second pass spilled");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(early_pending && spill))
+    else $error("header of a precinct handed over early did not fit");
 
 endmodule

@@ -4,6 +4,7 @@ module tag_tree_coder (
     input  logic        test_mode,
 
     input  logic        start,
+    output logic        generating,
     input  logic        any_included,
     input  logic [5:0]  leaf_count,
     input  logic [14:0] inclusion_nodes,
@@ -68,8 +69,8 @@ module tag_tree_coder (
 
   // step generator
   // a step is one included leaf with all its fields, or the inclusion bits of the leaves that are
-  // not included between two included leaves, up to the end of a subband and over empty subbands
-  logic        generating;
+  // not included between two included leaves, up to the end of a subband and over empty subbands;
+  // a step carries the node values it needs, so the next precinct can start behind it
   logic        opened;
   logic [1:0]  subband;
   logic [4:0]  position;
@@ -98,6 +99,30 @@ module tag_tree_coder (
   assign target_leaf = leaf_code_block[3:0];
   assign in_subband = have_leaf && target_subband == subband;
   assign subband_values = inclusion_of(subband);
+
+  // zero bit-plane values of the leaf's subband root and group
+  logic [24:0] leaf_subband_zero;
+  logic [4:0]  leaf_root_zero;
+  logic [4:0]  leaf_group_zero;
+
+  always_comb begin
+    case (leaf_code_block[5:4])
+      2'd0: leaf_subband_zero = zero_nodes[24:0];
+      2'd1: leaf_subband_zero = zero_nodes[49:25];
+      default: leaf_subband_zero = zero_nodes[74:50];
+    endcase
+  end
+
+  assign leaf_root_zero = leaf_subband_zero[24:20];
+
+  always_comb begin
+    case ({leaf_code_block[3], leaf_code_block[1]})
+      2'd0: leaf_group_zero = leaf_subband_zero[4:0];
+      2'd1: leaf_group_zero = leaf_subband_zero[9:5];
+      2'd2: leaf_group_zero = leaf_subband_zero[14:10];
+      default: leaf_group_zero = leaf_subband_zero[19:15];
+    endcase
+  end
 
   for (genvar l = 0; l < 16; l++) begin : ranges
     assign range_low[l] = 5'(l) >= position;
@@ -154,7 +179,9 @@ module tag_tree_coder (
   logic        step_leaf;
   logic        step_open;
   logic        step_open_bit;
-  logic [1:0]  step_subband;
+  logic [4:0]  step_values;
+  logic [4:0]  step_root_zero;
+  logic [4:0]  step_group_zero;
   logic [4:0]  step_low;
   logic [4:0]  step_high;
   logic [1:0]  step_empty;
@@ -172,7 +199,9 @@ module tag_tree_coder (
       step_leaf <= 1'b0;
       step_open <= 1'b0;
       step_open_bit <= 1'b0;
-      step_subband <= '0;
+      step_values <= '0;
+      step_root_zero <= '0;
+      step_group_zero <= '0;
       step_low <= '0;
       step_high <= '0;
       step_empty <= '0;
@@ -188,7 +217,9 @@ module tag_tree_coder (
       step_leaf <= emit_leaf;
       step_open <= !opened;
       step_open_bit <= any_included;
-      step_subband <= subband;
+      step_values <= subband_values;
+      step_root_zero <= leaf_root_zero;
+      step_group_zero <= leaf_group_zero;
       step_low <= position;
       step_high <= !any_included ? position : in_subband ? {1'b0, target_leaf} : 5'd16;
       step_empty <= (!any_included || in_subband) ? 2'd0 : 2'(target_subband - subband - 2'd1);
@@ -215,7 +246,7 @@ module tag_tree_coder (
   logic [2:0]  own_width;
   logic [23:0] own_bits;
 
-  assign gap_values = inclusion_of(step_subband);
+  assign gap_values = step_values;
 
   function automatic logic [4:0] pattern_offset(logic [4:0] values, logic [4:0] leaves);
     logic [4:0] offset;
@@ -255,19 +286,6 @@ module tag_tree_coder (
   // an included leaf sends 1 for the root at leaf 0, for its group at the group's first leaf, and for itself
   assign own_width = 3'(step_code_block[3:0] == 4'd0) + 3'(group_first(step_code_block[3:0])) + 3'd1;
   assign own_bits = ~(24'hffffff >> (5'(step_open) + 5'(own_width)));
-
-  // zero bit-plane node values of the subband being coded, node 4 the root
-  logic [4:0] zero_value [5];
-
-  always_comb begin
-    for (int n = 0; n < 5; n++) begin
-      case (step_code_block[5:4])
-        2'd0: zero_value[n] = zero_nodes[n * 5 +: 5];
-        2'd1: zero_value[n] = zero_nodes[25 + n * 5 +: 5];
-        default: zero_value[n] = zero_nodes[50 + n * 5 +: 5];
-      endcase
-    end
-  end
 
   // root level registers
   logic        root_valid;
@@ -317,7 +335,7 @@ module tag_tree_coder (
 
   assign zero_root_low_seen = step_first ? 5'd0 : zero_root_low;
   assign zero_root_known_seen = step_first ? 1'b0 : zero_root_known;
-  assign zero_root_value = zero_value[4];
+  assign zero_root_value = step_root_zero;
   // a node value above the zero bit-planes is at least one above them, so the bound fits five bits
   assign next_plane = step_zero_planes + 5'd1;
   assign zero_root_bound = (zero_root_value <= step_zero_planes) ? zero_root_value : next_plane;
@@ -326,7 +344,7 @@ module tag_tree_coder (
 
   // node operands that do not depend on the root
   assign leaf_group = {leaf[3], leaf[1]};
-  assign zero_group_value = zero_value[{1'b0, leaf_group}];
+  assign zero_group_value = step_group_zero;
   assign zero_group_value_below = zero_group_value <= step_zero_planes;
 
   // pass count codeword and length field size
@@ -384,7 +402,7 @@ module tag_tree_coder (
       root_group_bound <= '0;
       root_group_below <= 1'b0;
     end else begin
-      root_valid <= step_valid && !start;
+      root_valid <= step_valid;
       root_final <= step_final;
       root_leaf <= step_leaf;
       root_first <= step_first;
@@ -493,7 +511,7 @@ module tag_tree_coder (
       node_total_width <= '0;
       node_kept_shift <= '0;
     end else begin
-      node_valid <= root_valid && !start;
+      node_valid <= root_valid;
       node_final <= root_final;
       node_leaf <= root_leaf;
       node_prefix <= root_prefix;
@@ -566,7 +584,7 @@ module tag_tree_coder (
       tail_bits <= '0;
       tail_width <= '0;
     end else begin
-      field_valid <= node_valid && !start;
+      field_valid <= node_valid;
       field_last <= node_final;
       prefix_bits <= node_prefix;
       root_position <= node_root_position;
@@ -586,7 +604,7 @@ module tag_tree_coder (
     if (rst_n) begin
       assert (!emit_leaf || !have_leaf || target_subband >= subband);
       assert (!(step_valid && step_leaf) || own_width != 3'd0);
-      assert (!(field_valid && !field_last) || !start);
+      assert (!start || !generating);
     end
   end
 

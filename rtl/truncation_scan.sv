@@ -176,12 +176,13 @@ module truncation_scan (
 
   // reader
   // an included code-block's last entry waits for the writer, and the read pipeline has no room to hold it,
-  // so the entry is dropped and read again, and the reads behind it are discarded
+  // so the entry is dropped and read again, and the reads behind it are discarded; entries are read
+  // every other cycle, as fast as the writer takes the two words of an included code-block
   assign take = arrive_valid & (~entry_last | ~included_end | writer_free);
   assign retry = arrive_valid & entry_last & included_end & ~writer_free;
   assign block_end = take & entry_last;
   assign entry_final = take & ({1'b0, arrive_address} == entry_count - 9'd1);
-  assign read_issue = scanning & (retry | (read_next < entry_count));
+  assign read_issue = scanning & (retry | (~flight_valid & (read_next < entry_count)));
   assign read_address = retry ? arrive_address : read_next[7:0];
   assign scan_rd_valid = read_issue;
   assign scan_rd_addr = read_address;
