@@ -26,7 +26,7 @@ Unit                   Clock               Rate
 ``hull_tracker``       ``core_clk``        one compare-and-pop every two cycles
 ``threshold_lanes``    ``core_clk``        one hull point per cycle
 ``rate_controller``    ``core_clk``        once per precinct, within 8 cycles
-``truncation_scan``    ``core_clk``        one hull entry per cycle
+``truncation_scan``    ``core_clk``        one hull entry every two cycles
 ``packet_builder``     ``core_clk``        two bytes per cycle while the output FIFO has room
 ``tx_link``            ``tx_div_clk``      one 16-bit word per cycle
 =====================  ==================  ====================================================
@@ -327,24 +327,27 @@ After a core reset the controller runs on the reset values until the next update
 Truncation scan
 ---------------
 
-The scan reads the released bank's entries in order.
+The scan reads the released bank's entries in order, one every two cycles.
 For each code-block, its kept point is the last entry with a level above ``k*``.
 The code-block is included if it has a kept point, with that point's ``R`` as its kept bytes and its pass count.
-The scan writes two summary words per code-block index 0 to 47 into the tag-tree memory.
-A code-block index that never arrived is written as not received: not included, ``ZBP`` 0 and ``W`` 0.
-The scan also sets the tag-tree node values for the packet.
+The scan writes one pair of summary words into the tag-tree memory for each included code-block, in index order, and nothing for the others.
+The memory holds 128 pairs as a ring, which the scan fills and the packet builder frees a precinct at a time once its frame has gone out.
+The scan waits while the ring is full.
+A code-block's start is the sum of the written bytes ``W`` of the code-blocks received before it in the precinct.
+The scan also sets the tag-tree node values for the packet, counting every index that never arrived as not included with ``ZBP`` 0.
+With the node values go the number of included code-blocks, their kept bytes and the precinct's written bytes.
 It releases the hull bank when it has read the last entry.
-The tag-tree memory has two slots, used by precincts in turn.
-The scan starts a precinct only once the packet builder has accepted the one before it, so that it never writes a slot that the builder is still reading.
+The scan starts a precinct once the packet builder has accepted the one before it.
 
 =====  =======  ===================================================
 Word   Bits     Summary field
 =====  =======  ===================================================
-A      31       included
-A      30:26    pass count less one
-A      25:21    ``ZBP``
+A      28:23    ``CB``
+A      22:18    pass count less one
+A      17:13    ``ZBP``
 A      12:0     kept bytes
-B      12:0     written bytes ``W``
+B      26:13    start of the code-block's bytes in the precinct
+B      12:0     kept bytes
 =====  =======  ===================================================
 
 Packet header
@@ -418,7 +421,12 @@ The limit flag is set by the parser's rules or by the hull's 256-entry rule.
 F1 counts the 0x00 that follows a final 0xFF.
 The last word of an odd-length packet carries 0x00 in bits 7:0.
 Frames follow each other without gaps in precinct order, but a frame can pause between words.
-The packet builder writes the header twice, first only to count its bytes for F1, then into the output FIFO.
+The packet builder codes a header in steps: one for each included code-block with all its fields, and one for each run of leaves within a subband that are not included and still send inclusion bits.
+Leaves that send nothing take no step.
+The bit packer takes a run in one cycle and an included code-block in two, its inclusion and zero bit-plane bits and then its pass count and length, and sends up to 16 bits of a step per cycle.
+A header of up to 11 bytes is kept in the builder's header buffer as it is coded, and its frame sends it from there after F1.
+A longer header is coded twice, first only to count its bytes for F1, then into the output FIFO after F1.
+The builder codes the next precinct's header while it sends a frame.
 The output FIFO raises almost-full at 248 of its 256 words, and the builder writes at most three words after it.
 
 Lossless operation

@@ -25,7 +25,7 @@ module bit_packer (
     output logic        done
 );
 
-  localparam int WIDTH = 72;
+  localparam int WIDTH = 40;
 
   logic             busy;
   logic             more;
@@ -40,18 +40,23 @@ module bit_packer (
   // the packer takes headers one after the other, and rests for a cycle after each
   assign active = busy && enable;
 
-  // a step's bits in one field: inclusion bits, the three zero bit-plane ones among their zeros, then the tail
+  // a step goes in as two fields: its inclusion bits with the three zero bit-plane ones among their
+  // zeros, then its tail
+  logic             tail_next;
+  logic [WIDTH-1:0] head_field;
   logic [WIDTH-1:0] next_field;
   logic [6:0]       next_width;
 
   always_comb begin
-    next_field = {prefix_bits, (WIDTH - 24)'(0)} | ({tail_bits, (WIDTH - 31)'(0)} >> tail_position);
+    head_field = {prefix_bits, (WIDTH - 24)'(0)};
     for (int i = 0; i < WIDTH; i++)
       if ((root_one && root_position == 7'(i)) || (node_one && node_position == 7'(i))
           || (leaf_one && leaf_position == 7'(i)))
-        next_field[WIDTH - 1 - i] = 1'b1;
-    next_width = tail_position + 7'(tail_width);
+        head_field[WIDTH - 1 - i] = 1'b1;
   end
+
+  assign next_field = tail_next ? {tail_bits, (WIDTH - 31)'(0)} : head_field;
+  assign next_width = tail_next ? 7'(tail_width) : tail_position;
 
   // up to sixteen bits per cycle, pending bits first
   logic        fits;
@@ -115,7 +120,7 @@ module bit_packer (
   end
 
   assign load = active && more && fits && field_valid;
-  assign field_ready = load;
+  assign field_ready = load && (tail_next || tail_width == 5'd0);
   assign flush = active && !more && span == 7'(pending_count);
 
   clock_gate state_gate (
@@ -129,6 +134,7 @@ module bit_packer (
     if (!rst_n) begin
       busy <= 1'b0;
       more <= 1'b0;
+      tail_next <= 1'b0;
       field <= '0;
       span <= '0;
       pending <= '0;
@@ -150,8 +156,10 @@ module bit_packer (
       else
         field <= field << room;
       span <= span_next;
-      if (load && field_last)
+      if (field_ready && field_last)
         more <= 1'b0;
+      if (load)
+        tail_next <= !tail_next && tail_width != 5'd0;
       pending <= pending_next;
       pending_count <= pending_count_next;
       if (second_full)

@@ -65,6 +65,7 @@ module packet_builder (
   logic packer_done;
   logic body_done;
   logic frame_done;
+  logic frame_valid;
 
   // precinct in the header unit
   logic        capture_clk;
@@ -153,7 +154,7 @@ module packet_builder (
 
   assign write_request = tt_wr_valid;
   assign header_request = header_left != 6'd0 && header_credit != 3'd4;
-  assign body_request = body_left != 6'd0 && body_credit != 3'd4;
+  assign body_request = body_left != 6'd0 && body_credit != 3'd2;
 
   // the last one served goes to the back
   always_comb begin
@@ -285,7 +286,8 @@ module packet_builder (
   );
 
   word_queue #(
-      .WIDTH(27)
+      .WIDTH(27),
+      .DEPTH(2)
   ) body_queue (
       .clk(clk),
       .rst_n(rst_n),
@@ -401,7 +403,16 @@ module packet_builder (
   assign counted_next = counted_bytes + 10'(header_bytes);
   assign keep = second_pass || !overflow;
   assign spill = !second_pass && !overflow && counted_next > BUFFER_BYTES;
-  assign packer_enable = !keep || buffer_used <= 4'(BUFFER_WORDS - 3);
+
+  // the packer's enable is a register, set from the buffer's fill in the next cycle, because the
+  // packer's take runs on through the coder's pipeline to the header queue
+  logic [3:0]  buffer_used_next;
+  logic        overflow_next;
+  logic        second_pass_next;
+
+  assign buffer_used_next = (spill ? buffer_start : buffer_write + 4'(buffer_push)) - buffer_read - 4'(buffer_pop);
+  assign overflow_next = !packer_done && (overflow || spill);
+  assign second_pass_next = replay || (second_pass && !packer_done);
 
   // bytes pair into words, and the odd last byte of a header goes in as a half word a cycle later
   always_comb begin
@@ -424,6 +435,7 @@ module packet_builder (
       counted_bytes <= '0;
       buffer_write <= '0;
       buffer_start <= '0;
+      packer_enable <= 1'b1;
     end else begin
       half_pending <= packer_done && keep && !spill && pair_total[0];
       if (packer_done) begin
@@ -445,6 +457,7 @@ module packet_builder (
         buffer_write <= buffer_start;
       else if (buffer_push)
         buffer_write <= buffer_write + 4'd1;
+      packer_enable <= overflow_next && !second_pass_next || buffer_used_next <= 4'(BUFFER_WORDS - 3);
       // the next header starts behind the half word, which the packer's rest cycle leaves room for
       if (half_pending)
         buffer_start <= buffer_write + 4'd1;
@@ -543,7 +556,6 @@ module packet_builder (
   end
 
   // precinct in the frame unit
-  logic        frame_valid;
   logic [1:0]  frame_pnum;
   logic [2:0]  frame_flags;
   logic [4:0]  frame_lane;

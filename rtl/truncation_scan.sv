@@ -87,6 +87,11 @@ module truncation_scan (
 
   // precinct totals
   logic        totals_clk;
+  logic        end_clk;
+  logic        total_valid;
+  logic        total_included;
+  logic [12:0] total_kept;
+  logic [12:0] total_written;
   logic [13:0] written_sum;
   logic [5:0]  next_index;
   logic        tail_open;
@@ -178,8 +183,8 @@ module truncation_scan (
   // an included code-block's last entry waits for the writer, and the read pipeline has no room to hold it,
   // so the entry is dropped and read again, and the reads behind it are discarded; entries are read
   // every other cycle, as fast as the writer takes the two words of an included code-block
-  assign take = arrive_valid & (~entry_last | ~included_end | writer_free);
-  assign retry = arrive_valid & entry_last & included_end & ~writer_free;
+  assign take = arrive_valid & (~entry_last | writer_free);
+  assign retry = arrive_valid & entry_last & ~writer_free;
   assign block_end = take & entry_last;
   assign entry_final = take & ({1'b0, arrive_address} == entry_count - 9'd1);
   assign read_issue = scanning & (retry | (~flight_valid & (read_next < entry_count)));
@@ -242,13 +247,39 @@ module truncation_scan (
   assign result_passes = entry_hit ? entry_passes : block_passes;
   assign included_end = entry_last & result_included;
 
-  // precinct totals
-  // a code-block's bytes start after the written bytes of every code-block received before it
-  assign tail_close = tail_open & entries_done;
+  // precinct totals, a cycle behind the code-block's end, which is always before the next end
+  // because entries arrive every other cycle
+  assign tail_close = tail_open & entries_done & ~total_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      total_valid <= 1'b0;
+    else
+      total_valid <= block_end;
+  end
+
+  clock_gate end_gate (
+      .clk(clk),
+      .enable(block_end),
+      .test_enable(test_mode),
+      .gclk(end_clk)
+  );
+
+  always_ff @(posedge end_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_included <= 1'b0;
+      total_kept <= '0;
+      total_written <= '0;
+    end else begin
+      total_included <= result_included;
+      total_kept <= result_kept;
+      total_written <= entry_written;
+    end
+  end
 
   clock_gate totals_gate (
       .clk(clk),
-      .enable(start | block_end | tail_close),
+      .enable(start | block_end | total_valid | tail_close),
       .test_enable(test_mode),
       .gclk(totals_clk)
   );
@@ -266,14 +297,17 @@ module truncation_scan (
       tail_open <= 1'b1;
       pk_count <= '0;
       pk_kept <= '0;
-    end else if (tail_close) begin
-      tail_open <= 1'b0;
     end else begin
-      written_sum <= written_sum + 14'(entry_written);
-      next_index <= entry_cb + 6'd1;
-      if (result_included) begin
-        pk_count <= pk_count + 6'd1;
-        pk_kept <= pk_kept + 14'(result_kept);
+      if (tail_close)
+        tail_open <= 1'b0;
+      if (block_end)
+        next_index <= entry_cb + 6'd1;
+      if (total_valid) begin
+        written_sum <= written_sum + 14'(total_written);
+        if (total_included) begin
+          pk_count <= pk_count + 6'd1;
+          pk_kept <= pk_kept + 14'(total_kept);
+        end
       end
     end
   end
@@ -283,10 +317,9 @@ module truncation_scan (
   // writer
   // an included code-block writes its header word and then its body word into the next pair of the ring
   assign write_free = ~tt_wr_valid | tt_wr_ready;
-  assign ring_room = (write_pair - tt_free) != 8'h80;
   assign writer_free = write_free & ~hold_valid & ring_room;
   assign hold_move = hold_valid & write_free;
-  assign finish = scanning & entries_done & ~tail_open & ~tt_wr_valid & ~hold_valid;
+  assign finish = scanning & entries_done & ~tail_open & ~total_valid & ~tt_wr_valid & ~hold_valid;
 
   clock_gate write_gate (
       .clk(clk),
@@ -334,6 +367,7 @@ module truncation_scan (
       write_pair <= '0;
       tt_wr_valid <= 1'b0;
       pk_valid <= 1'b0;
+      ring_room <= 1'b1;
     end else begin
       scan_release <= (start && done_count == 9'd0) || entry_final;
 
@@ -362,6 +396,8 @@ module truncation_scan (
         pk_valid <= 1'b1;
       else if (pk_ready)
         pk_valid <= 1'b0;
+
+      ring_room <= (write_pair - tt_free) < 8'h7f;
     end
   end
 
@@ -448,6 +484,7 @@ module truncation_scan (
       assert (!block_end || entry_cb < CODE_BLOCKS);
       assert (!entry_final || entry_last);
       assert (!(block_end && tail_close));
+      assert (!(block_end && total_valid));
       assert (!(block_end && result_included) || writer_free);
     end
   end

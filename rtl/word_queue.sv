@@ -1,5 +1,6 @@
 module word_queue #(
-    parameter int WIDTH = 29
+    parameter int WIDTH = 29,
+    parameter int DEPTH = 4
 ) (
     input  logic             clk,
     input  logic             rst_n,
@@ -12,18 +13,20 @@ module word_queue #(
     output logic [WIDTH-1:0] head_data
 );
 
-  logic [WIDTH-1:0] entry [4];
-  logic [2:0]       write_pointer;
-  logic [2:0]       read_pointer;
-  logic [3:0]       read_select;
+  localparam int BITS = $clog2(DEPTH);
+
+  logic [WIDTH-1:0] entry [DEPTH];
+  logic [BITS:0]    write_pointer;
+  logic [BITS:0]    read_pointer;
+  logic [DEPTH-1:0] read_select;
 
   // one gated register per entry, loaded straight from the memory output
-  for (genvar i = 0; i < 4; i++) begin : entries
+  for (genvar i = 0; i < DEPTH; i++) begin : entries
     logic entry_clk;
 
     clock_gate entry_gate (
         .clk(clk),
-        .enable(push && write_pointer[1:0] == 2'(i)),
+        .enable(push && write_pointer[BITS-1:0] == BITS'(i)),
         .test_enable(test_mode),
         .gclk(entry_clk)
     );
@@ -44,13 +47,13 @@ module word_queue #(
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      read_select <= 4'b0001;
+      read_select <= DEPTH'(1);
     end else begin
       if (push)
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= write_pointer + 1'b1;
       if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
-        read_select <= {read_select[2:0], read_select[3]};
+        read_pointer <= read_pointer + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
     end
   end
@@ -58,14 +61,14 @@ module word_queue #(
   // one-hot copy of the read pointer selects the head
   always_comb begin
     head_data = '0;
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < DEPTH; i++)
       if (read_select[i])
         head_data |= entry[i];
   end
 
   assign head_valid = write_pointer != read_pointer;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !push || write_pointer - read_pointer != 3'd4)
+  assert property (@(posedge clk) disable iff (!rst_n) !push || write_pointer - read_pointer != (BITS+1)'(DEPTH))
     else $error("word queue overflow");
 
   assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid)
