@@ -424,7 +424,7 @@ Frames follow each other without gaps in precinct order, but a frame can pause b
 The packet builder codes a header in steps: one for each included code-block with all its fields, and one for each run of leaves within a subband that are not included and still send inclusion bits.
 Leaves that send nothing take no step.
 The bit packer takes a run in one cycle and an included code-block in two, its inclusion and zero bit-plane bits and then its pass count and length, and sends up to 16 bits of a step per cycle.
-A header of up to 11 bytes is kept in the builder's header buffer as it is coded, and its frame sends it from there after F1.
+A header of up to 13 bytes is kept in the builder's header buffer as it is coded, and its frame sends it from there after F1.
 A longer header is coded twice, first only to count its bytes for F1, then into the output FIFO after F1.
 The builder codes the next precinct's header while it sends a frame.
 The output FIFO raises almost-full at 248 of its 256 words, and the builder writes at most three words after it.

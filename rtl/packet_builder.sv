@@ -51,8 +51,8 @@ module packet_builder (
   } frame_phase_t;
 
   localparam int BUFFER_WORDS = 8;
-  // a header that fits leaves room for the words in flight, so a full buffer always drains
-  localparam logic [9:0] BUFFER_BYTES = 10'(2 * BUFFER_WORDS - 5);
+  // a header that fits leaves room for the word in flight and a half word, so a full buffer always drains
+  localparam logic [9:0] BUFFER_BYTES = 10'(2 * BUFFER_WORDS - 3);
 
   header_state_t header_state;
   frame_phase_t  phase;
@@ -457,7 +457,7 @@ module packet_builder (
         buffer_write <= buffer_start;
       else if (buffer_push)
         buffer_write <= buffer_write + 4'd1;
-      packer_enable <= overflow_next && !second_pass_next || buffer_used_next <= 4'(BUFFER_WORDS - 3);
+      packer_enable <= overflow_next && !second_pass_next || buffer_used_next <= 4'(BUFFER_WORDS - 2);
       // the next header starts behind the half word, which the packer's rest cycle leaves room for
       if (half_pending)
         buffer_start <= buffer_write + 4'd1;

@@ -38,9 +38,10 @@ module tag_tree_coder (
   // pipeline moves as a whole when its output is free
   assign advance = !field_valid || field_ready;
 
+  // a start moves no stage, since the precinct before may still have steps in flight
   clock_gate stage_gate (
       .clk(clk),
-      .enable(advance || start),
+      .enable(advance),
       .test_enable(test_mode),
       .gclk(stage_clk)
   );
@@ -99,6 +100,25 @@ module tag_tree_coder (
   assign target_leaf = leaf_code_block[3:0];
   assign in_subband = have_leaf && target_subband == subband;
   assign subband_values = inclusion_of(subband);
+
+  // a gap's place in its subband's inclusion bits
+  function automatic logic [4:0] pattern_offset(logic [4:0] values, logic [4:0] leaves);
+    logic [4:0] offset;
+    offset = 5'(leaves != 5'd0);
+    if (!values[4])
+      for (int l = 0; l < 16; l++)
+        if (5'(l) < leaves)
+          offset = offset + 5'(group_first(4'(l))) + 5'(!values[{l[3], l[1]}]);
+    return offset;
+  endfunction
+
+  logic [4:0] gap_high;
+  logic [4:0] gap_start;
+  logic [4:0] gap_end;
+
+  assign gap_high = !any_included ? position : in_subband ? {1'b0, target_leaf} : 5'd16;
+  assign gap_start = pattern_offset(subband_values, position);
+  assign gap_end = pattern_offset(subband_values, gap_high);
 
   // zero bit-plane values of the leaf's subband root and group
   logic [24:0] leaf_subband_zero;
@@ -182,8 +202,8 @@ module tag_tree_coder (
   logic [4:0]  step_values;
   logic [4:0]  step_root_zero;
   logic [4:0]  step_group_zero;
-  logic [4:0]  step_low;
-  logic [4:0]  step_high;
+  logic [4:0]  step_gap_start;
+  logic [4:0]  step_gap_width;
   logic [1:0]  step_empty;
   logic        step_first;
   logic [5:0]  step_code_block;
@@ -202,8 +222,8 @@ module tag_tree_coder (
       step_values <= '0;
       step_root_zero <= '0;
       step_group_zero <= '0;
-      step_low <= '0;
-      step_high <= '0;
+      step_gap_start <= '0;
+      step_gap_width <= '0;
       step_empty <= '0;
       step_first <= 1'b0;
       step_code_block <= '0;
@@ -220,8 +240,8 @@ module tag_tree_coder (
       step_values <= subband_values;
       step_root_zero <= leaf_root_zero;
       step_group_zero <= leaf_group_zero;
-      step_low <= position;
-      step_high <= !any_included ? position : in_subband ? {1'b0, target_leaf} : 5'd16;
+      step_gap_start <= gap_start;
+      step_gap_width <= gap_end - gap_start;
       step_empty <= (!any_included || in_subband) ? 2'd0 : 2'(target_subband - subband - 2'd1);
       step_first <= !subband_started;
       step_code_block <= leaf_code_block;
@@ -236,8 +256,6 @@ module tag_tree_coder (
   // first leaf, and a 0 for every leaf of a group that holds an included leaf
   logic [4:0]  gap_values;
   logic [20:0] gap_pattern;
-  logic [4:0]  gap_start;
-  logic [4:0]  gap_end;
   logic [4:0]  gap_width;
   logic [20:0] gap_slice;
   logic [20:0] gap_mask;
@@ -248,15 +266,6 @@ module tag_tree_coder (
 
   assign gap_values = step_values;
 
-  function automatic logic [4:0] pattern_offset(logic [4:0] values, logic [4:0] leaves);
-    logic [4:0] offset;
-    offset = 5'(leaves != 5'd0);
-    if (!values[4])
-      for (int l = 0; l < 16; l++)
-        if (5'(l) < leaves)
-          offset = offset + 5'(group_first(4'(l))) + 5'(!values[{l[3], l[1]}]);
-    return offset;
-  endfunction
 
   always_comb begin
     int bit_index;
@@ -275,11 +284,9 @@ module tag_tree_coder (
     end
   end
 
-  assign gap_start = pattern_offset(gap_values, step_low);
-  assign gap_end = pattern_offset(gap_values, step_high);
-  assign gap_width = gap_end - gap_start;
+  assign gap_width = step_gap_width;
   assign gap_mask = ~(21'h1fffff >> gap_width);
-  assign gap_slice = (gap_pattern << gap_start) & gap_mask;
+  assign gap_slice = (gap_pattern << step_gap_start) & gap_mask;
   assign gap_bits = step_open ? {step_open_bit, gap_slice, 2'b00} : {gap_slice, 3'b000};
   assign gap_total = 5'(step_open) + gap_width + 5'(step_empty);
 
