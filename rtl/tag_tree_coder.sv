@@ -102,13 +102,26 @@ module tag_tree_coder (
   assign subband_values = inclusion_of(subband);
 
   // a gap's place in its subband's inclusion bits
+  // bits sent by the leaves below a given leaf: the root, the first leaves of groups, and every leaf of
+  // a group that holds an included leaf; a sum of small terms, each a function of the leaf alone
+  function automatic logic [2:0] group_leaves_below(logic [1:0] group, logic [4:0] leaves);
+    logic [2:0] count;
+    count = '0;
+    for (int l = 0; l < 16; l++)
+      if ({l[3], l[1]} == group && 5'(l) < leaves)
+        count = count + 3'd1;
+    return count;
+  endfunction
+
   function automatic logic [4:0] pattern_offset(logic [4:0] values, logic [4:0] leaves);
     logic [4:0] offset;
     offset = 5'(leaves != 5'd0);
-    if (!values[4])
-      for (int l = 0; l < 16; l++)
-        if (5'(l) < leaves)
-          offset = offset + 5'(group_first(4'(l))) + 5'(!values[{l[3], l[1]}]);
+    if (!values[4]) begin
+      offset = offset + 5'(leaves > 5'd0) + 5'(leaves > 5'd2) + 5'(leaves > 5'd8) + 5'(leaves > 5'd10);
+      for (int g = 0; g < 4; g++)
+        if (!values[g])
+          offset = offset + 5'(group_leaves_below(2'(g), leaves));
+    end
     return offset;
   endfunction
 
@@ -203,7 +216,7 @@ module tag_tree_coder (
   logic [4:0]  step_root_zero;
   logic [4:0]  step_group_zero;
   logic [4:0]  step_gap_start;
-  logic [4:0]  step_gap_width;
+  logic [4:0]  step_gap_end;
   logic [1:0]  step_empty;
   logic        step_first;
   logic [5:0]  step_code_block;
@@ -223,7 +236,7 @@ module tag_tree_coder (
       step_root_zero <= '0;
       step_group_zero <= '0;
       step_gap_start <= '0;
-      step_gap_width <= '0;
+      step_gap_end <= '0;
       step_empty <= '0;
       step_first <= 1'b0;
       step_code_block <= '0;
@@ -241,7 +254,7 @@ module tag_tree_coder (
       step_root_zero <= leaf_root_zero;
       step_group_zero <= leaf_group_zero;
       step_gap_start <= gap_start;
-      step_gap_width <= gap_end - gap_start;
+      step_gap_end <= gap_end;
       step_empty <= (!any_included || in_subband) ? 2'd0 : 2'(target_subband - subband - 2'd1);
       step_first <= !subband_started;
       step_code_block <= leaf_code_block;
@@ -284,7 +297,7 @@ module tag_tree_coder (
     end
   end
 
-  assign gap_width = step_gap_width;
+  assign gap_width = step_gap_end - step_gap_start;
   assign gap_mask = ~(21'h1fffff >> gap_width);
   assign gap_slice = (gap_pattern << step_gap_start) & gap_mask;
   assign gap_bits = step_open ? {step_open_bit, gap_slice, 2'b00} : {gap_slice, 3'b000};
