@@ -32,7 +32,6 @@ module body_reader (
   logic        issue_busy;
   logic [14:0] position;
   logic [5:0]  words_left;
-  logic [13:0] written;
   logic [1:0]  issue_precinct;
   logic [14:0] precinct_end [2];
   logic        segment_active;
@@ -60,7 +59,6 @@ module body_reader (
     if (!rst_n) begin
       issue_busy <= 1'b0;
       words_left <= '0;
-      written <= '0;
       position <= '0;
       issue_precinct <= '0;
       precinct_end[0] <= '0;
@@ -69,11 +67,10 @@ module body_reader (
       if (start) begin
         issue_busy <= 1'b1;
         words_left <= start_count;
-        written <= start_written;
         precinct_end[issue_precinct[0]] <= position + 15'(start_written);
       end else if (issue_finish) begin
         issue_busy <= 1'b0;
-        position <= position + 15'(written);
+        position <= precinct_end[issue_precinct[0]];
         issue_precinct <= issue_precinct + 2'd1;
       end else if (take) begin
         words_left <= words_left - 6'd1;

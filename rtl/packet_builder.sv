@@ -66,6 +66,7 @@ module packet_builder (
   logic body_done;
   logic frame_done;
   logic frame_valid;
+  logic body_taken;
 
   // precinct in the header unit
   logic        capture_clk;
@@ -153,7 +154,7 @@ module packet_builder (
   logic [5:0]  body_start_count;
 
   assign write_request = tt_wr_valid;
-  assign header_request = header_left != 6'd0 && header_credit != 3'd4;
+  assign header_request = header_left != 6'd0 && header_credit != 3'd2;
   assign body_request = body_left != 6'd0 && body_credit != 3'd2;
 
   // the last one served goes to the back
@@ -273,7 +274,8 @@ module packet_builder (
   logic        body_valid;
 
   word_queue #(
-      .WIDTH(29)
+      .WIDTH(29),
+      .DEPTH(2)
   ) header_queue (
       .clk(clk),
       .rst_n(rst_n),
@@ -501,7 +503,7 @@ module packet_builder (
   logic          header_done;
 
   assign early = header_state == HEADER_PASS && !pass_start && !generating && header_count <= 6'd1
-      && !frame_valid && !early_pending && !packer_done;
+      && !frame_valid && !early_pending && !packer_done && body_taken;
   assign header_done = packer_done && !early_pending;
 
   always_comb begin
@@ -564,11 +566,10 @@ module packet_builder (
   logic [13:0] frame_kept;
   logic        frame_stored;
   logic        frame_counted;
-  logic [13:0] frame_written;
   logic        frame_clk;
   logic [9:0]  header_remaining;
 
-  assign transfer = (header_state == HEADER_READY && !frame_valid) || early;
+  assign transfer = (header_state == HEADER_READY && !frame_valid && body_taken) || early;
 
   clock_gate frame_gate (
       .clk(clk),
@@ -608,46 +609,25 @@ module packet_builder (
     end
   end
 
-  // body reader, started on each precinct in turn as soon as it is free
+  // body reader, started on each precinct as soon as it is free; a precinct goes to the frame unit only
+  // once the body reader has it
   logic        issue_idle;
-  logic        frame_body_started;
-  logic        header_body_started;
-  logic        body_from_frame;
-  logic        body_from_header;
-  logic [13:0] body_start_written;
+  logic        body_started;
   logic [1:0]  body_bytes;
   logic [7:0]  body_first;
   logic [7:0]  body_second;
 
-  assign body_from_frame = frame_valid && !frame_body_started;
-  assign body_from_header = (header_state == HEADER_PASS || header_state == HEADER_READY) && !header_body_started
-      && (!frame_valid || frame_body_started);
-  assign body_start = issue_idle && (body_from_frame || body_from_header);
-  assign body_start_count = body_from_frame ? frame_count : header_count;
-  assign body_start_written = body_from_frame ? frame_written : header_written;
-
-  always_ff @(posedge frame_clk or negedge rst_n) begin
-    if (!rst_n)
-      frame_written <= '0;
-    else
-      frame_written <= header_written;
-  end
+  assign body_start = issue_idle && (header_state == HEADER_PASS || header_state == HEADER_READY) && !body_started;
+  assign body_start_count = header_count;
+  assign body_taken = body_started || body_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_body_started <= 1'b0;
-      header_body_started <= 1'b0;
-    end else begin
-      if (transfer) begin
-        frame_body_started <= header_body_started || (body_start && body_from_header);
-        header_body_started <= 1'b0;
-      end else begin
-        if (body_start && body_from_frame)
-          frame_body_started <= 1'b1;
-        if (body_start && body_from_header)
-          header_body_started <= 1'b1;
-      end
-    end
+    if (!rst_n)
+      body_started <= 1'b0;
+    else if (transfer)
+      body_started <= 1'b0;
+    else if (body_start)
+      body_started <= 1'b1;
   end
 
   body_reader reader (
@@ -656,7 +636,7 @@ module packet_builder (
       .test_mode(test_mode),
       .start(body_start),
       .start_count(body_start_count),
-      .start_written(body_start_written),
+      .start_written(header_written),
       .issue_idle(issue_idle),
       .summary_valid(body_valid),
       .summary_ready(body_pop),
