@@ -423,7 +423,7 @@ The last word of an odd-length packet carries 0x00 in bits 7:0.
 Frames follow each other without gaps in precinct order, but a frame can pause between words.
 The packet builder codes a header in steps: one for each included code-block with all its fields, and one for each run of leaves within a subband that are not included and still send inclusion bits.
 Leaves that send nothing take no step.
-The bit packer takes a run in one cycle and an included code-block in two, its inclusion and zero bit-plane bits and then its pass count and length, and sends up to 16 bits of a step per cycle.
+The bit packer takes a step of up to 40 bits as one field, and a longer one as two, its inclusion and zero bit-plane bits and then its pass count and length, and sends up to 16 bits of a field per cycle.
 A header of up to 13 bytes is kept in the builder's header buffer as it is coded, and its frame sends it from there after F1.
 A longer header is coded twice, first only to count its bytes for F1, then into the output FIFO after F1.
 The builder codes the next precinct's header while it sends a frame.

@@ -18,6 +18,7 @@ module bit_packer (
     input  logic [6:0]  tail_position,
     input  logic [30:0] tail_bits,
     input  logic [4:0]  tail_width,
+    input  logic        tail_joined,
 
     output logic [1:0]  byte_count,
     output logic [7:0]  byte_first,
@@ -40,8 +41,8 @@ module bit_packer (
   // the packer takes headers one after the other, and rests for a cycle after each
   assign active = busy && enable;
 
-  // a step goes in as two fields: its inclusion bits with the three zero bit-plane ones among their
-  // zeros, then its tail
+  // a step goes in as one field, or as two when it is longer than the register: its inclusion bits
+  // with the three zero bit-plane ones among their zeros, then its tail
   logic             tail_next;
   logic [WIDTH-1:0] head_field;
   logic [WIDTH-1:0] next_field;
@@ -55,8 +56,9 @@ module bit_packer (
         head_field[WIDTH - 1 - i] = 1'b1;
   end
 
-  assign next_field = tail_next ? {tail_bits, (WIDTH - 31)'(0)} : head_field;
-  assign next_width = tail_next ? 7'(tail_width) : tail_position;
+  assign next_field = tail_next ? {tail_bits, (WIDTH - 31)'(0)}
+                    : head_field | (tail_joined ? {tail_bits, (WIDTH - 31)'(0)} >> tail_position : '0);
+  assign next_width = tail_next ? 7'(tail_width) : tail_joined ? tail_position + 7'(tail_width) : tail_position;
 
   // up to sixteen bits per cycle, pending bits first
   logic        fits;
@@ -120,7 +122,7 @@ module bit_packer (
   end
 
   assign load = active && more && fits && field_valid;
-  assign field_ready = load && (tail_next || tail_width == 5'd0);
+  assign field_ready = load && (tail_next || tail_joined || tail_width == 5'd0);
   assign flush = active && !more && span == 7'(pending_count);
 
   clock_gate state_gate (
@@ -159,7 +161,7 @@ module bit_packer (
       if (field_ready && field_last)
         more <= 1'b0;
       if (load)
-        tail_next <= !tail_next && tail_width != 5'd0;
+        tail_next <= !tail_next && !tail_joined && tail_width != 5'd0;
       pending <= pending_next;
       pending_count <= pending_count_next;
       if (second_full)

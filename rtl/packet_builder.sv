@@ -315,6 +315,7 @@ module packet_builder (
   logic [6:0]  tail_position;
   logic [30:0] tail_bits;
   logic [4:0]  tail_width;
+  logic        tail_joined;
   logic [1:0]  header_bytes;
   logic [7:0]  header_first;
   logic [7:0]  header_second;
@@ -349,7 +350,8 @@ module packet_builder (
       .leaf_one(leaf_one),
       .tail_position(tail_position),
       .tail_bits(tail_bits),
-      .tail_width(tail_width)
+      .tail_width(tail_width),
+      .tail_joined(tail_joined)
   );
 
   bit_packer packer (
@@ -370,6 +372,7 @@ module packet_builder (
       .tail_position(tail_position),
       .tail_bits(tail_bits),
       .tail_width(tail_width),
+      .tail_joined(tail_joined),
       .byte_count(header_bytes),
       .byte_first(header_first),
       .byte_second(header_second),

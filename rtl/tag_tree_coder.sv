@@ -29,7 +29,8 @@ module tag_tree_coder (
     output logic        leaf_one,
     output logic [6:0]  tail_position,
     output logic [30:0] tail_bits,
-    output logic [4:0]  tail_width
+    output logic [4:0]  tail_width,
+    output logic        tail_joined
 );
 
   logic advance;
@@ -603,6 +604,7 @@ module tag_tree_coder (
       tail_position <= '0;
       tail_bits <= '0;
       tail_width <= '0;
+      tail_joined <= 1'b0;
     end else begin
       field_valid <= node_valid;
       field_last <= node_final;
@@ -616,6 +618,7 @@ module tag_tree_coder (
       tail_position <= leaf_position_next + 7'(leaf_sends_one);
       tail_bits <= tail;
       tail_width <= node_total_width;
+      tail_joined <= leaf_position_next + 7'(leaf_sends_one) + 7'(node_total_width) <= 7'd40;
     end
   end
 
