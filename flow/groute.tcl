@@ -47,6 +47,34 @@ sta::set_cmd_scene [sta::find_scene func_slow]
 set_false_path -setup -from [get_clocks core_clk] -to [get_clocks tx_div_clk]
 set_false_path -setup -from [get_clocks tx_div_clk] -to [get_clocks core_clk]
 
+# the trunk and tap nets run long on Metal3 and Metal4 under their double-width rule, and some of their
+# gates broke the antenna rule after detailed routing; the router's diode repair then routed those nets
+# again and stopped in its maze search (GRT-0183, run 45), so every load of a net with that rule gets a
+# diode beside it before the first global route
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set clock_diodes 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        continue
+    }
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        set diode [odb::dbInst_create $block $diode_master clock_diode_$clock_diodes]
+        [$diode findITerm A] connect $net
+        $diode setLocation {*}[[$pin getInst] getLocation]
+        $diode setPlacementStatus PLACED
+        incr clock_diodes
+    }
+}
+source flow/fence.tcl
+detailed_placement -max_displacement {1000 400}
+check_placement -verbose
+global_connect
+puts "clock diodes: $clock_diodes"
+set start_count [llength [$block getInsts]]
+
 # global route; the bank channels carry each pair's buses out sideways on Metal3 and Metal5, and with
 # Metal3 derated by half their mouths filled and about 75 nets crossed the banks instead (run 17), so
 # the horizontal layers keep most of their tracks; Metal2, the pin layer, stays the lightest
