@@ -18,7 +18,7 @@ export RTL_FILES CLOCK_PERIOD
 OPENROAD = openroad -no_init -no_splash -exit
 LIBERTY = flow/liberty.tcl
 
-.PHONY: latency-check all synth scan floorplan pdn place cts groute route eco final gds views signoff own-checks scan-shift reset-x clock-report power-targets pad-order docs pad-loss ir-map pad-drive workload-activity clock-power handoff antenna-strict image congestion check early ci sources model-test cases clean FORCE
+.PHONY: latency-check stream-check all synth scan floorplan pdn place cts groute route eco final gds views signoff own-checks scan-shift reset-x clock-report power-targets pad-order docs pad-loss ir-map pad-drive workload-activity clock-power handoff antenna-strict image congestion check early ci sources model-test cases clean FORCE
 all: place
 
 # a stage's stamp changes only when the content of its inputs does, so make redoes exactly the stages
@@ -163,7 +163,7 @@ signoff: build/final/gunnel_rc.odb build/final/gunnel_rc.gds build/views/gunnel_
 	$(MAKE) -k own-checks POWER_TARGETS=build/signoff/gunnel_rc/power_targets.txt || status=1; \
 	exit $$status
 
-own-checks: scan-shift reset-x clock-report power-targets pad-order latency-check
+own-checks: scan-shift reset-x clock-report power-targets pad-order latency-check stream-check
 
 # the pad table and the scan map, generated from the final database, and the pad order held to the
 # specification's pin orders
@@ -262,6 +262,12 @@ early: build/place/gunnel_rc.odb
 # without code-blocks that only this check plays, counted by a probe bound into the bench; at most 8 cycles
 latency-check:
 	python3 -B scripts/latency_check.py --design design.json --work build/latency_check --report runs/latency_check.txt
+
+# the case of 48-block precincts at the full input rate, played alone while it loses words on the hull
+# tracker's cost per code-block, so that the bench's runs in design.json, which coverage and mutants repeat,
+# still pass; it joins them once it passes
+stream-check:
+	python3 -B scripts/stream_check.py --design design.json --work build/stream_check --report runs/stream_check.txt
 
 # the reference model's own tests, and the bench's cases written again from it
 model-test:

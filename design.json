@@ -127,7 +127,7 @@
     "seconds": 26,
     "plusargs": [
       "+test=workload",
-      "+test=cases +cases=limits,below_window,empty_precinct,closed_by_number,header_stuffing,short_precincts",
+      "+test=cases +cases=limits,below_window,empty_precinct,closed_by_number,header_stuffing",
       "+test=cases +cases=large_then_short,empty_code_block,configuration_update,hull_edges,single_records",
       "+test=reset_rx +rx_first_edge=5",
       "+test=reset_core",

@@ -31,7 +31,7 @@ First review
    * - DR-3
      - With the rate buffer as two halves, an 8 KB precinct keeping 6.3 KB is still being sent when a short precinct that follows needs its half, and bytes are dropped for about 38 us at a legal rate.
      - high
-     - The rate buffer is a 16 KB ring in arrival order, freed as the packet builder reads past it. Hull banks are released when the truncation scan has moved the summaries into the tag-tree memory, which holds two precincts. The specification derives the lossless condition.
+     - The rate buffer is a 16 KB ring in arrival order, freed as the packet builder reads past it. Hull banks are released when the truncation scan has moved the summaries into the tag-tree memory, which holds a ring of 128 included code-blocks. The specification derives the lossless condition.
      - ``cases`` with a large precinct followed by six short ones inside the condition; ``overflow`` beyond it
    * - DR-4
      - A reset of one domain alone in mid-traffic leaves the other side of a crossing in a stale state: stale FIFO words read as records, words read twice, or a ring reset flipping the update toggle.
@@ -338,13 +338,14 @@ The CR rows are that review's cases, and the LR rows after them are cases that i
      - Every ECO pass destroys the trunk and tap nets' wires and routes them again on their rule. The second pass then routed clean, and the ECO ended at setup +0.090 ns and hold +0.034 ns.
      - run 35
 
-Threshold-latency ECO
----------------------
+Threshold-latency change
+------------------------
 
 Release 1.2 changes the hull tracker and the rate controller so that the thresholds are valid at most 8 cycles after a precinct's last hull point reaches the lanes (LR-12), as described in the specification's end-of-precinct and threshold-latency sections.
 The change was reviewed before its RTL was used, against the requirements, the specification's hull, lane and rate-control sections and the patch alone.
 The reviewer worked each case cycle by cycle in a unit bench of the tracker, the lanes, the controller and the truncation scan with the kit's cell models, and on Release 1.1 for comparison.
 The TR rows are that review's faults, and the LR rows after them are cases that the ECO's runs found.
+Release 1.2 was built as an ECO on Release 1.1's layout and never released, and Release 2.0 holds the change in its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -407,4 +408,45 @@ The cases that were worked and found clean, each with what covers it:
 * scan shift: the two new registers join a chain as scan flip-flops and the lanes' snapshot flag leaves its chain (scan-shift own check on the ECO's netlist);
 * the ``P_END`` offered before, with and after the last survivor's decision, and after the walk: 8, 8 and 7 cycles, and no point ever reaches the lanes with the marker (unit bench; lanes' assertion);
 * the tracker's new assertion fires at 11 cycles when the marker is moved back behind the hand-off, and the controller's 7-cycle assertion held in every run (unit bench, bench with the marker moved).
+
+Packet path and receive faults
+------------------------------
+
+Release 2.0 mends four faults of Release 1.1 with the threshold-latency change, each found with legal input at the rated clocks.
+The PR rows give them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - Precincts of 48 one-pass code-blocks with 4 to 6 words a record, sent at the full rate with no idle word (259 to 389 core cycles a precinct), lost 4,213 to 4,569 of about 12,400 words over 40 precincts. The packet builder took 420 to 530 core cycles a precinct: the bit packer took one sub-field a cycle, the scan's writes of the next precinct's 96 summary words won over the builder's reads, and the body read all 96 words. One-record precincts with six idle words after each lost words after about 60 precincts, at about 370 core cycles a precinct.
+     - high
+     - The scan writes a header word and a body word for each included code-block only, into a ring of 128 pairs; the coder steps only over included leaves and over runs of leaves that still send inclusion bits, whose bits follow from the node values; the packer takes a whole step as one field; headers of up to 13 bytes are kept so that their frame needs no second pass; the builder codes the next precinct's header while a frame goes out; the body reader fetches a precinct ahead. One-record precincts now pass at 14.8 core cycles a precinct with six idle words. The 48-block precincts still lose words, because the hull tracker takes about 11 core cycles a one-pass code-block (specification, Lossless operation); that part stays open.
+     - cases ``single_records`` (passes) and ``short_precincts`` (fails on the hull tracker)
+   * - PR-2
+     - The receive FIFO overflows during a long frame and the first word lost is a data word of the last record of precinct ``N``, or ``rx_rst_n`` is pulsed in the middle of that record. The next header opens precinct ``N+1`` with another ``P``, so ``CLOSE_P`` sent ``N``'s ``P_END`` before the flag was set, and ``N``'s frame went out without *receive drop*.
+     - medium
+     - The parser flags the precinct in progress when it reads a marked word, and the new precinct as before.
+     - cases ``reset_record`` in ``reset_rx`` and ``overflow_records`` in ``overflow``
+   * - PR-3
+     - ``core_rst_n`` held for 700 us under full-rate traffic: about 70,000 words are dropped in one stretch, and ``DROPPED_WORDS`` read 65,535, because the receive side's stretch count, its held copy and the count sent to the ring were 16 bits.
+     - medium
+     - All three are 24 bits, as wide as ``DROPPED_WORDS``, which saturates at 0xFFFFFF.
+     - ``reset_core``
+   * - PR-4
+     - The hand-off SPEF and Liberty of every corner came from one unscaled extraction without the via cut resistances, so the slow views carried 12% less wire capacitance than sign-off judges and the fast views 12% more.
+     - medium
+     - ``flow/views.tcl`` extracts as sign-off does at each corner, with the kit's rules, the cut resistances and the capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one, and writes each timing model on that SPEF.
+     - run 46's views
+   * - LR-37
+     - With the new RTL, 267 nets broke the antenna rule after the first detailed route, among them 15 trunk and tap nets of the core clock, and the router's diode repair routed one of them again under its double-width rule and stopped with GRT-0183 (heap underflow in the maze search, run 45).
+     - medium
+     - Every load of a trunk or tap net gets a diode beside it before the first global route (509 diodes).
+     - runs 45 and 46
 

@@ -439,10 +439,10 @@ The receive link has no flow control, so the chip is lossless only while its buf
 The input carries at most 200 MB/s of words, headers included, and the output 135 MB/s of frame words.
 The rate controller holds the average with ``TARGET``, and the buffers hold the bursts.
 
-Behind the precinct that the packet builder is sending (``N``), the chip holds:
+Behind the precinct whose frame the packet builder is sending (``N``), the chip holds:
 
-* precinct ``N+1``, scanned into the second tag-tree slot
-* precinct ``N+2``, in one hull bank, waiting for a tag-tree slot
+* precinct ``N+1``, in the summary ring, whose header the builder codes while the frame of ``N`` goes out
+* precinct ``N+2``, in one hull bank, which the scan moves into the summary ring once the builder has taken ``N+1``
 * precinct ``N+3``, being built in the other hull bank, up to its last record
 * 256 words in the receive FIFO, 2.56 us at full rate
 
@@ -459,6 +459,10 @@ Three following precincts of 3 KB with 80 records each take 3 x 18.6 us plus 2.5
 The rate buffer then holds the 8 KB precinct, less what has been sent, and the 3 KB precincts that have arrived, so it stays within 16,384 bytes although the four precincts write 17 KB.
 Precincts of 8 KB sent back to back at the full rate lose nothing as long as each frame ends before the next precinct has arrived, because one precinct fills the rate buffer while the other is read.
 One-record precincts sent back to back do not meet the condition, because each frame (60 to 75 ns) is longer than its record (40 to 60 ns), so the frames fall behind and the receive FIFO overflows after about 60 of them.
+
+The units in front of the truncation scan bound the rate further.
+The hull tracker takes about 11 core cycles for a code-block with one pass, because its walk of the code-block's hull for the lanes waits for each level through a pipeline of its own, and the end of a precinct takes at least 14 core cycles from one marker to the next.
+Code-blocks of one pass whose records arrive back to back at the full rate (a record of 4 to 6 words lasts 5.4 to 8.1 core cycles) therefore overflow the receive FIFO even where the condition above holds, and one-record precincts need at least six idle words after each record.
 Beyond the condition, the receive FIFO overflows and the recovery of the section above applies.
 
 Clocks
