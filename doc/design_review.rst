@@ -414,6 +414,8 @@ Packet path and receive faults
 
 Release 2.0 mends four faults of Release 1.1 with the threshold-latency change, each found with legal input at the rated clocks.
 The PR rows give them.
+The packet path's rework (PR-1) changed the architecture between the truncation scan and the packet builder, so it was reviewed against the requirements and the specification alone, with the reviewer's own cases from the reference model played through the bench and a monitor bound into the core.
+Its one fault, RV-1, lies in front of the reworked path.
 
 .. list-table::
    :header-rows: 1
@@ -444,9 +446,24 @@ The PR rows give them.
      - medium
      - ``flow/views.tcl`` extracts as sign-off does at each corner, with the kit's rules, the cut resistances and the capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one, and writes each timing model on that SPEF.
      - run 46's views
+   * - RV-1
+     - Case ``short_precincts`` at the full rate: the hull tracker spends 11 to 16 core cycles on each code-block, most of them in its window walk with the slope unit held, against about 6.75 for a record to arrive, so precinct 1 takes the tracker cycles 767 to 1,527 against about 420 of input, and the scan and the builder wait for it between precincts.
+     - high
+     - Not mended in Release 2.0. The tracker's cost per code-block has to fall, by a shorter walk for a one-entry hull and by overlapping a code-block's walk with the next record. The specification's lossless section states the bound, and the case runs in the own check ``stream-check``, which fails, until then.
+     - own check ``stream-check``; signoff/pending
    * - LR-37
      - With the new RTL, 267 nets broke the antenna rule after the first detailed route, among them 15 trunk and tap nets of the core clock, and the router's diode repair routed one of them again under its double-width rule and stopped with GRT-0183 (heap underflow in the maze search, run 45).
      - medium
      - Every load of a trunk or tap net gets a diode beside it before the first global route (509 diodes).
      - runs 45 and 46
+
+The cases of the packet path's review that were worked and found clean, each bit-exact against the reference model with no word dropped:
+
+* headers of 12, 13 and 14 bytes, with and without a final 0xFF and its 0x00, and with 0xFF inside the header, back to back with one-block precincts, so that the next header pass overlaps a frame (33 precincts);
+* all 48 code-blocks included with ``ZBP`` 31 and 32 passes, one code-block of 6,000 kept bytes on the two-field path, a last index that never arrives, only leaf 47 included behind 47 skipped code-blocks, and no code-block included with all 48 carrying bytes;
+* the summary ring full for 18,856 cycles and wrapped four times; its occupancy reached exactly 128 pairs, because the room flag is a cycle late, so the ring has no spare pair;
+* the rate buffer's free pointer past code-blocks that are not included or never arrived;
+* every flop of the six files with an asynchronous reset, the flag order of ``F0``, the zero bit-plane tree's bounds against the specification's procedure, and the header buffer's and the body reader's limits, by reading.
+
+Not covered by any case: the output FIFO's almost-full in the middle of a kept header (it was raised only during bodies), and a core reset during a full ring, a second header pass or a spill.
 

@@ -288,7 +288,7 @@ The hull tracker asserts the count in every simulation, and the rate controller 
 Release 1.1 sends the marker only from the state in which the tracker holds the ``P_END``, after the walk has ended and once the truncation scan has taken the precinct before, and its controller starts a cycle after the snapshot.
 It takes exactly 8 cycles from the marker on the broadcast.
 Counted as above, a precinct that ends in a survivor takes 12 or more, one that ends in a null entry 10, one without code-blocks 8 or 9, and one whose marker waits for the truncation scan as many cycles as the scan takes (design review, LR-12).
-Release 1.2 changes the tracker and the rate controller as a functional ECO on Release 1.1's layout.
+Release 2.0 sends the marker a cycle after the last survivor and compares the running totals in the snapshot cycle, as described above.
 
 The tracker hands the bank, its entry count and the precinct's flags to the truncation scan once the marker has gone out and the scan has taken the precinct before, and builds the next precinct in the other bank.
 If the other bank has not been released yet, the tracker stalls.
