@@ -53,7 +53,8 @@ module hull_tracker #(
     PUSH,
     WINDOW_WAIT,
     WINDOW,
-    WINDOW_END,
+    SHORT_LEVEL,
+    SHORT_DECIDE,
     PRECINCT_WAIT,
     BANK_WAIT
   } state_t;
@@ -185,8 +186,17 @@ module hull_tracker #(
   logic [4:0]  next_level;
   logic        held_decide;
   logic        survive;
+  logic        short_start;
+  logic        short_survive;
+  logic        keep;
+  logic        keep_last;
+  logic [4:0]  keep_level;
+  logic [12:0] keep_r;
+  logic [4:0]  keep_pi;
+  logic [13:0] keep_s;
   logic        read_slot;
-  logic        window_drained;
+  logic        walk_end;
+  logic        null_slot;
   logic        null_write;
   logic        block_done;
   logic        marker_sent;
@@ -269,15 +279,30 @@ module hull_tracker #(
   assign held_decide = (state == WINDOW) && held_valid && (arrive_valid || held_last);
   assign survive = held_decide && (held_level != 5'd0) && (next_level < held_level);
   assign read_slot = (state == WINDOW) && !survive && (read_index < depth);
-  assign window_drained = (read_index == depth) && !probe_valid && !level_valid && !arrive_valid && !held_valid;
-  assign null_write = (state == WINDOW_END) && (survivors == 5'd0);
+
+  // a one-entry hull needs no bank read, since its R is the stack top, so its level is decided as it returns
+  assign short_start = (accept_block_end || (state == WINDOW_WAIT)) && (depth == 6'd1) && thresholds_ready;
+  assign short_survive = (state == SHORT_DECIDE) && (depth != 6'd0) && (level_value != 5'd0);
+
+  // survivor of either walk
+  assign keep = survive || short_survive;
+  assign keep_last = (state == SHORT_DECIDE) || (next_level == 5'd0);
+  assign keep_level = (state == SHORT_DECIDE) ? level_value : held_level;
+  assign keep_r = (state == SHORT_DECIDE) ? top_r : held_r;
+  assign keep_pi = (state == SHORT_DECIDE) ? level_pi : held_pi;
+  assign keep_s = (state == SHORT_DECIDE) ? level_s : held_s;
+
+  // the walk ends with the decision on its last entry, which also writes the null entry
+  assign walk_end = (state == SHORT_DECIDE) || (held_decide && held_last);
+  assign null_slot = walk_end && (survivors == 5'd0);
+  assign null_write = null_slot && !keep;
 
   // The marker goes out as soon as the precinct's P_END is offered and its last code-block has sent its
   // last survivor or written its null entry, so that the lanes' totals are complete a cycle later. The
   // bank hand-off still waits in PRECINCT_WAIT for the scan to take the precinct before.
   assign end_offered = (msg_valid && (msg_kind == KIND_PRECINCT_END)) || (state == PRECINCT_WAIT);
   assign points_sent = (state == IDLE) || (state == PRECINCT_WAIT) || (state == BANK_WAIT) || null_write
-                       || (((state == WINDOW) || (state == WINDOW_END)) && block_done);
+                       || ((state == WINDOW) && block_done);
   assign marker_send = end_offered && points_sent && thresholds_ready && !marker_sent;
   assign handoff = (state == PRECINCT_WAIT) && (marker_sent || marker_send) && !done_valid;
   assign bank_claim = (state == BANK_WAIT) && bank_free[build_bank];
@@ -293,13 +318,13 @@ module hull_tracker #(
       build_offset = {2'd0, depth};
     end else if (read_ahead) begin
       build_offset = {2'd0, depth - 6'd3};
-    end else if (survive) begin
+    end else if (keep) begin
       build_write = 1'b1;
       build_offset = {3'd0, survivors};
-      build_wdata = {next_level == 5'd0, held_level, held_r, held_pi, block_cb, block_zbp, block_written};
+      build_wdata = {keep_last, keep_level, keep_r, keep_pi, block_cb, block_zbp, block_written};
     end else if (read_slot) begin
       build_offset = {2'd0, read_index};
-    end else if (null_write) begin
+    end else if (null_slot) begin
       build_write = 1'b1;
       build_wdata = {1'b1, 5'd0, 13'd0, 5'd0, block_cb, block_zbp, block_written};
     end else begin
@@ -334,6 +359,12 @@ module hull_tracker #(
         IDLE:
           if (accept_pass)
             state <= FIRST_COMPARE;
+          else if (accept_block_end && (depth == 6'd0))
+            state <= SHORT_DECIDE;
+          else if (short_start)
+            state <= SHORT_LEVEL;
+          else if (accept_block_end && thresholds_ready)
+            state <= WINDOW;
           else if (accept_block_end)
             state <= WINDOW_WAIT;
           else if (accept && (msg_kind == KIND_PRECINCT_END))
@@ -353,12 +384,16 @@ module hull_tracker #(
         PUSH:
           state <= IDLE;
         WINDOW_WAIT:
-          if (thresholds_ready)
+          if (short_start)
+            state <= SHORT_LEVEL;
+          else if (thresholds_ready)
             state <= WINDOW;
         WINDOW:
-          if (window_drained)
-            state <= WINDOW_END;
-        WINDOW_END:
+          if (walk_end)
+            state <= IDLE;
+        SHORT_LEVEL:
+          state <= SHORT_DECIDE;
+        SHORT_DECIDE:
           state <= IDLE;
         PRECINCT_WAIT:
           if (handoff)
@@ -469,7 +504,7 @@ module hull_tracker #(
   // the late pop decision drives only the clock enable, and the data inputs follow the state
   clock_gate top_gate (
     .clk        (clk),
-    .enable     (push_write || do_pop || (state == WINDOW_END)),
+    .enable     (push_write || do_pop || walk_end),
     .test_enable(test_mode),
     .gclk       (top_clk)
   );
@@ -483,7 +518,7 @@ module hull_tracker #(
       depth <= depth + 6'd1;
       top_r <= pass_r;
       top_d <= pass_d;
-    end else if (state == WINDOW_END) begin
+    end else if (walk_end) begin
       depth <= 6'd0;
       top_r <= 13'd0;
       top_d <= 32'd0;
@@ -518,7 +553,7 @@ module hull_tracker #(
       block_refused <= 1'b0;
     else if (push_refused)
       block_refused <= 1'b1;
-    else if (state == WINDOW_END)
+    else if (walk_end)
       block_refused <= 1'b0;
   end
 
@@ -567,15 +602,15 @@ module hull_tracker #(
       arrive_level <= 5'd0;
       held_valid <= 1'b0;
     end else begin
-      if (state == WINDOW_WAIT) begin
+      if (accept_block_end) begin
         read_index <= 6'd0;
         survivors <= 5'd0;
         previous_r <= 13'd0;
       end else if (read_slot) begin
         read_index <= read_index + 6'd1;
-      end else if (survive) begin
+      end else if (keep) begin
         survivors <= survivors + 5'd1;
-        previous_r <= held_r;
+        previous_r <= keep_r;
       end
 
       probe_valid <= read_slot;
@@ -602,7 +637,7 @@ module hull_tracker #(
 
   clock_gate probe_gate (
     .clk        (clk),
-    .enable     (read_slot),
+    .enable     (read_slot || short_start),
     .test_enable(test_mode),
     .gclk       (probe_clk)
   );
@@ -625,7 +660,7 @@ module hull_tracker #(
       block_done <= 1'b0;
     else if (accept_block_end)
       block_done <= 1'b0;
-    else if (survive && (next_level == 5'd0))
+    else if (keep && keep_last)
       block_done <= 1'b1;
   end
 
@@ -677,14 +712,14 @@ module hull_tracker #(
       bc_valid <= 1'b0;
       bc_marker <= 1'b0;
     end else begin
-      bc_valid <= survive;
+      bc_valid <= keep;
       bc_marker <= marker_send;
     end
   end
 
   clock_gate broadcast_gate (
     .clk        (clk),
-    .enable     (survive),
+    .enable     (keep),
     .test_enable(test_mode),
     .gclk       (broadcast_clk)
   );
@@ -694,8 +729,8 @@ module hull_tracker #(
       bc_slope <= 14'd0;
       bc_dr <= 13'd0;
     end else begin
-      bc_slope <= held_s;
-      bc_dr <= held_r - previous_r;
+      bc_slope <= keep_s;
+      bc_dr <= keep_r - previous_r;
     end
   end
 
@@ -710,8 +745,9 @@ module hull_tracker #(
       done_valid <= 1'b0;
       marker_sent <= 1'b0;
     end else begin
-      if (state == WINDOW_END)
-        base <= base + ((survivors == 5'd0) ? 9'd1 : {4'd0, survivors});
+      // a code-block without survivors takes one entry for its null entry
+      if (walk_end)
+        base <= base + {4'd0, survivors} + {8'd0, keep || (survivors == 5'd0)};
       else if (handoff)
         base <= 9'd0;
 
@@ -816,7 +852,7 @@ module hull_tracker #(
   assert property (@(posedge clk) disable iff (!rst_n) !((state == WINDOW) && (read_index < depth)) || build_valid)
     else $error("window stalled");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !survive || (build_valid && build_write))
+  assert property (@(posedge clk) disable iff (!rst_n) !keep || (build_valid && build_write))
     else $error("survivor broadcast without its bank write");
 
   assert property (@(posedge clk) disable iff (!rst_n) !scan_rd_valid || (banks_handed != 2'd0))
