@@ -186,6 +186,7 @@ module hull_tracker #(
   logic [4:0]  next_level;
   logic        held_decide;
   logic        survive;
+  logic        walk_start;
   logic        short_start;
   logic        short_survive;
   logic        keep;
@@ -223,7 +224,8 @@ module hull_tracker #(
   assign pass_d = {pass_carry ? pass_high_carried : pass_high, pass_low} | {32{pass_saturated}};
 
   // one read port on the slope and pass count registers
-  assign stack_index = (state == WINDOW) ? read_index[4:0] : 5'(depth - 6'd1);
+  // only the pop compare reads the top, and the walk's index is 0 outside a walk
+  assign stack_index = (state == POP_LOG) ? 5'(depth - 6'd1) : read_index[4:0];
   assign stack_read_slope = stack_slope[stack_index];
   assign stack_read_pi = stack_pi[stack_index];
 
@@ -278,7 +280,9 @@ module hull_tracker #(
   assign next_level = arrive_valid ? arrive_level : 5'd0;
   assign held_decide = (state == WINDOW) && held_valid && (arrive_valid || held_last);
   assign survive = held_decide && (held_level != 5'd0) && (next_level < held_level);
-  assign read_slot = (state == WINDOW) && !survive && (read_index < depth);
+  // the first entry is read as the CB_END is taken
+  assign walk_start = accept_block_end && thresholds_ready && (depth[5:1] != 5'd0);
+  assign read_slot = ((state == WINDOW) && !survive && (read_index < depth)) || walk_start;
 
   // a one-entry hull needs no bank read, since its R is the stack top, so its level is decided as it returns
   assign short_start = (accept_block_end || (state == WINDOW_WAIT)) && (depth == 6'd1) && thresholds_ready;
@@ -602,7 +606,7 @@ module hull_tracker #(
       arrive_level <= 5'd0;
       held_valid <= 1'b0;
     end else begin
-      if (accept_block_end) begin
+      if (walk_end) begin
         read_index <= 6'd0;
         survivors <= 5'd0;
         previous_r <= 13'd0;
