@@ -219,7 +219,8 @@ Each broadcast carries the survivor's ``S`` and ``dR``, its ``R`` less that of t
 Lane ``k`` adds ``dR`` to its total when ``S >= T_k``.
 A lane total is therefore the sum, over the precinct's code-blocks, of ``R`` at the last survivor that the lane keeps.
 
-The window of the first code-block of a precinct waits until the thresholds for that precinct are valid.
+The window waits until the thresholds for the precinct are valid, which can hold up only the precinct's first code-block with passes.
+A code-block without passes stores its null entry without waiting.
 
 Hull bank entries
 -----------------
@@ -461,8 +462,12 @@ Precincts of 8 KB sent back to back at the full rate lose nothing as long as eac
 One-record precincts sent back to back do not meet the condition, because each frame (60 to 75 ns) is longer than its record (40 to 60 ns), so the frames fall behind and the receive FIFO overflows after about 60 of them.
 
 The units in front of the truncation scan bound the rate further.
-The hull tracker takes about 11 core cycles for a code-block with one pass, because its walk of the code-block's hull for the lanes waits for each level through a pipeline of its own, and the end of a precinct takes at least 14 core cycles from one marker to the next.
-Code-blocks of one pass whose records arrive back to back at the full rate (a record of 4 to 6 words lasts 5.4 to 8.1 core cycles) therefore overflow the receive FIFO even where the condition above holds, and one-record precincts need at least six idle words after each record.
+The hull tracker takes 2 core cycles for a pass that pops no entry, and 3 plus 2 for each entry popped otherwise.
+At ``CB_END`` it takes 2 cycles for a code-block without passes and 3 for a hull of one entry, whose level is decided as soon as the lanes return it, because its ``R`` is the stack top and needs no bank read.
+A hull of ``d`` entries, ``d`` of 2 or more, takes ``d + 4`` cycles, and one more for each survivor written while entries remain to be read.
+So a code-block takes at most 5 cycles a pass, and a code-block of one pass exactly 5, while a record of 4 to 6 words lasts 5.4 to 8.1 core cycles at the full rate.
+The end of a precinct takes at least 11 core cycles from one marker to the next, 7 for the new thresholds and 4 for the first hull of the next precinct.
+With the truncation scan's release of a hull bank, one-record precincts take about 13 core cycles each, so they need at least five idle words after each record.
 Beyond the condition, the receive FIFO overflows and the recovery of the section above applies.
 
 Clocks
