@@ -462,10 +462,12 @@ Precincts of 8 KB sent back to back at the full rate lose nothing as long as eac
 One-record precincts sent back to back do not meet the condition, because each frame (60 to 75 ns) is longer than its record (40 to 60 ns), so the frames fall behind and the receive FIFO overflows after about 60 of them.
 
 The units in front of the truncation scan bound the rate further.
+The record parser takes a core cycle for each word of a record and one for each message that it sends.
+A one-pass record of 4 or 5 words therefore takes 6 or 7 core cycles, while it lasts 5.4 or 6.75 at the full rate, and only longer records among them keep the receive FIFO from overflowing.
 The hull tracker takes 2 core cycles for a pass that pops no entry, and 3 plus 2 for each entry popped otherwise.
 At ``CB_END`` it takes 2 cycles for a code-block without passes and 3 for a hull of one entry, whose level is decided as soon as the lanes return it, because its ``R`` is the stack top and needs no bank read.
 A hull of ``d`` entries, ``d`` of 2 or more, takes ``d + 4`` cycles, and one more for each survivor written while entries remain to be read.
-So a code-block takes at most 5 cycles a pass, and a code-block of one pass exactly 5, while a record of 4 to 6 words lasts 5.4 to 8.1 core cycles at the full rate.
+A code-block thus takes the tracker at most 5 cycles a pass, and a one-pass code-block exactly 5, so the tracker keeps up with the parser.
 The end of a precinct takes at least 11 core cycles from one marker to the next, 7 for the new thresholds and 4 for the first hull of the next precinct.
 With the truncation scan's release of a hull bank, one-record precincts take about 13 core cycles each, so they need at least five idle words after each record.
 Beyond the condition, the receive FIFO overflows and the recovery of the section above applies.
