@@ -429,8 +429,8 @@ Its one fault, RV-1, lies in front of the reworked path.
    * - PR-1
      - Precincts of 48 one-pass code-blocks with 4 to 6 words a record, sent at the full rate with no idle word (259 to 389 core cycles a precinct), lost 4,213 to 4,569 of about 12,400 words over 40 precincts. The packet builder took 420 to 530 core cycles a precinct: the bit packer took one sub-field a cycle, the scan's writes of the next precinct's 96 summary words won over the builder's reads, and the body read all 96 words. One-record precincts with six idle words after each lost words after about 60 precincts, at about 370 core cycles a precinct.
      - high
-     - The scan writes a header word and a body word for each included code-block only, into a ring of 128 pairs; the coder steps only over included leaves and over runs of leaves that still send inclusion bits, whose bits follow from the node values; the packer takes a whole step as one field; headers of up to 13 bytes are kept so that their frame needs no second pass; the builder codes the next precinct's header while a frame goes out; the body reader fetches a precinct ahead. One-record precincts now pass at 14.8 core cycles a precinct with six idle words. The 48-block precincts still lose words, because the hull tracker takes about 11 core cycles a one-pass code-block (specification, Lossless operation); that part stays open.
-     - cases ``single_records`` (passes) and ``short_precincts`` (fails on the hull tracker)
+     - The scan writes a header word and a body word for each included code-block only, into a ring of 128 pairs; the coder steps only over included leaves and over runs of leaves that still send inclusion bits, whose bits follow from the node values; the packer takes a whole step as one field; headers of up to 13 bytes are kept so that their frame needs no second pass; the builder codes the next precinct's header while a frame goes out; the body reader fetches a precinct ahead. One-record precincts now pass at 14.8 core cycles a precinct with six idle words, and the 48-block precincts pass once the hull tracker's cost is cut too (RV-1).
+     - cases ``short_precincts`` and ``single_records``
    * - PR-2
      - The receive FIFO overflows during a long frame and the first word lost is a data word of the last record of precinct ``N``, or ``rx_rst_n`` is pulsed in the middle of that record. The next header opens precinct ``N+1`` with another ``P``, so ``CLOSE_P`` sent ``N``'s ``P_END`` before the flag was set, and ``N``'s frame went out without *receive drop*.
      - medium
@@ -449,8 +449,13 @@ Its one fault, RV-1, lies in front of the reworked path.
    * - RV-1
      - Case ``short_precincts`` at the full rate: the hull tracker spends 11 to 16 core cycles on each code-block, most of them in its window walk with the slope unit held, against about 6.75 for a record to arrive, so precinct 1 takes the tracker cycles 767 to 1,527 against about 420 of input, and the scan and the builder wait for it between precincts.
      - high
-     - Not mended in Release 2.0. The tracker's cost per code-block has to fall, by a shorter walk for a one-entry hull and by overlapping a code-block's walk with the next record. The specification's lossless section states the bound, and the case runs in the own check ``stream-check``, which fails, until then.
-     - own check ``stream-check``; signoff/pending
+     - A one-entry hull is decided as soon as the lanes return its level, with ``R`` from the stack top, an empty code-block skips the walk, the walk starts without waiting when the thresholds are valid, and it ends on the decision of its last entry. A one-pass code-block takes 5 cycles (11 before) and an empty one 2 (4), and from one marker to the next takes 11 (14). The threshold latency stays at most 8.
+     - case ``short_precincts``; own latency check
+   * - RV-2
+     - One-pass records of 4 words (zero-byte passes) at the full rate, 24 precincts of 48: the record parser takes a cycle for each word and one for each message, 6 core cycles a record against 5.4 for it to arrive, and 520 words are lost while the hull tracker is idle two thirds of the time.
+     - medium
+     - Not mended in Release 2.0. The specification's lossless section states the parser's cost, and precincts of such records only pass where longer records among them make up the time, as in ``short_precincts``. The parser must send its messages in cycles in which it also takes words.
+     - none in the bench; found with a case of the tracker's own harness
    * - LR-37
      - With the new RTL, 267 nets broke the antenna rule after the first detailed route, among them 15 trunk and tap nets of the core clock, and the router's diode repair routed one of them again under its double-width rule and stopped with GRT-0183 (heap underflow in the maze search, run 45).
      - medium

@@ -97,13 +97,12 @@ The bench gained a test for each of three faults, each seen to fail on the RTL b
 Test                                               Fault                                   Before the mend                                              After
 =================================================  ======================================  ===========================================================  ===========================
 case ``single_records`` in the second cases run    one-record precincts, six idle words    60 of 240 frames sent before the run's time-out              240 of 240, none dropped
-case ``short_precincts`` in ``stream-check``       48-block precincts at the full rate     4,692 of 12,466 words dropped, 38 of 40 frames               2,599 dropped, 40 frames
+case ``short_precincts`` in the first cases run   48-block precincts at the full rate     4,692 of 12,466 words dropped, 38 of 40 frames               none dropped, 40 frames
 case ``reset_record`` in ``reset_rx``              receive reset in a precinct's last      precinct 1 not flagged receive drop                          flagged
                                                    record
 case ``overflow_records`` in ``overflow``          overflow in a precinct's last record    three cut frames not flagged receive drop                    every cut frame flagged
 700 us core reset in ``reset_core``                drop count over 65,535                  ``DROPPED_WORDS`` 65,535 of 70,056 words                     every word counted
 =================================================  ======================================  ===========================================================  ===========================
 
-``short_precincts`` still loses words on the hull tracker's cost per code-block (design review, RV-1), so it runs in the own check ``stream-check`` (``scripts/stream_check.py``) rather than in design.json's runs, which coverage, mutants and the latency check repeat and which must all pass there; the check fails and is listed in ``signoff/pending``.
-The same check passes on ``single_records``.
+With the packet path's rework alone, ``short_precincts`` still lost 2,599 words on the hull tracker's cost per code-block (design review, RV-1), and it passes with the tracker's change.
 The generated cases are laid out exactly as written, and the generator asserts that each meets the specification's lossless condition.
