@@ -87,9 +87,10 @@ That branch and the redundant phase condition are logic that no input reaches, a
 Release 2.0
 -----------
 
-Release 2.0's sources (commit 42a8092, ``make sources``) pass the bench's twelve runs, 17 items in all, in about 25 s of simulation, with 99.18% of lines and 98.47% of branches covered.
-The draw catches 29 of 30 mutants over all modules and 20 of 20 in control logic.
-Its one survivor is the frame unit's ``phase == FRAME_FINISH`` with bit 1 of ``phase`` held at 0 in the comparison, which then also matches the code 7; the frame unit's phase takes only the codes 0 to 5, so the mutant changes nothing that any input can reach, and it rests on reasoning.
+Release 2.0's sources (commit b4aaf13, ``make sources``) pass the bench's twelve runs, 17 items in all, in about 25 s of simulation, with 99.10% of lines and 98.39% of branches covered.
+The draw catches 29 of 30 mutants over all modules and 19 of 20 in control logic.
+One survivor is Release 1.1's ``thr_valid`` without a reset in the table above.
+The other is the frame unit's ``phase == FRAME_FINISH`` with bit 1 of ``phase`` held at 0 in the comparison, which then also matches the code 7; the frame unit's phase takes only the codes 0 to 5, so the mutant changes nothing that any input can reach, and it rests on reasoning.
 
 The bench gained a test for each of three faults, each seen to fail on the RTL before its mend:
 
