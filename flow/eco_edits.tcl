@@ -269,7 +269,9 @@ proc stronger_master {master} {
 # parasitics, as in the second round that run 24 left out); a driver with no stronger size (the kit has
 # o21ai in one drive strength only, and an SRAM's outputs are fixed) gets one sg13g2_buf_4 beside its pin
 # that takes all its loads, strong enough for any wire in the core by rule rather than sized on a net
-# that has no parasitics yet; pad and clock nets are left to the tree and the floorplan
+# that has no parasitics yet; clock nets are left to the tree, and an input pad over its limit gets one
+# sg13g2_buf_16 beside its pin instead (the test-enable tree and the clock muxes left the test_mode pad's
+# output 7 ps over its slew limit in run 46)
 proc upsize_limit_drivers {block rounds} {
     set sized 0
     set fixed [dict create]
@@ -294,11 +296,12 @@ proc upsize_limit_drivers {block rounds} {
             if {$stronger ne "" && ![dict exists $fixed $name]} {
                 replace_cell $name $stronger
                 incr changed
-            } elseif {[string match sg13g2_IOPad* $master] || [$net getSigType] eq "CLOCK" || [dict exists $fixed $name]} {
+            } elseif {[$net getSigType] eq "CLOCK" || [dict exists $fixed $name]} {
                 lappend left "$name ($master) on [$net getName]"
             } else {
                 # insert_buffer places the buffer at the driver and appends a number to the names given
-                set buffer [[sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+                set cell [expr {[string match sg13g2_IOPad* $master] ? "sg13g2_buf_16" : "sg13g2_buf_4"}]
+                set buffer [[sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
                     -buffer_name limit_buffer_ -net_name limit_buffer_net_]] getName]
                 dict set fixed $name $buffer
                 puts "eco: $name ($master) drives [$net getName] over its limit, $buffer takes its loads"
