@@ -521,8 +521,10 @@ module packet_builder (
         else if (header_done)
           header_next = HEADER_READY;
       HEADER_READY:
-        if (transfer)
-          header_next = header_overflow ? HEADER_REPLAY : HEADER_IDLE;
+        if (transfer && header_overflow)
+          header_next = HEADER_REPLAY;
+        else if (transfer)
+          header_next = HEADER_IDLE;
       HEADER_REPLAY:
         if (replay)
           header_next = HEADER_SECOND;
