@@ -445,7 +445,7 @@ Its one fault, RV-1, lies in front of the reworked path.
      - The hand-off SPEF and Liberty of every corner came from one unscaled extraction without the via cut resistances, so the slow views carried 12% less wire capacitance than sign-off judges and the fast views 12% more.
      - medium
      - ``flow/views.tcl`` extracts as sign-off does at each corner, with the kit's rules, the cut resistances and the capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one, and writes each timing model on that SPEF.
-     - run 46's views
+     - run 47's views (SPEF scaled 1.12, 1.0 and 0.88)
    * - RV-1
      - Case ``short_precincts`` at the full rate: the hull tracker spends 11 to 16 core cycles on each code-block, most of them in its window walk with the slope unit held, against about 6.75 for a record to arrive, so precinct 1 takes the tracker cycles 767 to 1,527 against about 420 of input, and the scan and the builder wait for it between precincts.
      - high

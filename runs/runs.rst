@@ -97,3 +97,22 @@ Run  Change                                            Stage     func (ns)   Hol
 Run 38's slack treated its 574 unrouted nets as ideal wires.
 Runs 38 and 39 reached sign-off and failed it: parasitics in run 38, equivalence and the RTL check in run 39.
 Run 44's sign-off figures are those of its equivalence, parasitics, electrical, slack, frozen and clocks checks, run alone; its whole sign-off run was not made.
+
+
+Release 2.0 runs
+----------------
+
+Runs 45 to 47 laid out Release 2.0's RTL from synthesis (``release_2.rst``).
+Setup is the worst slack in ``func`` at the slow corner and hold the worst of both modes at the fast corner, at the stage named and with its parasitics: placement and tree estimates, the global route, or the flow's own extraction after the ECO.
+Utilization counts the placed cells without tree, hold and diode cells, from ``clock-report``.
+
+===  ==================================================  =======  ==========  ==========  ======  ========  ===========
+Run  Change                                              Stage    Place (ns)  Setup (ns)  Hold    Overflow  Utilization
+===  ==================================================  =======  ==========  ==========  ======  ========  ===========
+45   latency change in the RTL; GRT-0183; clock diodes   eco      -0.269      -0.731      --      0         --
+46   packet path's rework                                signoff  -0.046      +0.064      +0.005  0         56.0%
+47   hull tracker's change                               signoff  -0.904      +0.050      +0.050  0         56.1%
+===  ==================================================  =======  ==========  ==========  ======  ========  ===========
+
+Run 45's setup is that of its detailed route, extracted, and the run was stopped in its first ECO pass.
+Runs 46 and 47 read +0.064 and +0.050 ns in the ECO's last extraction, and sign-off's ``slack`` check passes on both; run 47's sign-off reads +0.050 ns of setup and +0.050 ns of hold.

@@ -1,17 +1,17 @@
 name,figure,value
 gunnel_rc,bench_input_mbps,1600
-gunnel_rc,bench_output_bytes_per_cycle,0.932
-gunnel_rc,cell_area_um2,724688
+gunnel_rc,bench_output_bytes_per_cycle,0.998
+gunnel_rc,cell_area_um2,814203
 gunnel_rc,core_area_um2,3.17701e+06
 gunnel_rc,die_area_um2,6.28454e+06
-gunnel_rc,excepted_endpoints,488
+gunnel_rc,excepted_endpoints,512
 gunnel_rc,exceptions,14
-gunnel_rc,hold_slack_ns,0.034231
+gunnel_rc,hold_slack_ns,0.050015
 gunnel_rc,max_delays_ns,7.407
 gunnel_rc,period_ns,7.407
-gunnel_rc,power_mw,45.5974
-gunnel_rc,setup_slack_ns,0.089709
+gunnel_rc,power_mw,51.1646
+gunnel_rc,setup_slack_ns,0.050084
 gunnel_rc,signal_wire_above_metal5_um,0
-gunnel_rc,synth_cells,28429
-gunnel_rc,timed_endpoints,39903
-gunnel_rc,wire_length_um,3.96891e+06
+gunnel_rc,synth_cells,31947
+gunnel_rc,timed_endpoints,43087
+gunnel_rc,wire_length_um,4.45375e+06

@@ -98,7 +98,7 @@ The bench gained a test for each of three faults, each seen to fail on the RTL b
 Test                                               Fault                                   Before the mend                                              After
 =================================================  ======================================  ===========================================================  ===========================
 case ``single_records`` in the second cases run    one-record precincts, six idle words    60 of 240 frames sent before the run's time-out              240 of 240, none dropped
-case ``short_precincts`` in the first cases run   48-block precincts at the full rate     4,692 of 12,466 words dropped, 38 of 40 frames               none dropped, 40 frames
+case ``short_precincts`` in the first cases run    48-block precincts at the full rate     4,692 of 12,466 words dropped, 38 of 40 frames               none dropped, 40 frames
 case ``reset_record`` in ``reset_rx``              receive reset in a precinct's last      precinct 1 not flagged receive drop                          flagged
                                                    record
 case ``overflow_records`` in ``overflow``          overflow in a precinct's last record    three cut frames not flagged receive drop                    every cut frame flagged

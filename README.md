@@ -3,82 +3,99 @@
 Gunnel-RC is a JPEG 2000 rate-control and Tier-2 packet-builder chip in IHP SG13G2.
 It takes coding-pass records and pass bytes from a Tier-1 coder on a 16-bit forwarded-clock bus at 100 MHz, computes a log-domain rate-distortion slope for every pass, keeps each code-block's convex hull, totals the kept bytes for 12 candidate thresholds, picks one threshold per precinct with a leaky-bucket model of the channel buffer, and writes one Tier-2 packet per precinct to a 16-bit forwarded-clock output at 67.5 MHz.
 The core runs at 135 MHz.
-The die is the whole chip: 68 pads, 13 SRAMs and 38,614 standard cells after routing, with seal ring and fill.
+The die is the whole chip: 68 pads, 13 SRAMs and 44,365 standard cells after routing, with seal ring and fill.
 The outline is fixed: die 2,352 x 2,672 um (6,284,544 um2), core 1,632.00 x 1,946.70 um.
-Release 1.1 (below) gives SIGNOFF PASS in its release run, and the project's own checks pass with it, `clock-report` among them: the designed core clock distribution brings the core clock's skew to 0.41 ns against the specification's 0.70 ns, and the chip's power on the workload from 60.8 to 45.6 mW.
-Release 1.1 misses one requirement, the threshold latency; Release 1.2 meets it with a functional ECO on Release 1.1's routed layout, whose working build (run 40) is described under Release 1.2 and which has not been released yet.
+Release 2.0 (below) mends Release 1.1's loss of words on short precincts at the full input rate and its threshold latency, and is laid out anew in run 47 (commit `b4aaf13`, with the ECO's pad rule of `2ab32eb`).
+It is not signed off: its sign-off run fails one clock item, the transmit divider's spread among the scan port registers in `shift` (1.307 ns against 1.2), and the own check `clock-report` fails its utilization item (56.1% against 53% within 1.0 point); everything else passes.
+Release 1.1 (commit `8ce6954`) is the last signed-off release.
 
 <img src="runs/routed.png" width="360" alt="routed die">
 
-The routed die (run 35): receive pads on the west edge, transmit pads on the east, the rate-buffer column of four facing bank pairs east of centre with its buses leaving the channels on Metal5, the two hull banks in the north band, and the receive FIFO, tag-tree memory and output FIFO in the south band.
+The routed die (run 47): receive pads on the west edge, transmit pads on the east, the rate-buffer column of four facing bank pairs east of centre with its buses leaving the channels on Metal5, the two hull banks in the north band, and the receive FIFO, tag-tree memory and output FIFO in the south band.
 `runs/clock_tree.png` shows the core clock tree of the same layout and `runs/clock_trunk.png` its trunk down to the 65 taps.
 
 ## Targets and results
 
-The figures come from sign-off run 35, the release run of Release 1.1 (commit `8ce6954`), and from the project's own checks on its build; `runs/clock.rst` records the run and `runs/clock_power.rst` its clock power, and run numbers refer to `runs/runs.rst`.
+The figures come from run 47, `make signoff` on a clean checkout of Release 2.0's flow (below), and from the project's own checks on its build; run numbers refer to `runs/runs.rst`, and `runs/release_2.rst` records runs 45 to 47.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Sustained input rate | 1,600 Mb/s, lossless | 1,600 Mb/s, no word dropped, every frame exact | bench `workload`, run 35 |
-| Output rate inside frames | 135 MB/s link (one byte per core cycle) | 0.932 bytes per core cycle, 93% of the link | bench `workload`, run 35 |
-| Core clock, `func`, slow corner | 135 MHz, no negative slack | setup met, worst slack +0.090 ns | run 35 |
-| Hold, both modes, slow to fast corner | no negative slack | met at every corner in both modes, worst slack +0.034 ns (`func`, fast corner) | run 35 |
-| Scan shift, `shift` | 25 MHz | setup and hold met (+2.74 and +0.052 ns at the slow and fast corners); every chain shifts | run 35, `scan-shift` |
-| Threshold valid after a precinct's last hull point reaches the lanes | at most 8 core cycles | Release 1.1: 8 from the end-of-precinct marker, but 24 in the workload and up to 5,716 in the cases from the last hull point, missed (design review, LR-12); Release 1.2's ECO: at most 8 (8 after a last survivor, 7 after a null entry, a late `P_END` or a precinct without code-blocks) | own latency check on both RTL sets (`runs/latency_check.txt`); the ECO's RTL asserts the count in every bench run |
+| Sustained input rate | 1,600 Mb/s, lossless | 1,600 Mb/s with no word dropped and every frame exact: the noise-like workload, 40 precincts of 48 one- to three-pass code-blocks with no idle word (`short_precincts`), and 240 one-record precincts with six idle words each (`single_records`) | bench, run 47 |
+| Output rate inside frames | 135 MB/s link (one byte per core cycle) | 0.998 bytes per core cycle | bench `workload`, run 47 |
+| Core clock, `func`, slow corner | 135 MHz, no negative slack | setup met, worst slack +0.050 ns | run 47 |
+| Hold, both modes, slow to fast corner | no negative slack | met at every corner in both modes, worst slack +0.050 ns (fast corner, `func` and `shift`) | run 47 |
+| Scan shift, `shift` | 25 MHz | setup and hold met (+16.07 and +0.050 ns at the slow and fast corners); every chain shifts | run 47, `scan-shift` |
+| Threshold valid after a precinct's last hull point reaches the lanes | at most 8 core cycles | at most 8: 8 after a last survivor, 7 after a null entry, a late `P_END` or a precinct without code-blocks | own latency check (`runs/latency_check.txt`); the RTL asserts the count in every bench run |
 | Hull compare-and-pop | one every two cycles | two cycles apart | RTL assertion in every bench run |
-| Placed cells | about 31,000 | 35,066 standard cells without the tree, hold and diode cells, 38,614 with them | run 35, `clock-report` |
-| Core utilization at RTL freeze | 53% | 53.1% placed; 54.0% on the final layout without tree, hold and diode cells (55.9% with them) | run 35, `clock-report` |
-| Coverage of the RTL | 90% of lines and branches | 99.1% of lines, 97.6% of branches | run 35 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | run 35 |
-| Gate-level simulation, equivalence, crossings, LVS | pass | every gate-level run passes on the synthesized and the final netlist; equivalence, crossings and LVS pass | run 35 |
-| Static IR drop at 1.25 times peak power | at most 2% per rail | 0.54% on VDD and 0.58% on VSS at 1.25 times the workload's 45.6 mW (1.20 V, typical corner) | run 35, `power-targets` |
-| Current density in straps, vias and pad connections | under 70% of the DC limit | at most 21.9% on the grid (VSS Metal1 rails); supply pads carry 4.2 to 8.6 mA at 1.25 times (`runs/power_targets.txt`); the cells' own supply pins are shown there and not judged, and none reads over 57.1% | run 35, `power-targets` |
-| Clock trees | skew and insertion as the specification budgets | core clock skew 0.41 ns (0.70) and insertion 2.65 ns (4.00) at the slow corner; receive 0.04 and 1.40 ns, ring 0.45 and 1.89 ns, transmit 0.02 and 3.79 ns, all within; worst clock-pin slew 79 ps; the SRAM clocks and the transmit divider are tapped early by plan and listed apart | `clock-report`, sign-off `clocks`, run 35 |
-| Electrical limits | none over | none over: no slew, capacitance or fanout miss at any corner | run 35 |
-| Routing and antennas | Metal1 to Metal5, no violation | signals on Metal2 to Metal5 and clocks on Metal3 to Metal5, Metal1 only for pin access; 0 violations in the router's check; no signal or clock wire above Metal5; no antenna violation in sign-off's check | run 35 |
-| DRC of the GDS with seal ring and fill | clean | 0 markers in the release run, which leaves out the kit's extra rules above 10,000 cells; every density rule holds; 854 markers inside the kit's pad cells, where a bond pad meets its I/O cell, are not counted by sign-off | run 35 |
+| One pass record per four core cycles through the slope and hull units | one per four cycles | the hull tracker takes 2 cycles a pass that pops nothing and 5 for a one-pass code-block; the record parser takes 6 cycles for a one-pass record of 4 words, which arrives in 5.4 (design review, RV-2) | specification, Lossless operation |
+| Placed cells | about 31,000 | 39,037 standard cells without the tree, hold and diode cells, 44,365 with them; 31,947 synthesized | run 47, `clock-report` |
+| Core utilization at RTL freeze | 53% | 53.1% placed at RTL freeze; 56.1% on the final layout without tree, hold and diode cells (58.7% with them), missed | run 47, `clock-report` |
+| Coverage of the RTL | 90% of lines and branches | 99.1% of lines, 98.4% of branches | run 47 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 | run 47 |
+| Gate-level simulation, equivalence, crossings, LVS | pass | every gate-level run passes on the synthesized and the final netlist; equivalence, crossings and LVS pass | run 47 |
+| Static IR drop at 1.25 times peak power | at most 2% per rail | 0.53% on VDD and 0.72% on VSS at 1.25 times the workload's 51.2 mW (1.20 V, typical corner) | run 47, `power-targets` |
+| Current density in straps, vias and pad connections | under 70% of the DC limit | at most 27.5% on the grid (VSS Metal1 rails); supply pads carry 4.9 to 9.5 mA at 1.25 times (`runs/power_targets.txt`, run 47); the cells' own supply pins are shown there and not judged, and none reads over 56.7% | run 47, `power-targets` |
+| Clock trees | skew and insertion as the specification budgets | core clock skew 0.64 ns (0.70) and insertion 3.30 ns (4.00) at the slow corner; receive 0.03 and 1.40 ns, ring 0.46 and 1.80 ns, transmit 0.06 and 3.91 ns, all within; the SRAM clocks and the transmit divider are tapped early by plan and listed apart; the divider's toggle flop spreads the `shift` port registers by 1.307 ns against 1.2, missed | `clock-report`, sign-off `clocks`, run 47 |
+| Electrical limits | none over | none over: no slew, capacitance or fanout miss at any corner | run 47 |
+| Routing and antennas | Metal1 to Metal5, no violation | signals on Metal2 to Metal5 and clocks on Metal3 to Metal5, Metal1 only for pin access; 0 violations in the router's check; no signal or clock wire above Metal5; no antenna violation in sign-off's check | run 47 |
+| DRC of the GDS with seal ring and fill | clean | 0 markers in the sign-off run, which leaves out the kit's extra rules above 10,000 cells; every density rule holds | run 47 |
 
 ## What is open
 
-`signoff/pending` is empty: every sign-off check and every own check passes on Release 1.1, which misses one requirement that neither checks, the threshold latency (design review, LR-12).
-Release 1.2 meets it on a working build (run 40, below) and is not released yet, so the release bars stay open for it:
+`signoff/pending` lists two misses of run 47, each with its figure and cause:
 
-- No build of the ECO's current flow has been through a whole sign-off run: run 44 passed the six checks run alone (equivalence, parasitics, electrical, slack, frozen, clocks), and runs 38 and 39 failed theirs on faults of the flow that is now mended (LR-33, LR-34). The `[frozen]` table in `signoff/gunnel_rc_eco.frozen.toml` is run 44's.
-- The own check `clock-report` holds the final layout's utilization without tree, hold and diode cells to 53% within 1.0 point. Release 1.1 reads 53.95%, and the ECO's placed cones read 54.01% in run 43, so the ECO is expected to miss that item by a few hundredths of a point unless its cone stage shares more of the layout's gates.
-- Release 1.2 has no release commit. `make signoff` has not run from a clean checkout in one piece, its figures are not recorded in `runs/signoff.csv`, `signoff run signoff/gunnel_rc_eco.toml --release` has not run, and the strict antenna deck has not run on an ECO GDS that passed sign-off.
-- The hand-off is not regenerated: `doc/`'s pad table, scan map and power-grid results, and `runs/pad_loss.txt`, `runs/ir_*.png`, `runs/pad_drive.txt` and `runs/workload_activity.txt`, are still those of run 26 or 27, as their own text says; `runs/routed.png`, `runs/clock_tree.png`, `runs/clock_trunk.png`, `runs/power_targets.txt` and `runs/clock_power.rst` are Release 1.1's (run 35).
+- Sign-off's `clocks` check: the transmit divider's toggle flop, fed early by plan for the transmit clock, is clocked 1.545 ns after the core clock pad in `shift` at the slow corner, against a mean of 2.851 ns for the 6,566 scan port registers, a spread of 1.307 ns against 1.2 (0.922 ns in run 46, whose placement put its feed point later).
+- The own check `clock-report`: the final layout's utilization without tree, hold and diode cells is 56.1% against the specification's 53% within 1.0 point (Release 1.1: 53.95%). Release 2.0 adds 49,100 um2 of synthesized cells, 46,600 of them in the packet builder and the truncation scan, inside the outline that RTL freeze fixed.
 
-These targets of Release 1.1's clock work belong to its frozen flow and stay open in both releases, with their figures from run 35:
+Figures that are worse than Release 1.1's (run 35), though within their limits: the chip's power on the workload is 51.2 mW against 45.6 mW, with more logic and the packet builder sending 0.998 bytes per core cycle against 0.932; setup slack is +0.050 ns against +0.090 ns; the core clock's skew is 0.64 ns against 0.41 ns and its insertion 3.30 ns against 2.65 ns.
 
-- The SRAM clocks lead the median core register by 0.60 to 0.98 ns at the slow corner, against a plan of 0.65 ns within 0.15 ns: six of the fourteen core-side SRAM clock pins lead by more than 0.80 ns, because the taps' delay stages below their feed points came after the feeds were chosen (design review, CR-5).
-- The detailed route reads -0.63 ns of setup before the ECO, against the aim of about 0.3 ns from closing; the ECO's passes close it (`runs/clock.rst`).
-- Release 1.1's core skew, 0.41 ns, meets the specification's 0.70 ns but not the aim of 0.40 ns, and its hold, +0.034 ns at the fast corner in `func`, meets sign-off's bar but not the aim of +0.05 ns.
-- The strict antenna deck (`make antenna-strict`) was not run on Release 1.1's GDS; `runs/antenna_strict.txt` is run 27's, and on run 29's GDS it found no gate shape over a ratio of 220.
+How run 47 was made, and what did not run on it:
 
-These weaknesses are open in both releases:
+- `make signoff` built run 47 in one piece up to its sign-off run, which passes every check but `clocks` and `record`. `record` failed because the figures moved, and they were recorded afterwards with `signoff run --record` on the checks that give them (`runs/signoff.csv`).
+- A `make image` started during the sign-off run found the ECO stage's stamp changed by the checkout's move to `2ab32eb`, and began the ECO again before it was stopped; the final database, GDS and views that sign-off read were not touched. The own checks then ran by hand on the same build, with `make -o` on the final files, instead of at the end of `make signoff`.
+- The RTL of `b4aaf13` failed `reset-x`, because Icarus refuses a conditional of two enum values without a cast; commit `d415428` writes it as two branches, with no change of logic, and on run 47's netlists sign-off's `equiv` and `rtl` pass against it, and `reset-x` passes.
+- `signoff run --release` was not run, since two items are open.
+- The hand-off figures are not regenerated: `doc/`'s pad table, scan map and power-grid results, and `runs/pad_loss.txt`, `runs/ir_*.png`, `runs/pad_drive.txt` and `runs/workload_activity.txt`, are still those of run 26 or 27, as their own text says, and `runs/clock_power.rst` is Release 1.1's. The strict antenna deck did not run on run 47's GDS.
 
-- Two mutants survive in both draws with no test, the packet builder's `of_wr_valid` without a reset and the packet reader's `phase == BODY` stuck at 1, and Release 1.1's draw has two more (`runs/verification.rst`).
-- Every rate-buffer bank and every lane is active during the workload that the power check simulates, but at low duty (`runs/workload_activity.txt`): each bank is enabled in 1.80 to 1.83% of core cycles, and the lanes accumulate in 0.46 to 1.95%. The power and drop figures are those of that workload.
+These stay open from Release 1.1, with run 47's figures:
+
+- The SRAM clocks lead the median core register by 0.79 to 1.15 ns at the slow corner, against a plan of 0.65 ns within 0.15 ns (design review, CR-5).
+- The detailed route reads -0.82 ns of setup before the ECO, against the aim of about 0.3 ns from closing; the ECO's last pass, which buffers slow one-size stages, closes it. Run 47's placement read -0.90 ns, and the run went on without that report being read (`runs/release_2.rst`).
+
+These weaknesses are open:
+
+- The record parser takes a core cycle for each word and one for each message, so one-pass records of 4 words (zero-byte passes) sent back to back at the full rate overflow the receive FIFO: 520 words were lost over 24 precincts of 48 such records (design review, RV-2).
+- Two mutants survive with no test, the rate controller's `thr_valid` without a reset and the frame unit's `phase == FRAME_FINISH` with one bit held, neither of which any input can reach (`runs/verification.rst`).
+- No case raises the output FIFO's almost-full in the middle of a kept header, and none resets the core during a full summary ring, a second header pass or a header buffer spill (design review, packet path's review).
+- Every rate-buffer bank and every lane is active during the workload that the power check simulates, but at low duty (`runs/workload_activity.txt`, of run 27).
 - Simultaneous switching on the I/O supplies has not been simulated.
 
-## Release 1.2
+## Release 2.0
 
-Release 1.2 is Release 1.1's chip with the threshold-latency ECO, and it has not been released yet.
-The hull tracker sends the end-of-precinct marker a cycle after the precinct's last survivor, reads the levels of the rest of that walk as 0 so that new thresholds cannot add a survivor, and hands the bank over behind a flag of its own; the rate controller compares the lanes' running totals in the snapshot cycle, a stage earlier (the specification's end-of-precinct and threshold-latency sections, design review TR-1 to TR-3).
-The change is a patch in `eco/threshold_latency/`, applied by make to copies of Release 1.1's RTL and bench, so that `make` still builds Release 1.1 and `signoff/gunnel_rc.toml` still signs it off.
-The ECO runs on Release 1.1's final database: the patched RTL through Release 1.1's synthesis script, the changed registers' cones copied into the routed layout and the dead gates removed (`flow/eco_latency_cones.py`), the new cells placed around the held ones, the changed nets routed, and Release 1.1's repair, final, GDS and view scripts in the ECO's own build tree (`make eco-latency`).
-Its sign-off configuration, `signoff/gunnel_rc_eco.toml`, takes the locked limits, the patched RTL and bench and the resynthesized netlist, and its `[frozen]` table keeps ports, pins, pin order, outline, placement and clock tree apart from the cells that `scripts/eco_except.py` lists from the ECO's build.
+Release 2.0 is Release 1.1's chip with four faults mended and the threshold-latency change in its RTL, laid out anew from synthesis (design review, PR-1 to PR-4, RV-1 and TR-1 to TR-3).
 
-The cone stage finds the 36 register and clock-gate inputs that the patch changes, adds the two registers `block_done` and `marker_sent` to the core tree and a scan chain, and removes the lanes' snapshot flag (`runs/eco_latency.rst`).
-Its working builds found five faults of the ECO's own flow, now mended (design review, LR-32 to LR-36): numbered registers that the two syntheses name differently, new nets that the incremental router never saw, a copy that took layout nets for new ones on random-word evidence alone, which equivalence caught, a route that crowded 1,741 new cells, and a reset net routed again into shorts with the straps.
-Run 39, the last build that reached sign-off, had SIGNOFF FAIL on equivalence and the RTL check for that copy, with setup at +0.073 ns, hold at +0.050 ns and every other check run until then passing.
-Run 44 builds the mended ECO (903 cells added, 56 named nets and 12 gates of the layout taken, 658 removed, equivalence of its cone stage's output passing): its route is clean, with -0.82 ns of setup on the tracker's new `base` and `limit` cones before repair, and after Release 1.1's slow repair and fast hold passes the flow's own extraction reads +0.059 ns of setup and +0.050 ns of hold (+0.052 ns in `shift`), against Release 1.1's +0.090 and +0.034 ns.
-On its final database, sign-off's equivalence, parasitics, electrical, slack, frozen and clocks checks pass when run alone: setup +0.059 ns and hold +0.050 ns, and the ECO's size is 952 cells added, 659 removed, 1 resized, none moved and 2,420 nets routed again.
-Its whole sign-off run and own checks had not run when this commit was made, so Release 1.2 has no signed-off figures here.
+- The packet path keeps up with short precincts. The truncation scan writes a header word and a body word for each included code-block only, into a ring of 128 pairs in the tag-tree memory. The tag-tree coder steps only over included leaves and over runs of leaves that still send inclusion bits, the bit packer takes a whole step as one field, a header of up to 13 bytes is kept so that its frame needs no second pass, the builder codes the next precinct's header while a frame goes out, and the body reader fetches a precinct ahead. The builder's header unit takes 7 to 16 core cycles for a precinct of one record, where the builder took about 370.
+- The hull tracker decides a one-entry hull as its level returns, skips the walk for an empty code-block and ends a walk on its last decision, so a one-pass code-block takes 5 core cycles instead of 11 and the end of a precinct 11 from marker to marker instead of 14.
+- The parser flags the precinct in progress with *receive drop* when it reads a marked word, so a precinct that loses its last words is flagged even when the next header opens another precinct.
+- The receive side's drop count, its held copy and the count sent to the ring are 24 bits, so `DROPPED_WORDS` counts a stretch of more than 65,535 dropped words.
+- The hand-off SPEF and Liberty of each corner come from the extraction that sign-off judges at that corner (`flow/views.tcl`).
+- The threshold-latency change, which Release 1.2 made as an ECO on Release 1.1's layout, is part of the RTL: the marker goes out a cycle after a precinct's last survivor, the levels after it read as 0, the hand-off waits behind its own flag, and the rate controller compares the lanes' running totals in the snapshot cycle.
 
-The threshold latency of the patched RTL, from the own latency check (`make latency-check`, `runs/latency_check.txt`) on the bench's workload and case runs and a case of precincts without code-blocks, is at most 8 cycles: 8 after a last survivor, 7 after a null entry, a late `P_END` or a precinct without code-blocks.
-On Release 1.1's RTL the same check reads 24 in the workload and up to 5,716 in the cases, where the marker waits for the truncation scan (`make latency-check-release-1.1`).
-The patched RTL passes the locked bench and its cases unchanged, and the ECO configuration's draw catches 29 of 30 mutants and 19 of 20 in control logic; its two survivors are Release 1.1's (`runs/verification.rst`).
+| Input | Release 1.1 with the threshold-latency change | Release 2.0 |
+|---|---|---|
+| `short_precincts`: 40 precincts of 48 code-blocks, no idle word | 4,692 of 12,466 words dropped, 38 of 40 frames | none dropped, every frame exact |
+| `single_records`: 240 one-record precincts, six idle words each | 60 frames out before the run's limit, then none | every frame exact |
+| receive reset or overflow in a precinct's last record | the cut precinct not flagged receive drop | flagged |
+| 700 us core reset under full-rate traffic | `DROPPED_WORDS` 65,535 of 70,056 | every word counted |
+| synthesized core | 28,738 cells, 501,194 um2 | 31,987 cells, 550,282 um2 |
+
+Run 47 is `make signoff` in a clean checkout of commit `b4aaf13` at eight threads, with the checkout moved before the first ECO pass to commit `2ab32eb`, which changes only the ECO's rule for pads over their slew limit (`runs/release_2.rst`).
+Its sign-off run gives SIGNOFF FAIL on `clocks`, listed in `signoff/pending`, and on `record`, whose figures were then recorded with `signoff run --record` into `runs/signoff.csv`; the 28 other checks pass, and frozen, rebuilt, levels and faults have nothing to judge.
+Of the own checks, `scan-shift`, `reset-x` (on commit `d415428`), `power-targets`, `pad-order` and `latency-check` pass, and `clock-report` fails its utilization item.
+Run 46, the same flow on the packet path's rework without the hull tracker's change, closed setup at +0.064 ns and passed its sign-off run but for the `test_mode` pad's slew, which the ECO's pad rule now mends, and `record`; it lost 2,599 words on `short_precincts`.
+
+Release 1.2 was the threshold-latency change made as a functional ECO on Release 1.1's routed layout (runs 36 to 44, `runs/eco_latency.rst`), and it was never released.
+Its patch, its cone, place and route scripts and its sign-off configuration stay in `eco/threshold_latency/`, outside the build and CI, and they run at commit `d613bfa`, whose Makefile drives them on Release 1.1's database (`make eco-latency`, `make signoff-eco`).
 
 ## Release 1.1
 
@@ -135,27 +152,22 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests, `signoff run signoff/gunnel_rc.toml --only lock,design,bench,coverage,mutants`, the ECO's `signoff run signoff/gunnel_rc_eco.toml --only lock,design,bench,mutants` on the patched RTL, the flow through placement, the floorplan and scan check on the placed database, the pad order check, and `signoff run --early` on the placed database.
-It needs `patch`, which `.ci/run` installs from Debian's packages where it is missing.
+It runs the reference model's tests, `signoff run signoff/gunnel_rc.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check on the placed database, the pad order check, and `signoff run --early` on the placed database.
 
 | Command | Result |
 |---|---|
 | `make synth` | netlist and cell counts per unit in `build/synth/` |
 | `make place` | synthesis, scan replacement, floorplan with pads and macros, power grid, placement; database in `build/place/` |
 | `make cts` | the designed core clock distribution (root, trunk, taps, heads with the clock gates and their clones, head buffers, leaves, on a double-width rule for the trunk and taps), the receive, ring and transmit trees by the tree builder, the SRAM clocks, the transmit divider and the test clocks fed ahead of their registers; then, in a session of its own, the taps balanced by delay stages on a trial global route and setup and hold repair at both corners |
-| `make groute` | global route, with clock nets on Metal3 to Metal5, repair at both corners and antenna jumpers |
+| `make groute` | a diode beside every load of the trunk and tap nets, global route with clock nets on Metal3 to Metal5, repair at both corners and antenna jumpers |
 | `make route` | detailed route on Metal2 to Metal5 (clock nets on Metal3 to Metal5), with Metal1 only for pin access, antenna diodes and fill cells |
 | `make eco` | post-route repair in five passes of one corner each, each on the extraction of its input and keeping every routed wire that it does not change but the trunk's, with antenna diodes and fill: repair at the slow corner, hold repair at the fast corner, sizing at the slow corner, delay cells at the fast corner only where slow setup has room, and a last sizing pass that also buffers slow one-size stages; each database is extracted and judged in a session of its own, scaled as sign-off scales it |
 | `make final gds` | the final database, netlists and DEF, and the GDS with the kit's cell layouts, seal ring and metal and active fill |
-| `make views` | hand-off views in `build/views/`: abstract LEF, Liberty and SPEF for each corner, netlist, SDC for both modes |
-| `make signoff-release-1.1` | Release 1.1's build, its whole `signoff run signoff/gunnel_rc.toml`, and its own checks (`scan-shift`, `reset-x`, `clock-report`, `power-targets`, `pad-order`); 190 minutes on eight threads from an empty build in run 29, 107 of them the sign-off run and most of that its DRC; run 35 built synthesis to the detailed route in 32 minutes and the ECO to the views in 39, and its release run took 20 (Release 1.1, above) |
-| `make eco-latency` | the threshold-latency ECO on Release 1.1's final database, in `build/eco_latency/`: the patched sources (`eco-sources`), their synthesis by Release 1.1's script (`eco-synth`), the cone, place and route stages (`eco-cones`, `eco-place`, `eco-route`), Release 1.1's repair passes (`eco-repair`), and its final database, GDS and views (`eco-final`, `eco-gds`, `eco-views`); about 70 minutes on eight threads |
-| `make signoff-eco` | the ECO, its whole `signoff run signoff/gunnel_rc_eco.toml`, and its own checks (`eco-scan-shift`, `eco-reset-x`, `eco-clock-report`, `eco-power-targets`, `pad-order`, `latency-check`) |
-| `make signoff` | `signoff-eco` and `signoff-release-1.1` side by side on one build; not yet run in one piece |
-| `make eco-except` | the `[frozen]` table of the ECO's configuration (`signoff/gunnel_rc_eco.frozen.toml`), from the ECO's build |
-| `make latency-check` | the threshold latency of every precinct in the bench's workload and case runs and in the case `no_code_blocks`, counted by a probe bound into the bench, on the patched RTL (`runs/latency_check.txt`); `make latency-check-release-1.1` runs it on Release 1.1's RTL, where it fails |
+| `make views` | hand-off views in `build/views/`: abstract LEF, Liberty and SPEF for each corner, each from the extraction that sign-off judges at that corner, netlist, SDC for both modes |
+| `make signoff` | the build, the whole `signoff run signoff/gunnel_rc.toml`, and the own checks (`scan-shift`, `reset-x`, `clock-report`, `power-targets`, `pad-order`, `latency-check`); run 47 built synthesis to the views in 104 minutes on eight threads, and its sign-off run took 76 minutes, nearly all of them in DRC |
+| `make latency-check` | the threshold latency of every precinct in the bench's workload and case runs and in the case `no_code_blocks`, counted by a probe bound into the bench (`runs/latency_check.txt`) |
 | `make handoff RUN=...` | the views, the pad table and scan map in `doc/`, the drop with each supply pad lost (`runs/pad_loss.txt`), the drop maps and their worst places (`runs/ir_vdd.png`, `runs/ir_vss.png`, `runs/ir_places.txt`), the output pads' drive (`runs/pad_drive.txt`) and the power grid's result tables (`doc/power_grid_results.rst`), from the final database and sign-off run |
-| `make antenna-strict` | the kit's antenna deck with diodes counted only on a gate's own net, on the final GDS, the ECO's with `FINAL=build/eco_latency/build/final` (`runs/antenna_strict.txt`); over twenty minutes |
+| `make antenna-strict` | the kit's antenna deck with diodes counted only on a gate's own net, on the final GDS (`runs/antenna_strict.txt`); over twenty minutes |
 | `make check` | the floorplan and scan targets on the placed database |
 | `make pad-order` | the pad table held to the coder's and the serializer's pin orders and to the floorplan order |
 | `make image` | `runs/placed.png`, `runs/routed.png`, the core clock tree (`runs/clock_tree.png`) and its trunk and taps (`runs/clock_trunk.png`) |
@@ -174,10 +186,10 @@ The pin order is in the specification's floorplan section and in `flow/pads.tcl`
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference model and the case generator |
 | `tests/cases/` | stimulus and expected frames, generated by `model/make_cases.py`; `no_code_blocks` serves the own latency check only |
-| `eco/` | the threshold-latency ECO's patch to Release 1.1's RTL |
+| `eco/` | the threshold-latency ECO of Release 1.2 on Release 1.1's layout, kept outside the build; it runs at commit `d613bfa` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage |
 | `scripts/` | the floorplan check, the layout picture and the own sign-off checks |
-| `signoff/` | the sign-off configurations of Release 1.1 and of the ECO, their shared settings, the ECO's generated `[frozen]` table, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration and its settings, the locked limits and the pending list |
 | `doc/` | specification, interface description, integration notes, power grid, design review, and the generated pad table and scan map |
 | `runs/` | the table of runs, their records, report excerpts and pictures |
