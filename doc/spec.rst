@@ -684,12 +684,12 @@ Size
 ``NUM_LANES`` is 12.
 At 16 lanes the first placement held about 36,000 standard cells against the planned 31,000, and each lane costs about 370 cells, so the smallest legal lane count comes nearest the plan.
 The design is still above the plan, mostly by repair buffers and tie cells.
-Release 2.0's packet path adds about 2,640 cells to the packet builder and 470 to the truncation scan, which the plan did not foresee, so the placed core fills 56% of the fixed outline rather than 53%.
+Release 2.0's packet path adds about 2,180 cells to the packet builder and 470 to the truncation scan, which the plan did not foresee, so the placed core fills 56% of the fixed outline rather than 53%.
 
 =====================  =======  ============  ================================================================================
 Unit                   Plan     Synthesized   Note
 =====================  =======  ============  ================================================================================
-``packet_builder``     4,500    8,851         tag-tree coder with its step generator, bit packer, header buffer, two word queues
+``packet_builder``     4,500    8,391         tag-tree coder with its step generator, bit packer, header buffer, two word queues
 ``hull_tracker``       4,000    5,424         608 flops of slopes and pass counts beside the bank
 ``threshold_lanes``    4,800    4,247         12 lanes, 16 were planned
 ``rate_controller``    2,500    3,109

@@ -125,9 +125,15 @@ module bit_packer (
   assign field_ready = load && (tail_next || tail_joined || tail_width == 5'd0);
   assign flush = active && !more && span == 7'(pending_count);
 
+  // a waiting packer with no bits left holds every register, since the bits past a field's width and
+  // past the pending count are zero; the output bytes clear once after each header
+  logic waiting;
+
+  assign waiting = more && !field_valid && span == 7'd0 && byte_first == 8'd0 && byte_second == 8'd0;
+
   clock_gate state_gate (
       .clk(clk),
-      .enable(!busy || active),
+      .enable(!busy || active && !waiting),
       .test_enable(test_mode),
       .gclk(state_clk)
   );
@@ -175,21 +181,27 @@ module bit_packer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       byte_count <= '0;
-      byte_first <= '0;
-      byte_second <= '0;
       done <= 1'b0;
     end else begin
       done <= flush;
-      if (flush) begin
+      if (flush)
         byte_count <= {1'b0, pending_count != 3'd0 || stuffed};
-        byte_first <= stuffed ? {1'b0, pending[7:1]} : pending;
-      end else if (active) begin
+      else if (active)
         byte_count <= {second_full, first_full && !second_full};
-        byte_first <= first_byte;
-        byte_second <= second_byte;
-      end else begin
+      else
         byte_count <= '0;
-      end
+    end
+  end
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_first <= '0;
+      byte_second <= '0;
+    end else if (flush) begin
+      byte_first <= stuffed ? {1'b0, pending[7:1]} : pending;
+    end else if (active) begin
+      byte_first <= first_byte;
+      byte_second <= second_byte;
     end
   end
 

@@ -55,19 +55,25 @@ module body_reader (
   assign summary_ready = take;
   assign issue_finish = issue_busy && words_left == 6'd0 && !segment_active;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic issue_clk;
+
+  clock_gate issue_gate (
+      .clk(clk),
+      .enable(start || issue_finish || take),
+      .test_enable(test_mode),
+      .gclk(issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_busy <= 1'b0;
       words_left <= '0;
       position <= '0;
       issue_precinct <= '0;
-      precinct_end[0] <= '0;
-      precinct_end[1] <= '0;
     end else begin
       if (start) begin
         issue_busy <= 1'b1;
         words_left <= start_count;
-        precinct_end[issue_precinct[0]] <= position + 15'(start_written);
       end else if (issue_finish) begin
         issue_busy <= 1'b0;
         position <= precinct_end[issue_precinct[0]];
@@ -76,6 +82,33 @@ module body_reader (
         words_left <= words_left - 6'd1;
       end
     end
+  end
+
+  // end of each precinct in the rate buffer
+  logic [14:0] start_end;
+
+  assign start_end = position + 15'(start_written);
+
+  for (genvar i = 0; i < 2; i++) begin : precincts
+    logic end_clk;
+
+    clock_gate end_gate (
+        .clk(clk),
+        .enable(start && issue_precinct[0] == 1'(i)),
+        .test_enable(test_mode),
+        .gclk(end_clk)
+    );
+
+    logic [14:0] end_pointer;
+
+    always_ff @(posedge end_clk or negedge rst_n) begin
+      if (!rst_n)
+        end_pointer <= '0;
+      else
+        end_pointer <= start_end;
+    end
+
+    assign precinct_end[i] = end_pointer;
   end
 
   // read issue, at most one word per cycle
@@ -95,43 +128,57 @@ module body_reader (
   assign word_take = (segment_left >= 13'(word_room)) ? word_room : segment_left[3:0];
   assign word_end = segment_pointer + 15'(word_take);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic segment_clk;
+
+  clock_gate segment_gate (
+      .clk(clk),
+      .enable(take || issue),
+      .test_enable(test_mode),
+      .gclk(segment_clk)
+  );
+
+  always_ff @(posedge segment_clk or negedge rst_n) begin
     if (!rst_n) begin
       segment_active <= 1'b0;
       segment_pointer <= '0;
       segment_left <= '0;
-      rd_valid <= 1'b0;
-      rd_addr <= '0;
-      issue_pointer <= '0;
+    end else if (take) begin
+      segment_active <= summary_bytes != 13'd0;
+      segment_pointer <= position + 15'(summary_offset);
+      segment_left <= summary_bytes;
     end else begin
-      if (take) begin
-        segment_active <= summary_bytes != 13'd0;
-        segment_pointer <= position + 15'(summary_offset);
-        segment_left <= summary_bytes;
-      end else if (issue) begin
-        segment_pointer <= word_end;
-        segment_left <= segment_left - 13'(word_take);
-        if (segment_left == 13'(word_take))
-          segment_active <= 1'b0;
-      end
-      if (issue) begin
-        rd_valid <= 1'b1;
-        rd_addr <= segment_pointer[13:3];
-        issue_pointer <= issue_pointer + 3'd1;
-      end else if (rd_ready) begin
-        rd_valid <= 1'b0;
-      end
+      segment_pointer <= word_end;
+      segment_left <= segment_left - 13'(word_take);
+      if (segment_left == 13'(word_take))
+        segment_active <= 1'b0;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      rd_valid <= 1'b0;
+    else if (issue)
+      rd_valid <= 1'b1;
+    else if (rd_ready)
+      rd_valid <= 1'b0;
+  end
+
+  logic read_clk;
+
+  clock_gate read_gate (
+      .clk(clk),
+      .enable(issue),
+      .test_enable(test_mode),
+      .gclk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_tag <= '0;
-      for (int i = 0; i < 4; i++)
-        entry_end[i] <= '0;
-    end else if (issue) begin
-      entry_end[issue_pointer[1:0]] <= word_end;
-      entry_tag[issue_pointer[1:0]] <= issue_precinct[0];
+      rd_addr <= '0;
+      issue_pointer <= '0;
+    end else begin
+      rd_addr <= segment_pointer[13:3];
+      issue_pointer <= issue_pointer + 3'd1;
     end
   end
 
@@ -144,6 +191,31 @@ module body_reader (
   end
 
   for (genvar i = 0; i < 4; i++) begin : entries
+    logic request_clk;
+
+    clock_gate request_gate (
+        .clk(clk),
+        .enable(issue && issue_pointer[1:0] == 2'(i)),
+        .test_enable(test_mode),
+        .gclk(request_clk)
+    );
+
+    logic [14:0] end_pointer;
+    logic        tag;
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        end_pointer <= '0;
+        tag <= 1'b0;
+      end else begin
+        end_pointer <= word_end;
+        tag <= issue_precinct[0];
+      end
+    end
+
+    assign entry_end[i] = end_pointer;
+    assign entry_tag[i] = tag;
+
     logic entry_clk;
 
     clock_gate entry_gate (
@@ -240,7 +312,17 @@ module body_reader (
   assign pop_head = open && head_ready && head_left < 3'd2;
   assign pop_next = take_two && head_single && next_left == 3'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // entries change only on an issue or while the output is open
+  logic extract_clk;
+
+  clock_gate extract_gate (
+      .clk(clk),
+      .enable(issue || open),
+      .test_enable(test_mode),
+      .gclk(extract_clk)
+  );
+
+  always_ff @(posedge extract_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_pointer <= '0;
       head_select <= 4'b0001;
@@ -271,17 +353,30 @@ module body_reader (
 
   // bytes out
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       byte_count <= '0;
+    else if (open && head_ready)
+      byte_count <= take_two ? 2'd2 : 2'd1;
+    else
+      byte_count <= '0;
+  end
+
+  logic bytes_clk;
+
+  clock_gate bytes_gate (
+      .clk(clk),
+      .enable(enable),
+      .test_enable(test_mode),
+      .gclk(bytes_clk)
+  );
+
+  always_ff @(posedge bytes_clk or negedge rst_n) begin
+    if (!rst_n) begin
       byte_first <= '0;
       byte_second <= '0;
-    end else begin
-      byte_count <= '0;
-      if (open && head_ready) begin
-        byte_count <= take_two ? 2'd2 : 2'd1;
-        byte_first <= first_byte;
-        byte_second <= second_byte;
-      end
+    end else if (open && head_ready) begin
+      byte_first <= first_byte;
+      byte_second <= second_byte;
     end
   end
 
@@ -297,18 +392,31 @@ module body_reader (
     if (!rst_n) begin
       body_precinct <= '0;
       done <= 1'b0;
-      rb_free_ptr <= '0;
     end else begin
       done <= finished;
-      if (finished) begin
+      if (finished)
         body_precinct <= body_precinct + 2'd1;
-        rb_free_ptr <= precinct_end[body_precinct[0]];
-      end else if (pop_next) begin
-        rb_free_ptr <= entry_end[next];
-      end else if (pop_head) begin
-        rb_free_ptr <= entry_end[head];
-      end
     end
+  end
+
+  logic free_clk;
+
+  clock_gate free_gate (
+      .clk(clk),
+      .enable(body_phase),
+      .test_enable(test_mode),
+      .gclk(free_clk)
+  );
+
+  always_ff @(posedge free_clk or negedge rst_n) begin
+    if (!rst_n)
+      rb_free_ptr <= '0;
+    else if (finished)
+      rb_free_ptr <= precinct_end[body_precinct[0]];
+    else if (pop_next)
+      rb_free_ptr <= entry_end[next];
+    else if (pop_head)
+      rb_free_ptr <= entry_end[head];
   end
 
   // two bytes per cycle whenever two of the precinct have arrived and the output is open

@@ -186,17 +186,12 @@ module packet_builder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turn <= '0;
-      header_pair <= '0;
-      header_left <= '0;
       header_credit <= '0;
-      body_pair <= '0;
-      body_left <= '0;
       body_credit <= '0;
       mem_en <= 1'b0;
       mem_we <= 1'b0;
       mem_re <= 1'b0;
       mem_header <= 1'b0;
-      mem_addr <= '0;
       header_return <= 1'b0;
       body_return <= 1'b0;
     end else begin
@@ -206,40 +201,83 @@ module packet_builder (
         turn <= 2'd2;
       else if (body_grant)
         turn <= 2'd0;
-
-      if (accept) begin
-        header_pair <= accepted_pairs;
-        header_left <= pk_count;
-      end else if (replay) begin
-        header_pair <= header_base;
-        header_left <= header_count;
-      end else if (header_grant) begin
-        header_pair <= header_pair + 7'd1;
-        header_left <= header_left - 6'd1;
-      end
       header_credit <= header_credit + 3'(header_grant) - 3'(header_pop);
-
-      if (body_start)
-        body_left <= body_start_count;
-      else if (body_grant)
-        body_left <= body_left - 6'd1;
-      if (body_grant)
-        body_pair <= body_pair + 7'd1;
       body_credit <= body_credit + 3'(body_grant) - 3'(body_pop);
-
       mem_en <= write_grant || header_grant || body_grant;
       mem_we <= write_grant;
       mem_re <= header_grant || body_grant;
       mem_header <= header_grant;
-      if (write_grant)
-        mem_addr <= tt_wr_addr;
-      else if (header_grant)
-        mem_addr <= {header_pair, 1'b0};
-      else if (body_grant)
-        mem_addr <= {body_pair, 1'b1};
       header_return <= mem_re && mem_header;
       body_return <= mem_re && !mem_header;
     end
+  end
+
+  logic header_read_clk;
+
+  clock_gate header_read_gate (
+      .clk(clk),
+      .enable(accept || replay || header_grant),
+      .test_enable(test_mode),
+      .gclk(header_read_clk)
+  );
+
+  always_ff @(posedge header_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_pair <= '0;
+      header_left <= '0;
+    end else if (accept) begin
+      header_pair <= accepted_pairs;
+      header_left <= pk_count;
+    end else if (replay) begin
+      header_pair <= header_base;
+      header_left <= header_count;
+    end else begin
+      header_pair <= header_pair + 7'd1;
+      header_left <= header_left - 6'd1;
+    end
+  end
+
+  logic body_read_clk;
+
+  clock_gate body_read_gate (
+      .clk(clk),
+      .enable(body_start || body_grant),
+      .test_enable(test_mode),
+      .gclk(body_read_clk)
+  );
+
+  always_ff @(posedge body_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      body_pair <= '0;
+      body_left <= '0;
+    end else begin
+      if (body_start)
+        body_left <= body_start_count;
+      else
+        body_left <= body_left - 6'd1;
+      if (body_grant)
+        body_pair <= body_pair + 7'd1;
+    end
+  end
+
+  logic address_clk;
+
+  clock_gate address_gate (
+      .clk(clk),
+      .enable(write_grant || header_grant || body_grant),
+      .test_enable(test_mode),
+      .gclk(address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n)
+      mem_addr <= '0;
+    else if (write_grant)
+      mem_addr <= tt_wr_addr;
+    else if (header_grant)
+      mem_addr <= {header_pair, 1'b0};
+    else
+      mem_addr <= {body_pair, 1'b1};
   end
 
   clock_gate mem_wdata_gate (
@@ -435,29 +473,20 @@ module packet_builder (
     if (!rst_n) begin
       overflow <= 1'b0;
       pair_valid <= 1'b0;
-      pair_byte <= '0;
       half_pending <= 1'b0;
-      counted_bytes <= '0;
       buffer_write <= '0;
       buffer_start <= '0;
       packer_enable <= 1'b1;
     end else begin
       half_pending <= packer_done && keep && !spill && pair_total[0];
-      if (packer_done) begin
-        counted_bytes <= '0;
+      if (packer_done)
         overflow <= 1'b0;
-      end else begin
-        counted_bytes <= counted_next;
-        if (spill)
-          overflow <= 1'b1;
-      end
-      if (spill || half_pending) begin
+      else if (spill)
+        overflow <= 1'b1;
+      if (spill || half_pending)
         pair_valid <= 1'b0;
-      end else if (keep && pair_total != 2'd0) begin
+      else if (keep && pair_total != 2'd0)
         pair_valid <= pair_total[0];
-        if (pair_total != 2'd1 || !pair_valid)
-          pair_byte <= header_bytes == 2'd2 ? header_second : header_first;
-      end
       if (spill)
         buffer_write <= buffer_start;
       else if (buffer_push)
@@ -468,6 +497,27 @@ module packet_builder (
         buffer_start <= buffer_write + 4'd1;
       else if (packer_done && !(keep && !spill && pair_total[0]))
         buffer_start <= buffer_write + 4'(buffer_push);
+    end
+  end
+
+  // the count and the waiting byte hold while the packer sends no bytes
+  logic pair_clk;
+
+  clock_gate pair_gate (
+      .clk(clk),
+      .enable(packer_done || header_bytes != 2'd0),
+      .test_enable(test_mode),
+      .gclk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counted_bytes <= '0;
+      pair_byte <= '0;
+    end else begin
+      counted_bytes <= packer_done ? 10'd0 : counted_next;
+      if (!spill && !half_pending && keep && pair_total != 2'd0 && (pair_total != 2'd1 || !pair_valid))
+        pair_byte <= header_bytes == 2'd2 ? header_second : header_first;
     end
   end
 
@@ -540,8 +590,6 @@ module packet_builder (
       pk_ready <= 1'b0;
       pass_start <= 1'b0;
       second_pass <= 1'b0;
-      header_length <= '0;
-      header_overflow <= 1'b0;
       early_pending <= 1'b0;
     end else begin
       header_state <= header_next;
@@ -551,14 +599,29 @@ module packet_builder (
         second_pass <= 1'b1;
       else if (packer_done)
         second_pass <= 1'b0;
-      if (header_state == HEADER_PASS && header_done) begin
-        header_length <= counted_next;
-        header_overflow <= overflow || spill;
-      end
       if (early)
         early_pending <= 1'b1;
       else if (packer_done)
         early_pending <= 1'b0;
+    end
+  end
+
+  logic length_clk;
+
+  clock_gate length_gate (
+      .clk(clk),
+      .enable(header_state == HEADER_PASS && header_done),
+      .test_enable(test_mode),
+      .gclk(length_clk)
+  );
+
+  always_ff @(posedge length_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_length <= '0;
+      header_overflow <= 1'b0;
+    end else begin
+      header_length <= counted_next;
+      header_overflow <= overflow || spill;
     end
   end
 
@@ -601,14 +664,23 @@ module packet_builder (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic frame_header_clk;
+
+  clock_gate frame_header_gate (
+      .clk(clk),
+      .enable(transfer || early_pending && packer_done),
+      .test_enable(test_mode),
+      .gclk(frame_header_clk)
+  );
+
+  always_ff @(posedge frame_header_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_header <= '0;
       frame_counted <= 1'b0;
     end else if (transfer) begin
       frame_header <= header_length;
       frame_counted <= !early;
-    end else if (early_pending && packer_done) begin
+    end else begin
       frame_header <= counted_next;
       frame_counted <= 1'b1;
     end
@@ -716,30 +788,68 @@ module packet_builder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
-      held_byte <= '0;
       of_wr_valid <= 1'b0;
+    end else begin
+      if (send_pad)
+        held_valid <= 1'b0;
+      else if (in_count == 2'd1)
+        held_valid <= !held_valid;
+      of_wr_valid <= word_valid;
+    end
+  end
+
+  logic held_clk;
+
+  clock_gate held_gate (
+      .clk(clk),
+      .enable(in_count == 2'd1 || in_count == 2'd2 && held_valid),
+      .test_enable(test_mode),
+      .gclk(held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n)
+      held_byte <= '0;
+    else if (in_count == 2'd2)
+      held_byte <= in_second;
+    else
+      held_byte <= in_first;
+  end
+
+  logic output_clk;
+
+  clock_gate output_gate (
+      .clk(clk),
+      .enable(word_valid),
+      .test_enable(test_mode),
+      .gclk(output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n)
       of_wr_data <= '0;
+    else
+      of_wr_data <= word;
+  end
+
+  logic remaining_clk;
+
+  clock_gate remaining_gate (
+      .clk(clk),
+      .enable(send_f1 || buffer_pop),
+      .test_enable(test_mode),
+      .gclk(remaining_clk)
+  );
+
+  always_ff @(posedge remaining_clk or negedge rst_n) begin
+    if (!rst_n) begin
       buffer_read <= '0;
       header_remaining <= '0;
+    end else if (send_f1) begin
+      header_remaining <= frame_header;
     end else begin
-      if (send_pad) begin
-        held_valid <= 1'b0;
-      end else if (in_count == 2'd2) begin
-        if (held_valid)
-          held_byte <= in_second;
-      end else if (in_count == 2'd1) begin
-        held_valid <= !held_valid;
-        held_byte <= in_first;
-      end
-      of_wr_valid <= word_valid;
-      if (word_valid)
-        of_wr_data <= word;
-      if (buffer_pop)
-        buffer_read <= buffer_read + 4'd1;
-      if (send_f1)
-        header_remaining <= frame_header;
-      else if (buffer_pop)
-        header_remaining <= header_remaining - 10'(in_count);
+      buffer_read <= buffer_read + 4'd1;
+      header_remaining <= header_remaining - 10'(in_count);
     end
   end
 
@@ -772,16 +882,29 @@ module packet_builder (
     if (!rst_n) begin
       phase <= FRAME_IDLE;
       frame_valid <= 1'b0;
-      tt_free <= '0;
     end else begin
       phase <= phase_next;
       if (transfer)
         frame_valid <= 1'b1;
       else if (frame_done)
         frame_valid <= 1'b0;
-      if (frame_done)
-        tt_free <= tt_free + 8'(frame_count);
     end
+  end
+
+  logic free_clk;
+
+  clock_gate free_gate (
+      .clk(clk),
+      .enable(frame_done),
+      .test_enable(test_mode),
+      .gclk(free_clk)
+  );
+
+  always_ff @(posedge free_clk or negedge rst_n) begin
+    if (!rst_n)
+      tt_free <= '0;
+    else
+      tt_free <= tt_free + 8'(frame_count);
   end
 
   // checks

@@ -174,7 +174,16 @@ module tag_tree_coder (
   assign step_last = !any_included || !have_leaf;
   assign leaf_ready = emit_leaf;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic generator_clk;
+
+  clock_gate generator_gate (
+      .clk(clk),
+      .enable(start || advance && generating),
+      .test_enable(test_mode),
+      .gclk(generator_clk)
+  );
+
+  always_ff @(posedge generator_clk or negedge rst_n) begin
     if (!rst_n) begin
       generating <= 1'b0;
       opened <= 1'b0;
@@ -227,8 +236,26 @@ module tag_tree_coder (
 
   // a closing gap that sends nothing moves on without a step
   always_ff @(posedge stage_clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       step_valid <= 1'b0;
+    else
+      step_valid <= emit && (emit_leaf || emit_gap || gap_after || !opened || step_last
+          || target_subband > subband + 2'd1);
+  end
+
+  // a stage's fields load only with work at its input and are read only under its valid bit, so
+  // the stale values that they hold in between are never used
+  logic step_clk;
+
+  clock_gate step_gate (
+      .clk(clk),
+      .enable(advance && generating),
+      .test_enable(test_mode),
+      .gclk(step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
       step_final <= 1'b0;
       step_leaf <= 1'b0;
       step_open <= 1'b0;
@@ -245,8 +272,6 @@ module tag_tree_coder (
       step_zero_planes <= '0;
       step_kept <= '0;
     end else begin
-      step_valid <= emit && (emit_leaf || emit_gap || gap_after || !opened || step_last
-          || target_subband > subband + 2'd1);
       step_final <= step_last && emit_close;
       step_leaf <= emit_leaf;
       step_open <= !opened;
@@ -401,10 +426,24 @@ module tag_tree_coder (
     end
   end
 
-  // step fields load on every move, and the valid bit marks a step
   always_ff @(posedge stage_clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       root_valid <= 1'b0;
+    else
+      root_valid <= step_valid;
+  end
+
+  logic root_clk;
+
+  clock_gate root_gate (
+      .clk(clk),
+      .enable(advance && step_valid),
+      .test_enable(test_mode),
+      .gclk(root_clk)
+  );
+
+  always_ff @(posedge root_clk or negedge rst_n) begin
+    if (!rst_n) begin
       root_final <= 1'b0;
       root_leaf <= 1'b0;
       root_first <= 1'b0;
@@ -423,7 +462,6 @@ module tag_tree_coder (
       root_group_bound <= '0;
       root_group_below <= 1'b0;
     end else begin
-      root_valid <= step_valid;
       root_final <= step_final;
       root_leaf <= step_leaf;
       root_first <= step_first;
@@ -445,11 +483,20 @@ module tag_tree_coder (
   end
 
   // tree state changes only for a leaf
-  always_ff @(posedge stage_clk or negedge rst_n) begin
+  logic root_state_clk;
+
+  clock_gate root_state_gate (
+      .clk(clk),
+      .enable(advance && step_valid && step_leaf),
+      .test_enable(test_mode),
+      .gclk(root_state_clk)
+  );
+
+  always_ff @(posedge root_state_clk or negedge rst_n) begin
     if (!rst_n) begin
       zero_root_low <= '0;
       zero_root_known <= 1'b0;
-    end else if (step_valid && step_leaf) begin
+    end else begin
       zero_root_low <= zero_root_final;
       zero_root_known <= zero_root_known_seen | zero_root_below;
     end
@@ -513,8 +560,23 @@ module tag_tree_coder (
   end
 
   always_ff @(posedge stage_clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       node_valid <= 1'b0;
+    else
+      node_valid <= root_valid;
+  end
+
+  logic node_clk;
+
+  clock_gate node_gate (
+      .clk(clk),
+      .enable(advance && root_valid),
+      .test_enable(test_mode),
+      .gclk(node_clk)
+  );
+
+  always_ff @(posedge node_clk or negedge rst_n) begin
+    if (!rst_n) begin
       node_final <= 1'b0;
       node_leaf <= 1'b0;
       node_prefix <= '0;
@@ -532,7 +594,6 @@ module tag_tree_coder (
       node_total_width <= '0;
       node_kept_shift <= '0;
     end else begin
-      node_valid <= root_valid;
       node_final <= root_final;
       node_leaf <= root_leaf;
       node_prefix <= root_prefix;
@@ -552,12 +613,21 @@ module tag_tree_coder (
     end
   end
 
-  always_ff @(posedge stage_clk or negedge rst_n) begin
+  logic node_state_clk;
+
+  clock_gate node_state_gate (
+      .clk(clk),
+      .enable(advance && root_valid && root_leaf),
+      .test_enable(test_mode),
+      .gclk(node_state_clk)
+  );
+
+  always_ff @(posedge node_state_clk or negedge rst_n) begin
     if (!rst_n) begin
       zero_node_known <= '0;
       for (int i = 0; i < 4; i++)
         zero_node_low[i] <= '0;
-    end else if (root_valid && root_leaf) begin
+    end else begin
       for (int i = 0; i < 4; i++) begin
         if (2'(i) == root_group) begin
           zero_node_low[i] <= zero_group_final;
@@ -591,8 +661,23 @@ module tag_tree_coder (
       : {node_count_code, 22'd0} | ({node_lblock_code, 20'd0} >> node_count_width) | (31'(node_kept) << node_kept_shift);
 
   always_ff @(posedge stage_clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       field_valid <= 1'b0;
+    else
+      field_valid <= node_valid;
+  end
+
+  logic field_clk;
+
+  clock_gate field_gate (
+      .clk(clk),
+      .enable(advance && node_valid),
+      .test_enable(test_mode),
+      .gclk(field_clk)
+  );
+
+  always_ff @(posedge field_clk or negedge rst_n) begin
+    if (!rst_n) begin
       field_last <= 1'b0;
       prefix_bits <= '0;
       root_position <= '0;
@@ -606,7 +691,6 @@ module tag_tree_coder (
       tail_width <= '0;
       tail_joined <= 1'b0;
     end else begin
-      field_valid <= node_valid;
       field_last <= node_final;
       prefix_bits <= node_prefix;
       root_position <= node_root_position;

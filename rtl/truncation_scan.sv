@@ -130,7 +130,16 @@ module truncation_scan (
   assign done_ready = ~scanning & ~pk_valid & (queued != 2'd0);
   assign start = done_valid & done_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic queue_clk;
+
+  clock_gate queue_gate (
+      .clk(clk),
+      .enable(start || choice_valid),
+      .test_enable(test_mode),
+      .gclk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       queued <= '0;
       queued_lane[0] <= '0;
@@ -141,7 +150,7 @@ module truncation_scan (
     end else if (start) begin
       queued_lane[0] <= queued_lane[1];
       queued <= queued - 2'd1;
-    end else if (choice_valid) begin
+    end else begin
       queued_lane[queued[0]] <= chosen_lane;
       queued <= queued + 2'd1;
     end
@@ -192,9 +201,26 @@ module truncation_scan (
   assign scan_rd_valid = read_issue;
   assign scan_rd_addr = read_address;
 
+  logic read_clk;
+
+  clock_gate read_gate (
+      .clk(clk),
+      .enable(start || scanning),
+      .test_enable(test_mode),
+      .gclk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n)
+      read_next <= '0;
+    else if (start)
+      read_next <= '0;
+    else if (read_issue)
+      read_next <= {1'b0, read_address} + 9'd1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_next <= '0;
       flight_valid <= 1'b0;
       flight_address <= '0;
       middle_valid <= 1'b0;
@@ -202,10 +228,6 @@ module truncation_scan (
       arrive_valid <= 1'b0;
       arrive_address <= '0;
     end else begin
-      if (start)
-        read_next <= '0;
-      else if (read_issue)
-        read_next <= {1'b0, read_address} + 9'd1;
       flight_valid <= read_issue;
       flight_address <= read_address;
       middle_valid <= flight_valid & ~retry;
@@ -364,7 +386,6 @@ module truncation_scan (
       entries_done <= 1'b0;
       scan_release <= 1'b0;
       hold_valid <= 1'b0;
-      write_pair <= '0;
       tt_wr_valid <= 1'b0;
       pk_valid <= 1'b0;
       ring_room <= 1'b1;
@@ -387,7 +408,6 @@ module truncation_scan (
       end else if (hold_move) begin
         tt_wr_valid <= 1'b1;
         hold_valid <= 1'b0;
-        write_pair <= write_pair + 8'd1;
       end else if (tt_wr_ready) begin
         tt_wr_valid <= 1'b0;
       end
@@ -399,6 +419,22 @@ module truncation_scan (
 
       ring_room <= (write_pair - tt_free) < 8'h7f;
     end
+  end
+
+  logic pair_clk;
+
+  clock_gate pair_gate (
+      .clk(clk),
+      .enable(hold_move),
+      .test_enable(test_mode),
+      .gclk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n)
+      write_pair <= '0;
+    else
+      write_pair <= write_pair + 8'd1;
   end
 
   // tag-tree nodes
