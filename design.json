@@ -117,6 +117,9 @@
       "tests/cases/single_records.rx",
       "tests/cases/single_records.tx",
       "tests/cases/single_records.cfg",
+      "tests/cases/one_pass_records.rx",
+      "tests/cases/one_pass_records.tx",
+      "tests/cases/one_pass_records.cfg",
       "tests/cases/overflow_records.rx",
       "tests/cases/overflow_records.tx",
       "tests/cases/overflow_records.cfg",
@@ -128,7 +131,7 @@
     "plusargs": [
       "+test=workload",
       "+test=cases +cases=limits,below_window,empty_precinct,closed_by_number,header_stuffing,short_precincts",
-      "+test=cases +cases=large_then_short,empty_code_block,configuration_update,hull_edges,single_records",
+      "+test=cases +cases=large_then_short,empty_code_block,configuration_update,hull_edges,single_records,one_pass_records",
       "+test=reset_rx +rx_first_edge=5",
       "+test=reset_core",
       "+test=reset_ring +ring_first_edge=3",

@@ -659,8 +659,9 @@ def no_code_blocks_case():
 KEEP_ALL_FRAMES = configuration_frames(target=65535, fill_target=0, step=0, base_init=1)
 
 
-def short_pass(rng, number, index, pass_index, zero_planes, last_pass, last_code_block):
-    length = rng.randint(0, 3)
+def short_pass(rng, number, index, pass_index, zero_planes, last_pass, last_code_block, length=None):
+    if length is None:
+        length = rng.randint(0, 3)
     data = bytes(rng.getrandbits(8) for _ in range(length + length % 2))
     return model.Record(number % 4, last_code_block, last_pass, False, index, pass_index, zero_planes, length,
                         rng.randint(100000, 1100000), data)
@@ -699,6 +700,26 @@ def single_records_case():
     rng = case.rng
     for number in range(240):
         case.add([short_pass(rng, number, rng.randrange(48), 0, rng.randrange(32), True, True)])
+    return case
+
+
+def one_pass_precinct(rng, number):
+    longer = set(rng.sample(range(48), 6))
+    records = []
+    for index in range(48):
+        length = rng.choice([1, 2]) if index in longer else 0
+        records.append(short_pass(rng, number, index, 0, rng.randrange(32), True, index == 47, length))
+    return records
+
+
+def one_pass_records_case():
+    case = Case("one_pass_records", 1818, [
+        "precincts of 48 code-blocks of one pass each, LP on every record, at full rate with no idle word, on the",
+        "reset configuration; six passes of each precinct, at random places, carry 1 or 2 bytes (five-word records)",
+        "and the others none (four words); the lossless condition of the specification holds for every precinct",
+    ], full_rate=True, paced=False)
+    for number in range(24):
+        case.add(one_pass_precinct(case.rng, number))
     return case
 
 
@@ -745,7 +766,7 @@ def build_cases():
             large_then_short_case(), closed_by_number_case(), empty_code_block_case(),
             configuration_update_case(), hull_edges_case(), stuffing_case(), keep_all_case(),
             reset_values_case(), no_code_blocks_case(), short_precincts_case(), single_records_case(),
-            overflow_records_case(), reset_record_case()]
+            one_pass_records_case(), overflow_records_case(), reset_record_case()]
 
 
 def main():
