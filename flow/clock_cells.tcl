@@ -59,7 +59,7 @@ proc tap_means {taps} {
 
 # each tap whose registers arrive on average more than 0.1 ns before the latest tap's gets one
 # sg13g2_buf_2 in front of it for each whole 0.15 ns that it is early, about one stage's delay with the
-# wire that legalizing leaves; returns the number added
+# wire that legalizing leaves; returns the latest tap mean
 proc balance_taps {taps} {
     set means [tap_means $taps]
     set latest [tcl::mathfunc::max {*}[dict values $means]]
@@ -82,7 +82,7 @@ proc balance_taps {taps} {
     }
     puts [format "tap balance: latest tap mean %.3f ns, earliest %.3f ns, %d delay stages added" \
         $latest [tcl::mathfunc::min {*}[dict values $means]] $added]
-    return $added
+    return $latest
 }
 
 proc loads {net} {

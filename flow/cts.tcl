@@ -166,12 +166,44 @@ proc centre {items} {
     return [list $x $y]
 }
 
+# a part whose centre falls on a macro or its halo is placed at its member nearest that centre instead;
+# legalizing had moved such taps off a rate-buffer bank to the column's edge, up to 425 um from their
+# heads, and the latest of them set the whole tree's insertion after the tap balance (run 47)
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set reach [expr {20 * $dbu}]
+        lappend macro_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+}
+proc open_point {items} {
+    lassign [centre $items] x y
+    foreach box $::macro_boxes {
+        lassign $box left bottom right top
+        if {$x < $left || $x > $right || $y < $bottom || $y > $top} {
+            continue
+        }
+        set best_distance 1e15
+        foreach item $items {
+            set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set point [lrange $item 1 2]
+            }
+        }
+        return $point
+    }
+    return [list $x $y]
+}
+
 # leaves: at most eight register clock pins within 100 um on a sg13g2_buf_4
 set leaf_index 0
 proc build_leaves {pins} {
     set leaves {}
     foreach group [bisect [lmap pin $pins {pin_item $pin}] 8 100] {
-        lassign [centre $group] x y
+        lassign [open_point $group] x y
         set input [clock_cell sg13g2_buf_4 clkbuf_leaf_$::leaf_index $x $y [lmap item $group {lindex $item 0}]]
         lappend leaves [list $input $x $y]
         incr ::leaf_index
@@ -196,7 +228,7 @@ foreach gate $gates {
     }
     set groups [bisect [build_leaves $registers] 7 200]
     foreach group $groups {
-        lassign [centre $group] x y
+        lassign [open_point $group] x y
         if {$group eq [lindex $groups 0]} {
             set head $gate
             set head_net [[$gate findITerm GCLK] getNet]
@@ -233,7 +265,7 @@ puts "clock gate clones: $clone_index"
 
 # free registers, and the lockup latches that join the core clock's chains, under heads of their own
 foreach group [bisect [build_leaves $free_sinks] 7 200] {
-    lassign [centre $group] x y
+    lassign [open_point $group] x y
     set buffer_input [clock_cell sg13g2_buf_8 clkbuf_head_$head_index $x $y [lmap item $group {lindex $item 0}]]
     set head_input [clock_cell sg13g2_buf_1 clkbuf_free_$head_index $x $y [list $buffer_input]]
     lappend heads [list $head_input $x $y]
@@ -247,7 +279,7 @@ puts "core clock: $leaf_index leaves, $head_index heads"
 set taps {}
 set index 0
 foreach group [bisect $heads 7 400] {
-    lassign [centre $group] x y
+    lassign [open_point $group] x y
     lappend taps [list [clock_cell sg13g2_buf_8 clkbuf_tap_$index $x $y [lmap item $group {lindex $item 0}]] $x $y]
     incr index
 }

@@ -72,7 +72,23 @@ foreach inst [$block getInsts] {
         lappend taps $inst
     }
 }
-balance_taps $taps
+set latest [balance_taps $taps]
+
+# the transmit divider's feed is taken from the trunk, above the delay stages that the balance adds
+# below it, so it gets stages of its own up to 0.9 ns ahead of the latest tap; it led the core's mean
+# by 1.29 ns after run 47's balance, over the 1.2 ns of port spread that shift allows
+set divider_pin [get_pins [get_full_name [get_cells -hierarchical *tx_divider.toggle]]/CLK]
+set divider_buffer [$block findInst divider_clock_buffer]
+set divider_stages [expr {max(0, int(($latest - 0.9 - [get_property $divider_pin arrival_max_rise]) / 0.15))}]
+lassign [$divider_buffer getLocation] x y
+set input [$divider_buffer findITerm A]
+set source [$input getNet]
+for {set stage 0} {$stage < $divider_stages} {incr stage} {
+    set input [clock_cell sg13g2_buf_2 clkbuf_divider_delay_$stage $x $y [list $input]]
+}
+$input connect $source
+puts [format "divider: clock at %.3f ns before its %d delay stages, latest tap mean %.3f ns" \
+    [get_property $divider_pin arrival_max_rise] $divider_stages $latest]
 estimate_parasitics -placement
 
 # setup repair can string rebuffer cells one after another on a side branch, which then sits on

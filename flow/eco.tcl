@@ -68,7 +68,8 @@ if {$::env(ECO_EDITS)} {
     split_clock_fanout $block
 }
 
-# repair with margins for the routes that the changed nets will take; a sizing pass (ECO_KIND size)
+# repair with margins for the routes that the changed nets will take (0.1 ns of setup, since a
+# margin of 0.05 ns ended run 47 at exactly +0.050 ns); a sizing pass (ECO_KIND size)
 # adds no cell and no net, so every net keeps the parasitics of its extraction, and it leaves hold alone;
 # a hold pass (ECO_KIND hold) puts delay cells only where the slow corner's setup has room for them; a
 # last sizing pass (ECO_KIND stages) also buffers slow stages whose driver has no stronger size
@@ -80,7 +81,7 @@ if {$kind eq "hold"} {
     if {$kind eq "stages"} {
         puts "eco: [buffer_slow_stages $block 0.6] slow stages buffered"
     }
-    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -setup_margin 0.05
+    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -setup_margin 0.1
 } else {
     # the nets that the repair adds or splits get placement estimates, and every other net keeps its
     # extraction: with neither, repair_design sized its buffers for the pins alone (a sg13g2_buf_1 drove
@@ -95,7 +96,7 @@ if {$kind eq "hold"} {
         repair_design -slew_margin 10 -cap_margin 10
 
         # with buffer removal, setup repair stopped in its first round (GRT-0703)
-        repair_timing -setup -skip_buffer_removal -skip_last_gasp -setup_margin 0.05
+        repair_timing -setup -skip_buffer_removal -skip_last_gasp -setup_margin 0.1
     }
     repair_timing -hold -hold_margin 0.05
 }

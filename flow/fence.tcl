@@ -7,7 +7,7 @@ foreach region [$block getRegions] {
     set group [lindex [$region getGroups] 0]
     foreach inst [$block getInsts] {
         lassign [$inst getLocation] x y
-        if {[$inst getGroup] eq "NULL" && [[$inst getMaster] getType] eq "CORE"
+        if {[$inst getGroup] eq "NULL" && [[$inst getMaster] getType] in {CORE CORE_ANTENNACELL}
             && $x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] - $reach && $y < [$fence yMax] + $reach} {
             $group addInst $inst
         }

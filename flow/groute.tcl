@@ -53,6 +53,7 @@ set_false_path -setup -from [get_clocks tx_div_clk] -to [get_clocks core_clk]
 # diode beside it before the first global route
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set clock_diodes 0
+set diode_loads {}
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq "NULL"} {
         continue
@@ -65,14 +66,26 @@ foreach net [$block getNets] {
         [$diode findITerm A] connect $net
         $diode setLocation {*}[[$pin getInst] getLocation]
         $diode setPlacementStatus PLACED
+        lappend diode_loads $diode [$pin getInst]
         incr clock_diodes
     }
 }
 source flow/fence.tcl
 detailed_placement -max_displacement {1000 400}
+
+# diodes join a channel's fence like any other cell there (flow/fence.tcl); outside it they were
+# legalized out of the channels, 77 of them over 30 um from their load and the farthest 318 um (run 47)
+set far_diodes 0
+foreach {diode load} $diode_loads {
+    lassign [$diode getLocation] diode_x diode_y
+    lassign [$load getLocation] load_x load_y
+    if {abs($diode_x - $load_x) + abs($diode_y - $load_y) > 30 * [$block getDbUnitsPerMicron]} {
+        incr far_diodes
+    }
+}
 check_placement -verbose
 global_connect
-puts "clock diodes: $clock_diodes"
+puts "clock diodes: $clock_diodes, $far_diodes of them over 30 um from their load"
 set start_count [llength [$block getInsts]]
 
 # global route; the bank channels carry each pair's buses out sideways on Metal3 and Metal5, and with
