@@ -454,8 +454,8 @@ Its one fault, RV-1, lies in front of the reworked path.
    * - RV-2
      - One-pass records of 4 words (zero-byte passes) at the full rate, 24 precincts of 48: the record parser takes a cycle for each word and one for each message, 6 core cycles a record against 5.4 for it to arrive, and 520 words are lost while the hull tracker is idle two thirds of the time.
      - medium
-     - Not mended in Release 2.0. The specification's lossless section states the parser's cost, and precincts of such records only pass where longer records among them make up the time, as in ``short_precincts``. The parser must send its messages in cycles in which it also takes words.
-     - none in the bench; found with a case of the tracker's own harness
+     - The parser sends a record's messages in the cycles in which it takes the first three header words of the next record, and takes the fourth once its acceptance checks have been registered after the last message. A record of ``n`` words takes ``n`` cycles, and one more when it sends ``PASS``, ``CB_END`` and ``P_END``. A header that closes a code-block opens its record with the last closing message, and a marked word waits for the messages of the record before it. The 24 precincts now lose no word. Longer runs lose words to the packet builder, which codes each 47-byte header twice (specification, Lossless operation).
+     - case ``one_pass_records``
    * - LR-37
      - With the new RTL, 267 nets broke the antenna rule after the first detailed route, among them 15 trunk and tap nets of the core clock, and the router's diode repair routed one of them again under its double-width rule and stopped with GRT-0183 (heap underflow in the maze search, run 45).
      - medium

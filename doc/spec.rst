@@ -128,6 +128,7 @@ When the parser reads a marked word, it abandons the record in progress and deco
 Words of the abandoned record that were read before it are written to the rate buffer as pass bytes and count in the code-block's written bytes, but the pass is not accepted.
 An abandoned record's ``LCB`` counts as seen, and its ``LP`` closes nothing.
 The precinct in progress when the marked word is read is flagged *receive drop*, and so is the new one if the header opens one.
+The parser reads a marked word only after it has sent every message of the record before it, so a precinct that this record closed is not flagged.
 
 Messages to the slope unit
 --------------------------
@@ -462,13 +463,19 @@ Precincts of 8 KB sent back to back at the full rate lose nothing as long as eac
 One-record precincts sent back to back do not meet the condition, because each frame (60 to 75 ns) is longer than its record (40 to 60 ns), so the frames fall behind and the receive FIFO overflows after about 60 of them.
 
 The units in front of the truncation scan bound the rate further.
-The record parser takes a core cycle for each word of a record and one for each message that it sends.
-A one-pass record of 4 or 5 words therefore takes 6 or 7 core cycles, while it lasts 5.4 or 6.75 at the full rate, and only longer records among them keep the receive FIFO from overflowing.
+The record parser takes a core cycle for each word of a record.
+It sends the messages of a record in the cycles in which it takes the first three header words of the next record, and takes the fourth once its acceptance checks have been registered after the last of those messages.
+A record of ``n`` words therefore takes ``n`` core cycles while the slope unit takes every message, and a record that sends all three of ``PASS``, ``CB_END`` and ``P_END`` takes one more.
+A header that closes a code-block or a precinct adds a cycle for each message that it causes, because the record's bytes wait for those messages.
+A one-pass record of 4 or 5 words takes 4 or 5 core cycles, while it lasts 5.4 or 6.75 at the full rate.
 The hull tracker takes 2 core cycles for a pass that pops no entry, and 3 plus 2 for each entry popped otherwise.
 At ``CB_END`` it takes 2 cycles for a code-block without passes and 3 for a hull of one entry, whose level is decided as soon as the lanes return it, because its ``R`` is the stack top and needs no bank read.
 A hull of ``d`` entries, ``d`` of 2 or more, takes ``d + 4`` cycles, and one more for each survivor written while entries remain to be read.
-A code-block thus takes the tracker at most 5 cycles a pass, and a one-pass code-block exactly 5, so the tracker keeps up with the parser.
+A code-block thus takes the tracker at most 5 cycles a pass, and a one-pass code-block exactly 5.
+For one-pass records of 4 words the tracker, not the parser, sets the pace, and it leaves 0.4 cycles a record, about 19 in a precinct of 48 such records, for the end of the precinct.
 The end of a precinct takes at least 11 core cycles from one marker to the next, 7 for the new thresholds and 4 for the first hull of the next precinct.
+A precinct of 48 one-pass code-blocks has a header of about 47 bytes, more than the 13 that the packet builder keeps, so the builder codes it twice, in about 260 core cycles against 259 for the precinct's records of 4 words to arrive.
+The tracker then waits for the release of a hull bank, and such precincts sent back to back at the full rate lose no word for about 64 us (33 precincts), but about 6% of their words after that.
 With the truncation scan's release of a hull bank, one-record precincts take about 13 core cycles each, so they need at least five idle words after each record.
 Beyond the condition, the receive FIFO overflows and the recovery of the section above applies.
 

@@ -37,7 +37,6 @@ module record_parser (
         BYTES,
         CLOSE_CB,
         CLOSE_P,
-        OPEN,
         PASS
     } state_t;
 
@@ -93,6 +92,7 @@ module record_parser (
     logic        record_reject;
     logic        check_record_reject;
     logic        check_pass_reject;
+    logic        checks_valid;
 
     // record in progress
     logic        pass_write;
@@ -108,6 +108,7 @@ module record_parser (
     logic [14:0] ring_used;
 
     logic        take;
+    logic        header_ahead;
     logic        resync_take;
     logic        header_last;
     logic        open_now;
@@ -124,7 +125,13 @@ module record_parser (
     logic        spill;
 
     // input handshake
-    assign word_ready = (state == HEADER) || ((state == BYTES) && (ring_room || !pass_write));
+    // header words 0 to 2 of the next record are taken while the messages of the record before go out,
+    // but never a marked word, which must see the precinct that is left after those messages
+    assign header_ahead = !word_resync && (header_index != 2'd3)
+        && (((state == PASS) && slot_free) || (((state == CLOSE_CB) || (state == CLOSE_P)) && !closing_for_header));
+    assign word_ready = ((state == HEADER) && ((header_index != 2'd3) || checks_valid))
+        || ((state == BYTES) && (ring_room || !pass_write))
+        || header_ahead;
     assign take = word_valid && word_ready;
     assign resync_take = take && word_resync;
     assign header_last = take && !word_resync && (state == HEADER) && (header_index == 2'd3);
@@ -150,7 +157,7 @@ module record_parser (
         end else if (take && word_resync) begin
             header0 <= word_data;
             header_index <= 2'd1;
-        end else if (take && (state == HEADER)) begin
+        end else if (take && (state != BYTES)) begin
             case (header_index)
                 2'd0: header0 <= word_data;
                 2'd1: header1 <= word_data;
@@ -187,6 +194,16 @@ module record_parser (
     assign record_reject = (header_cb > 6'(MAX_CB))
         || (effective_closed_valid && (header_cb <= effective_closed_cb));
 
+    // header word 3 waits until the checks have been registered in a header state cycle with words 0
+    // and 1 in place, because words 0 to 2 can arrive before the last message of the record before
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            checks_valid <= 1'b0;
+        end else begin
+            checks_valid <= (state == HEADER) && header_index[1] && !resync_take;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             check_close_cb <= 1'b0;
@@ -206,7 +223,9 @@ module record_parser (
     end
 
     // record steps
-    assign open_now = (state == OPEN) || (header_last && !check_close_cb && !check_close_p);
+    // a record whose header closes a code-block or a precinct opens with the last of those messages
+    assign open_now = (header_last && !check_close_cb && !check_close_p)
+        || (emit && closing_for_header && ((state == CLOSE_P) || !check_close_p));
     assign open_write = !check_record_reject && !check_pass_reject && !header_empty;
     assign open_words = header_empty ? '0 : 11'(({1'b0, header_len} + 12'd1) >> 1);
     assign emit = slot_free && ((state == PASS) || (state == CLOSE_CB) || (state == CLOSE_P));
@@ -256,28 +275,16 @@ module record_parser (
                 end
                 CLOSE_CB: begin
                     if (emit) begin
-                        if (closing_for_header) begin
-                            if (check_close_p)
-                                state <= CLOSE_P;
-                            else
-                                state <= OPEN;
-                        end else begin
-                            if (record_close_p)
-                                state <= CLOSE_P;
-                            else
-                                state <= HEADER;
-                        end
-                    end
-                end
-                CLOSE_P: begin
-                    if (emit) begin
-                        if (closing_for_header)
-                            state <= OPEN;
+                        if (closing_for_header ? check_close_p : record_close_p)
+                            state <= CLOSE_P;
                         else
                             state <= HEADER;
                     end
                 end
-                default: ;
+                CLOSE_P: begin
+                    if (emit)
+                        state <= HEADER;
+                end
             endcase
 
             // opening a record decides its bytes and its closing steps
@@ -350,8 +357,9 @@ module record_parser (
                 end
             end
 
+            // an open in a closing message's cycle still sees the open flags that the close clears
             if (open_now) begin
-                if (!precinct_open) begin
+                if (!precinct_open || (state == CLOSE_P)) begin
                     precinct_open <= 1'b1;
                     precinct_pnum <= header_pnum;
                     precinct_lcb_seen <= 1'b0;
@@ -370,7 +378,7 @@ module record_parser (
                     if (header_lcb) begin
                         precinct_lcb_seen <= 1'b1;
                     end
-                    if (!block_open) begin
+                    if (!block_open || (state == CLOSE_CB)) begin
                         block_open <= 1'b1;
                         block_cb <= header_cb;
                         block_zbp <= header_zbp;

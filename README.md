@@ -27,7 +27,7 @@ The figures come from run 47, `make signoff` on a clean checkout of Release 2.0'
 | Scan shift, `shift` | 25 MHz | setup and hold met (+16.07 and +0.050 ns at the slow and fast corners); every chain shifts | run 47, `scan-shift` |
 | Threshold valid after a precinct's last hull point reaches the lanes | at most 8 core cycles | at most 8: 8 after a last survivor, 7 after a null entry, a late `P_END` or a precinct without code-blocks | own latency check (`runs/latency_check.txt`); the RTL asserts the count in every bench run |
 | Hull compare-and-pop | one every two cycles | two cycles apart | RTL assertion in every bench run |
-| One pass record per four core cycles through the slope and hull units | one per four cycles | the hull tracker takes 2 cycles a pass that pops nothing and 5 for a one-pass code-block; the record parser takes 6 cycles for a one-pass record of 4 words, which arrives in 5.4 (design review, RV-2) | specification, Lossless operation |
+| One pass record per four core cycles through the slope and hull units | one per four cycles | the hull tracker takes 2 cycles a pass that pops nothing and 5 for a one-pass code-block; the record parser takes 4 cycles for a one-pass record of 4 words, which arrives in 5.4 (design review, RV-2) | specification, Lossless operation |
 | Placed cells | about 31,000 | 39,037 standard cells without the tree, hold and diode cells, 44,365 with them; 31,947 synthesized | run 47, `clock-report` |
 | Core utilization at RTL freeze | 53% | 53.1% placed at RTL freeze; 56.1% on the final layout without tree, hold and diode cells (58.7% with them), missed | run 47, `clock-report` |
 | Coverage of the RTL | 90% of lines and branches | 99.1% of lines, 98.4% of branches | run 47 |
@@ -64,7 +64,7 @@ These stay open from Release 1.1, with run 47's figures:
 
 These weaknesses are open:
 
-- The record parser takes a core cycle for each word and one for each message, so one-pass records of 4 words (zero-byte passes) sent back to back at the full rate overflow the receive FIFO: 520 words were lost over 24 precincts of 48 such records (design review, RV-2).
+- Precincts of 48 one-pass records of 4 words sent back to back at the full rate start to lose words after about 33 precincts, because the packet builder codes each of their headers twice and takes slightly longer than a precinct takes to arrive (specification, Lossless operation).
 - Two mutants survive with no test, the rate controller's `thr_valid` without a reset and the frame unit's `phase == FRAME_FINISH` with one bit held, neither of which any input can reach (`runs/verification.rst`).
 - No case raises the output FIFO's almost-full in the middle of a kept header, and none resets the core during a full summary ring, a second header pass or a header buffer spill (design review, packet path's review).
 - Every rate-buffer bank and every lane is active during the workload that the power check simulates, but at low duty (`runs/workload_activity.txt`, of run 27).
