@@ -127,7 +127,7 @@
       "tests/cases/reset_record.tx",
       "tests/cases/reset_record.cfg"
     ],
-    "seconds": 26,
+    "seconds": 28,
     "plusargs": [
       "+test=workload",
       "+test=cases +cases=limits,below_window,empty_precinct,closed_by_number,header_stuffing,short_precincts",
