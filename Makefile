@@ -72,7 +72,7 @@ build/cts/tree.odb: build/cts/tree.sha
 	rm -f $@
 	$(OPENROAD) -log build/cts/tree.log flow/cts.tcl
 build/cts/repair.sha: build/cts/tree.odb FORCE
-	$(call stamp,build/cts/tree.odb flow/cts_repair.tcl flow/clock_cells.tcl flow/fence.tcl flow/rc.tcl $(LIBERTY) constraints/func.sdc constraints/shift.sdc)
+	$(call stamp,build/cts/tree.odb flow/cts_repair.tcl flow/repair.tcl flow/clock_cells.tcl flow/fence.tcl flow/rc.tcl $(LIBERTY) constraints/func.sdc constraints/shift.sdc)
 build/cts/gunnel_rc.odb: build/cts/repair.sha
 	rm -f $@
 	$(OPENROAD) -log build/cts/repair.log flow/cts_repair.tcl
@@ -80,7 +80,7 @@ build/cts/gunnel_rc.odb: build/cts/repair.sha
 # global route with repair at both corners, and antenna diodes
 groute: build/groute/gunnel_rc.odb
 build/groute/inputs.sha: build/cts/gunnel_rc.odb FORCE
-	$(call stamp,build/cts/gunnel_rc.odb flow/groute.tcl flow/fence.tcl flow/rc.tcl $(LIBERTY) constraints/func.sdc constraints/shift.sdc)
+	$(call stamp,build/cts/gunnel_rc.odb flow/groute.tcl flow/repair.tcl flow/fence.tcl flow/rc.tcl $(LIBERTY) constraints/func.sdc constraints/shift.sdc)
 build/groute/gunnel_rc.odb: build/groute/inputs.sha
 	rm -f $@
 	$(OPENROAD) -log build/groute/log.txt flow/groute.tcl

@@ -91,31 +91,7 @@ puts [format "divider: clock at %.3f ns before its %d delay stages, latest tap m
     [get_property $divider_pin arrival_max_rise] $divider_stages $latest]
 estimate_parasitics -placement
 
-# setup repair can string rebuffer cells one after another on a side branch, which then sits on
-# another endpoint's path (23 of them, 2.5 ns, on the overflow limit in run 10); chains of two or
-# more are taken out before each round of setup repair
-proc remove_rebuffer_chains {block} {
-    set names {}
-    foreach inst [$block getInsts] {
-        if {![string match rebuffer* [$inst getName]]} {
-            continue
-        }
-        set driver [[[$inst findITerm A] getNet] getFirstOutput]
-        set chained [expr {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]}]
-        foreach sink [[[$inst findITerm X] getNet] getITerms] {
-            if {[$sink isInputSignal] && [string match rebuffer* [[$sink getInst] getName]]} {
-                set chained 1
-            }
-        }
-        if {$chained} {
-            lappend names [$inst getName]
-        }
-    }
-    puts "rebuffer chains: [llength $names] cells removed"
-    if {[llength $names] > 0} {
-        remove_buffers {*}$names
-    }
-}
+source flow/repair.tcl
 
 # repair
 remove_rebuffer_chains $block

@@ -104,7 +104,13 @@ global_route -allow_congestion -congestion_iterations 10 -congestion_report_file
 # repair with global-route parasitics
 estimate_parasitics -global_routing
 
+# the tree stage's last setup repair can leave a chain of its own (45 rebuffer cells, -2.10 ns on
+# the trial route of run 47's placement with run 48's tree), so chains go first here too
+source flow/repair.tcl
+remove_rebuffer_chains $block
 repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -skip_last_gasp
+remove_rebuffer_chains $block
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 0.05
 set repair_count [llength [$block getInsts]]
