@@ -431,6 +431,7 @@ Leaves that send nothing take no step.
 The bit packer takes a step of up to 40 bits as one field, and a longer one as two, its inclusion and zero bit-plane bits and then its pass count and length, and sends up to 16 bits of a field per cycle.
 A header of up to 13 bytes is kept in the builder's header buffer as it is coded, and its frame sends it from there after F1.
 A longer header is coded twice, first only to count its bytes for F1, then into the output FIFO after F1.
+The header unit keeps up to four summary reads in flight, which covers the four cycles from a read's grant to the return of its credit, so it can take the tag-tree memory's port in every cycle that the scan and the body reader leave free.
 The builder codes the next precinct's header while it sends a frame.
 The output FIFO raises almost-full at 248 of its 256 words, and the builder writes at most three words after it.
 
@@ -474,8 +475,10 @@ A hull of ``d`` entries, ``d`` of 2 or more, takes ``d + 4`` cycles, and one mor
 A code-block thus takes the tracker at most 5 cycles a pass, and a one-pass code-block exactly 5.
 For one-pass records of 4 words the tracker, not the parser, sets the pace, and it leaves 0.4 cycles a record, about 19 in a precinct of 48 such records, for the end of the precinct.
 The end of a precinct takes at least 11 core cycles from one marker to the next, 7 for the new thresholds and 4 for the first hull of the next precinct.
-A precinct of 48 one-pass code-blocks has a header of about 47 bytes, more than the 13 that the packet builder keeps, so the builder codes it twice, in about 260 core cycles against 259 for the precinct's records of 4 words to arrive.
-The tracker then waits for the release of a hull bank, and such precincts sent back to back at the full rate lose no word for about 64 us (33 precincts), but about 6% of their words after that.
+A precinct of 48 one-pass code-blocks has a header of about 47 bytes, more than the 13 that the packet builder keeps, so the builder codes it twice, in about 210 core cycles.
+The hull tracker and the single port of the tag-tree memory then set the pace.
+The tracker is busy for about 245 core cycles of such a precinct, and the port for 240, five for each included code-block: the scan's two writes, a header read in each pass and the body read.
+The records take 259 to 267 core cycles to arrive, so such precincts sent back to back at the full rate lose no word.
 With the truncation scan's release of a hull bank, one-record precincts take about 13 core cycles each, so they need at least five idle words after each record.
 Beyond the condition, the receive FIFO overflows and the recovery of the section above applies.
 

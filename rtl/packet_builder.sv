@@ -51,6 +51,8 @@ module packet_builder (
   } frame_phase_t;
 
   localparam int BUFFER_WORDS = 8;
+  // four header reads in flight cover the four cycles from a grant to the return of its credit
+  localparam int HEADER_READS = 4;
   // a header that fits leaves room for the word in flight and a half word, so a full buffer always drains
   localparam logic [9:0] BUFFER_BYTES = 10'(2 * BUFFER_WORDS - 3);
 
@@ -154,7 +156,7 @@ module packet_builder (
   logic [5:0]  body_start_count;
 
   assign write_request = tt_wr_valid;
-  assign header_request = header_left != 6'd0 && header_credit != 3'd2;
+  assign header_request = header_left != 6'd0 && header_credit != 3'(HEADER_READS);
   assign body_request = body_left != 6'd0 && body_credit != 3'd2;
 
   // the last one served goes to the back
@@ -313,7 +315,7 @@ module packet_builder (
 
   word_queue #(
       .WIDTH(29),
-      .DEPTH(2)
+      .DEPTH(HEADER_READS)
   ) header_queue (
       .clk(clk),
       .rst_n(rst_n),

@@ -64,7 +64,6 @@ These stay open from Release 1.1, with run 47's figures:
 
 These weaknesses are open:
 
-- Precincts of 48 one-pass records of 4 words sent back to back at the full rate start to lose words after about 33 precincts, because the packet builder codes each of their headers twice and takes slightly longer than a precinct takes to arrive (specification, Lossless operation).
 - Two mutants survive with no test, the rate controller's `thr_valid` without a reset and the frame unit's `phase == FRAME_FINISH` with one bit held, neither of which any input can reach (`runs/verification.rst`).
 - No case raises the output FIFO's almost-full in the middle of a kept header, and none resets the core during a full summary ring, a second header pass or a header buffer spill (design review, packet path's review).
 - Every rate-buffer bank and every lane is active during the workload that the power check simulates, but at low duty (`runs/workload_activity.txt`, of run 27).
