@@ -718,7 +718,7 @@ def one_pass_records_case():
         "reset configuration; six passes of each precinct, at random places, carry 1 or 2 bytes (five-word records)",
         "and the others none (four words); the lossless condition of the specification holds for every precinct",
     ], full_rate=True, paced=False)
-    for number in range(24):
+    for number in range(64):
         case.add(one_pass_precinct(case.rng, number))
     return case
 
