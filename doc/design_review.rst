@@ -415,7 +415,7 @@ Packet path and receive faults
 Release 2.0 mends four faults of Release 1.1 with the threshold-latency change, each found with legal input at the rated clocks.
 The PR rows give them.
 The packet path's rework (PR-1) changed the architecture between the truncation scan and the packet builder, so it was reviewed against the requirements and the specification alone, with the reviewer's own cases from the reference model played through the bench and a monitor bound into the core.
-Its one fault, RV-1, lies in front of the reworked path.
+Its faults RV-1 and RV-2 lie in front of the reworked path, and RV-3, found with RV-2's case once RV-2 was mended, in the packet builder's header reads.
 
 .. list-table::
    :header-rows: 1
@@ -454,13 +454,38 @@ Its one fault, RV-1, lies in front of the reworked path.
    * - RV-2
      - One-pass records of 4 words (zero-byte passes) at the full rate, 24 precincts of 48: the record parser takes a cycle for each word and one for each message, 6 core cycles a record against 5.4 for it to arrive, and 520 words are lost while the hull tracker is idle two thirds of the time.
      - medium
-     - The parser sends a record's messages in the cycles in which it takes the first three header words of the next record, and takes the fourth once its acceptance checks have been registered after the last message. A record of ``n`` words takes ``n`` cycles, and one more when it sends ``PASS``, ``CB_END`` and ``P_END``. A header that closes a code-block opens its record with the last closing message, and a marked word waits for the messages of the record before it. The 24 precincts now lose no word. Longer runs lose words to the packet builder, which codes each 47-byte header twice (specification, Lossless operation).
+     - The parser sends a record's messages in the cycles in which it takes the first three header words of the next record, and takes the fourth once its acceptance checks have been registered after the last message. A record of ``n`` words takes ``n`` cycles, and one more when it sends ``PASS``, ``CB_END`` and ``P_END``. A header that closes a code-block opens its record with the last closing message, and a marked word waits for the messages of the record before it. Such records at the full rate then lost words only to the packet builder (RV-3).
+     - case ``one_pass_records``
+   * - RV-3
+     - Case ``one_pass_records`` with the parser mended, 64 precincts of 48 one-pass code-blocks at the full rate: the builder codes each 47-byte header twice in about 267 core cycles, against 259 to 267 for the precinct to arrive. It allowed two header reads in flight, while a tag-memory grant takes four cycles to return its credit, so the port idled about 28 cycles a precinct with the coder waiting, and words were lost from precinct 39 on (1,613 words, 4.1%, in a probe of 200 precincts).
+     - medium
+     - Four header reads in flight. The two passes take about 209 cycles, and the hull tracker (about 245 busy cycles a precinct) and the tag memory's port (240, five accesses for each included code-block) set the pace, with 5 to 8% to spare. The probe's 200 precincts lose no word.
      - case ``one_pass_records``
    * - LR-37
      - With the new RTL, 267 nets broke the antenna rule after the first detailed route, among them 15 trunk and tap nets of the core clock, and the router's diode repair routed one of them again under its double-width rule and stopped with GRT-0183 (heap underflow in the maze search, run 45).
      - medium
      - Every load of a trunk or tap net gets a diode beside it before the first global route (509 diodes).
      - runs 45 and 46
+   * - LR-38
+     - Run 47's tree stage placed taps at the centre of their heads, and the centre of one tap's heads fell on a rate-buffer bank. Legalizing moved the tap 425 um, to the column's edge, its registers arrived at 3.23 ns on average, and the balance raised every other tap to it with 677 delay stages, for an insertion of 3.30 ns and a core skew of 0.64 ns.
+     - medium
+     - A tap, head or leaf whose centre falls on a macro or its halo is placed at its member nearest the centre. On run 47's placement the latest tap then came 0.36 ns earlier and the balance added 365 stages.
+     - run 48
+   * - LR-39
+     - Of the 740 diodes put beside the loads of trunk and tap nets in run 47, 77 were legalized over 30 um from their load and the farthest 318 um, lengthening those nets. 59 of them belonged to loads in a bank channel, whose fence they did not join because the fence script took cells of type ``CORE`` only.
+     - low
+     - Antenna cells join a channel's fence like other cells. On run 47's placement no diode then lay over 30 um from its load.
+     - run 48
+   * - LR-40
+     - The transmit divider's feed is chosen before the tap balance, which adds stages below the feed point but not in front of the divider. In run 47 it then led the registers' mean by 1.29 ns, and ``clocks`` failed its port spread in ``shift`` (1.307 ns against 1.2).
+     - medium
+     - After the balance the divider gets delay stages until its clock arrives 0.9 ns before the latest tap's mean (two stages on run 47's placement).
+     - run 48
+   * - LR-41
+     - The tree stage's last setup repair can leave a chain of rebuffer cells that the global-route stage inherits. On run 47's placement with the tree of LR-38, a chain of 45 ``sg13g2_buf_1`` on a packet-builder path started the global route at -2.10 ns.
+     - medium
+     - The global-route stage takes chains out before each of its setup repairs, as the tree stage does.
+     - run 48
 
 The cases of the packet path's review that were worked and found clean, each bit-exact against the reference model with no word dropped:
 

@@ -640,6 +640,7 @@ The rate-buffer column splits the registers into a ring of bands and strips arou
      - at the centre of up to eight register clock pins within 100 um
 
 Each group is made by halving the group above along its longer side until it meets its count and span, so that the groups of one stage carry like loads.
+A tap, head or leaf whose centre falls on a macro or within its 20 um halo is placed at its member nearest that centre instead, because legalizing would move it off the macro, away from its loads.
 A clock gate sits at the head of its own local tree, so that a closed gate stops every buffer below it.
 A gate is cloned once for every group of up to seven of its leaves within 200 um, which is the least cloning that keeps the head's net as short as a free head's, and each clone drives only its head buffer.
 Free registers, and the lockup latches clocked by the core clock, get a ``sg13g2_buf_1`` in the gate's place, whose delay into a head buffer is within 0.05 ns of the gate's.
@@ -661,6 +662,7 @@ The SRAM clocks, the transmit divider and the clock muxes' test inputs are fed f
 An SRAM clock is taken from the point of its nearest free register's branch that leads that register by 0.65 ns, moved one stage up while its lead is under 0.5 ns and one stage down, within the trunk, while it is over 0.8 ns.
 The receive FIFO's write port and the output FIFO's read port are fed in the same way within the receive and transmit trees.
 The divider and each test input are taken from the point that leads their nearest register by 0.9 ns, so that in ``shift``, where every register is a port register, the transmit, receive and ring trees end near the core registers' mean.
+The balance later adds delay stages below the divider's feed point but not in front of the divider, so after the balance the divider gets ``sg13g2_buf_2`` stages of its own, one for each whole 0.15 ns by which its clock arrives more than 0.9 ns before the latest tap's mean.
 The receive, ring and transmit trees are built by the tree builder below their clock muxes, with the ring's clock gates listed as roots of their own.
 
 Output pads

@@ -87,12 +87,12 @@ That branch and the redundant phase condition are logic that no input reaches, a
 Release 2.0
 -----------
 
-Release 2.0's sources (commit b4aaf13, ``make sources``) pass the bench's twelve runs, 17 items in all, in about 25 s of simulation, with 99.10% of lines and 98.39% of branches covered.
+Release 2.0's sources (commit 273f6bc, ``make sources``) pass the bench's twelve runs, 17 items in all, in about 35 s of simulation, with 99.11% of lines and 98.41% of branches covered.
 The draw catches 29 of 30 mutants over all modules and 19 of 20 in control logic.
 One survivor is Release 1.1's ``thr_valid`` without a reset in the table above.
 The other is the frame unit's ``phase == FRAME_FINISH`` with bit 1 of ``phase`` held at 0 in the comparison, which then also matches the code 7; the frame unit's phase takes only the codes 0 to 5, so the mutant changes nothing that any input can reach, and it rests on reasoning.
 
-The bench gained a test for each of three faults, each seen to fail on the RTL before its mend:
+The bench gained a test for each of five faults, each seen to fail on the RTL before its mend:
 
 =================================================  ======================================  ===========================================================  ===========================
 Test                                               Fault                                   Before the mend                                              After
@@ -103,6 +103,10 @@ case ``reset_record`` in ``reset_rx``              receive reset in a precinct's
                                                    record
 case ``overflow_records`` in ``overflow``          overflow in a precinct's last record    three cut frames not flagged receive drop                    every cut frame flagged
 700 us core reset in ``reset_core``                drop count over 65,535                  ``DROPPED_WORDS`` 65,535 of 70,056 words                     every word counted
+case ``one_pass_records`` in the second cases run  4-word one-pass records at full rate    in its first form of 24 precincts, before the parser's mend  none dropped, 64 frames
+                                                   (RV-2 and RV-3)                         (RV-2): 269 words dropped, frames 12 to 23 lost or wrong;
+                                                                                           with 64 precincts, before the builder's (RV-3): frame 39
+                                                                                           flagged receive drop and one word short
 =================================================  ======================================  ===========================================================  ===========================
 
 With the packet path's rework alone, ``short_precincts`` still lost 2,599 words on the hull tracker's cost per code-block (design review, RV-1), and it passes with the tracker's change.
