@@ -95,8 +95,9 @@ build/route/gunnel_rc.odb: build/route/inputs.sha
 
 # post-route repair on the extracted layout, then routing of what changed: a repair pass at the slow
 # corner and one at the fast corner, each with that corner alone, then a sizing pass at the slow corner
-# and a hold pass at the fast one that adds delay cells only where slow setup has room, and a last
-# sizing pass that also buffers slow stages whose driver has no stronger size; each database is
+# and a hold pass at the fast one that adds delay cells only where slow setup has room, and two last
+# sizing passes that also buffer slow stages whose driver has no stronger size, the second for the paths
+# that the first one's new routes slow down (a bank read path from +0.19 to -0.09 ns in run 48); each database is
 # extracted and judged in a session of its own; the first slow pass judges the nets that its repair adds
 # on placement estimates, and the later passes size cells, or add buffers of a strength fixed by rule,
 # and size no buffer on a net without parasitics (a second round of repair passes put a sg13g2_buf_1 on
@@ -126,7 +127,10 @@ build/eco/gunnel_rc.odb: build/eco/inputs.sha
 	$(call eco_pass,fast_2,slow,slow_3,0,stages)
 	$(call eco_extract,slow_3,slow)
 	$(call eco_extract,slow_3,fast)
-	cp build/eco/slow_3.odb $@
+	$(call eco_pass,slow_3,slow,slow_4,0,stages)
+	$(call eco_extract,slow_4,slow)
+	$(call eco_extract,slow_4,fast)
+	cp build/eco/slow_4.odb $@
 
 # the database, DEF and netlists that sign-off and the GDS read
 final: build/final/gunnel_rc.odb

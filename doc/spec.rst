@@ -696,20 +696,20 @@ Size
 ``NUM_LANES`` is 12.
 At 16 lanes the first placement held about 36,000 standard cells against the planned 31,000, and each lane costs about 370 cells, so the smallest legal lane count comes nearest the plan.
 The design is still above the plan, mostly by repair buffers and tie cells.
-Release 2.0's packet path adds about 2,180 cells to the packet builder and 470 to the truncation scan, which the plan did not foresee, so the placed core fills 56% of the fixed outline rather than 53%.
+Release 2.0's packet path adds about 2,420 cells to the packet builder and 420 to the truncation scan, which the plan did not foresee, so the placed core fills 56% of the fixed outline rather than 53%.
 
 =====================  =======  ============  ================================================================================
 Unit                   Plan     Synthesized   Note
 =====================  =======  ============  ================================================================================
-``packet_builder``     4,500    8,391         tag-tree coder with its step generator, bit packer, header buffer, two word queues
-``hull_tracker``       4,000    5,424         608 flops of slopes and pass counts beside the bank
-``threshold_lanes``    4,800    4,247         12 lanes, 16 were planned
-``rate_controller``    2,500    3,109
-``record_parser``      1,800    2,196
+``packet_builder``     4,500    8,556         tag-tree coder with its step generator, bit packer, header buffer, two word queues
+``hull_tracker``       4,000    5,411         608 flops of slopes and pass counts beside the bank
+``threshold_lanes``    4,800    4,241         12 lanes, 16 were planned
+``rate_controller``    2,500    3,166
+``record_parser``      1,800    2,298
 ``rate_buffer``        2,500    2,092
-``control_ring``       3,500    1,603
+``control_ring``       3,500    1,604
 ``truncation_scan``    1,000    1,971
-``rx_link``            600      1,181
+``rx_link``            600      1,183
 ``slope_unit``         2,500    792           two log units, one record every two cycles
 ``tx_link``            600      433
 ``clock_reset``        150      44
