@@ -5,11 +5,10 @@ import os
 import re
 import sys
 import tempfile
-import tomllib
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from power_targets import CheckError, figure, number, read_report, supply_voltage
+from power_targets import CheckError, configuration, figure, number, read_report, supply_voltage
 
 import odb
 from openroad import Design, Tech
@@ -33,15 +32,13 @@ def arguments():
 
 
 def read_sources(path):
-    with open(path, "rb") as file:
-        try:
-            power = tomllib.load(file).get("power", {})
-        except tomllib.TOMLDecodeError as error:
-            raise CheckError(f"{path}: {error}")
-    sources = power.get("sources", {})
+    sources = {}
+    for document in configuration(path):
+        for net, points in document.get("power", {}).get("sources", {}).items():
+            sources.setdefault(net, points)
     for net in NETS:
         if not sources.get(net):
-            raise CheckError(f"{path} has no power.sources.{net}")
+            raise CheckError(f"{path} and the files it includes have no power.sources.{net}")
     return sources
 
 

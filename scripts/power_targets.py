@@ -116,12 +116,12 @@ def corner_volts(match):
     return float(f"{match[0]}.{match[1]}")
 
 
-def configured_corner(path):
-    # the corner of [power], or else the typical one, which is the command's default
+def configuration(path):
+    # the file and those it includes, in the order that sign-off reads them
     documents = []
     pending = [path]
     while pending:
-        name = pending.pop()
+        name = pending.pop(0)
         if not os.path.isfile(name):
             raise CheckError(f"{name} is missing")
         with open(name, "rb") as file:
@@ -132,6 +132,12 @@ def configured_corner(path):
         documents.append(document)
         include = document.get("include", [])
         pending += [include] if isinstance(include, str) else include
+    return documents
+
+
+def configured_corner(path):
+    # the corner of [power], or else the typical one, which is the command's default
+    documents = configuration(path)
     chosen = [document["power"]["corner"] for document in documents if "corner" in document.get("power", {})]
     names = [corner["name"] for document in documents for corner in document.get("corner", [])]
     if chosen:
