@@ -1,7 +1,7 @@
 Release 2.0 runs
 ================
 
-Runs 45 to 47 laid out Release 2.0's RTL from synthesis with the flow of Release 1.1, each at eight threads.
+Runs 45 to 49 laid out Release 2.0's RTL from synthesis, each at eight threads, runs 45 to 47 with the flow of Release 1.1.
 Setup is the worst slack in ``func`` at the slow corner and hold the worst of both modes at the fast corner, at the stage named and with its parasitics.
 
 Run 45: the threshold-latency change in a fresh layout
@@ -80,3 +80,66 @@ utilization without tree, hold, diodes       53.95%        56.0%         56.1%
 
 Every figure of the table is sign-off's but utilization and skew, which are ``clock-report``'s.
 
+Run 48: the parser, the builder's reads, clock gates and the tree
+-----------------------------------------------------------------
+
+Run 48 is ``make signoff`` on a clean checkout of commit 273f6bc.
+Its RTL adds the record parser's overlap of messages with header words (RV-2), four header reads in flight in the packet builder (RV-3) and 32 clock gates over 815 registers of the packet path, and its flow places a tap, head or leaf whose centre falls on a macro at its nearest member (LR-38), lets diodes join the channel fences (LR-39), delays the divider after the tap balance (LR-40), takes rebuffer chains out at the global route (LR-41) and repairs setup in the ECO with a margin of 0.1 ns.
+The synthesized core has 31,835 cells and 551,303 um2 (31,987 and 550,282 in run 47).
+
+Placement met setup after its repair (+0.003 ns), where run 47's read -0.90 ns.
+The tap balance on the trial global route found the latest tap's registers at 3.434 ns and added 486 delay stages (run 47: 3.469 ns and 677 stages), and gave the divider three stages of its own.
+The latest taps are now four taps of one trunk node whose heads are the rate-buffer banks' output gates, spread over 300 um across the bank column, so their nets cross the banks.
+On run 47's placement the same tree had found the latest tap at 3.111 ns, with 365 stages.
+
+The tree read -0.24 ns, and the global route -0.60 ns after its repair, with 3 overflows left that the detailed route cleared.
+At the global route the rebuffer chains came out twice (105 and 109 cells), which took setup to -3.07 and -3.39 ns before each repair, and the repairs ended at -0.50 and -0.48 ns.
+The detailed route was clean, and its extraction read -1.06 ns (TNS -7.09 ns) on the rate buffer's read data and -0.61 ns of hold at the slow corner on the output FIFO's read pointers, whose clock now comes 0.3 ns later with the divider (1.865 ns at its toggle flop against 1.545 in run 47).
+The ECO's passes read:
+
+========  ==================  ==========  ==============
+Pass      Setup, slow (ns)    TNS (ns)    Hold, fast (ns)
+========  ==================  ==========  ==============
+route     -1.064              -7.09       --
+slow_1    -0.416              -0.85       -0.032
+fast_1    -0.357              -0.82       -0.032
+slow_2    -0.064              -0.06       -0.032
+fast_2    -0.053              -0.05       +0.052
+slow_3    -0.089              -0.09       +0.051
+========  ==================  ==========  ==============
+
+The hold left after ``fast_1`` was ``tx_valid`` and ``tx_start`` at their pads, which ``repair_timing`` does not mend (RSZ-0064), and the hold pass's delay cells cleared them.
+The last pass buffered three slow one-size stages of the bank read path, and their new routes took another bit of the same path, ``rsp_data[13]``, from +0.19 to -0.09 ns: an ``sg13g2_o21ai_1`` drove 0.13 pF in 1.57 ns and an ``sg13g2_nand2_2`` 0.26 pF in 1.96 ns.
+Sign-off read the same -0.089 ns and failed ``slack`` on that one endpoint.
+Its ``clocks`` check passed the divider's spread in ``shift`` and failed only because the pending list still held that item's row.
+It passed every other check that it reached, with 44.62 mW on the workload, and it was stopped in DRC, since run 49 took its place.
+
+Run 49: a second stages pass
+----------------------------
+
+The ECO gained a sixth pass, a second sizing pass that buffers slow stages, for the paths that the first one's new routes slow down (commit f1de4d8).
+Run 49 is run 48's build with that pass run on its last database by the Makefile's own command, after which ``make signoff`` on commit b199cde, which removes the divider's pending row, found every earlier stage's stamp unchanged and went on from the final database.
+The pass buffered the two stages above and read +0.135 ns of setup and +0.052 ns of hold.
+
+Its sign-off run, 89 minutes at eight threads and nearly all of them in DRC, passes 29 checks and fails only ``record``: setup +0.135 ns, hold +0.052 ns (``shift`` and ``func`` at the fast corner), 44.62 mW on the workload, static drop 0.40% on VDD and 0.50% on VSS, 0 DRC markers, LVS, gate-level simulation, equivalence, 99.11% of lines and 98.41% of branches, and 29 of 30 mutants.
+``record`` failed because the power (51.17 to 44.62 mW), the wire length and the excepted endpoints moved from run 47's figures, which were then recorded again with ``--record`` on the checks that give them.
+The own checks ran at the end of ``make signoff``: ``scan-shift`` (chains of 827 to 831 flops), ``reset-x``, ``power-targets`` (0.50% and 0.63% at 1.25 times), ``pad-order`` and ``latency-check`` (worst count 8) pass, and ``clock-report`` fails its utilization item (56.0%; core skew 0.34 ns and insertion 2.73 ns pass).
+The strict antenna deck found 10 gate shapes over a ratio of 200 and none over 220.
+
+The divider's toggle flop is clocked 0.72 ns ahead of the median register at the slow corner (1.29 ns in run 47).
+In the sign-off run's power by instance, the core tree's cells draw 14.55 mW and the registers 10.53 mW, against 16.68 and 14.56 mW in run 47; most of the saving is the 815 registers that the new gates hold, and the rest the 191 fewer delay stages.
+
+==========================================  ============  ============  ============
+Figure                                      Run 35        Run 47        Run 49
+==========================================  ============  ============  ============
+synthesized cells (sign-off's count)        28,429        31,947        31,795
+setup, ``func``, slow (ns)                  +0.090        +0.050        +0.135
+hold, worst (ns)                            +0.034        +0.050        +0.052
+power on the workload (mW)                  45.60         51.16         44.62
+core skew, slow (ns)                        0.41          0.64          0.34
+core insertion, slow (ns)                   2.65          3.30          2.73
+utilization without tree, hold, diodes      53.95%        56.1%         56.0%
+==========================================  ============  ============  ============
+
+Run 49 is better than Release 1.1 in setup, hold, power and skew, and worse in insertion, by 0.08 ns, and in utilization.
+The insertion is set by the four taps of LR-38's latest trunk node, whose heads lie across the bank column; grouping heads by bank channel would shorten them, and was not tried.

@@ -102,7 +102,7 @@ Run 44's sign-off figures are those of its equivalence, parasitics, electrical, 
 Release 2.0 runs
 ----------------
 
-Runs 45 to 47 laid out Release 2.0's RTL from synthesis (``release_2.rst``).
+Runs 45 to 49 laid out Release 2.0's RTL from synthesis (``release_2.rst``).
 Setup is the worst slack in ``func`` at the slow corner and hold the worst of both modes at the fast corner, at the stage named and with its parasitics: placement and tree estimates, the global route, or the flow's own extraction after the ECO.
 Utilization counts the placed cells without tree, hold and diode cells, from ``clock-report``.
 
@@ -112,7 +112,11 @@ Run  Change                                              Stage    Place (ns)  Se
 45   latency change in the RTL; GRT-0183; clock diodes   eco      -0.269      -0.731      --      0         --
 46   packet path's rework                                signoff  -0.046      +0.064      +0.005  0         56.0%
 47   hull tracker's change                               signoff  -0.904      +0.050      +0.050  0         56.1%
+48   parser, builder reads, clock gates, tree placement  signoff  +0.003      -0.089      +0.051  3         --
+49   run 48 with a second stages pass in the ECO         signoff  +0.003      +0.135      +0.052  3         56.0%
 ===  ==================================================  =======  ==========  ==========  ======  ========  ===========
 
 Run 45's setup is that of its detailed route, extracted, and the run was stopped in its first ECO pass.
 Runs 46 and 47 read +0.064 and +0.050 ns in the ECO's last extraction, and sign-off's ``slack`` check passes on both; run 47's sign-off reads +0.050 ns of setup and +0.050 ns of hold.
+Run 48's ECO ended at -0.089 ns, which sign-off's ``slack`` read alike, and its sign-off run was stopped in DRC; run 49's ECO read +0.135 ns, and its sign-off +0.135 ns of setup and +0.052 ns of hold.
+Run 48's overflow is that of its first global route, which the repair's incremental route and the detailed route cleared.
