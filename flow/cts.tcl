@@ -276,22 +276,41 @@ puts "core clock: $leaf_index leaves, $head_index heads"
 # taps: at most seven heads within 400 um on a sg13g2_buf_8; then the trunk joins up to four taps, or four
 # nodes of the level below, on a sg13g2_buf_16 at their centre, level by level up to one node at the
 # centre of the core's registers, which the root buffer below the pad drives alone
-set taps {}
-set index 0
-foreach group [bisect $heads 7 400] {
-    lassign [open_point $group] x y
-    lappend taps [list [clock_cell sg13g2_buf_8 clkbuf_tap_$index $x $y [lmap item $group {lindex $item 0}]] $x $y]
-    incr index
-}
-puts "core clock: [llength $taps] taps"
-# a trunk node whose centre falls on a rate-buffer bank moves to the middle of the nearest bank channel,
-# where legalizing keeps it in the channel's fence, rather than out to the column's edge
 set channels {}
 foreach region [$block getRegions] {
     if {[string match channel_* [$region getName]]} {
         lappend channels [lindex [$region getBoundaries] 0]
     }
 }
+
+# heads in each bank channel, west of the bank column and east of it are grouped apart, so that no tap
+# net crosses the banks; in run 49 the latest taps drove heads on both sides of the column
+set column_middle [expr {([tcl::mathfunc::min {*}[lmap box $channels {$box xMin}]] \
+    + [tcl::mathfunc::max {*}[lmap box $channels {$box xMax}]]) / 2}]
+set zones [dict create]
+foreach head $heads {
+    lassign $head pin x y
+    set zone [expr {$x < $column_middle ? "west" : "east"}]
+    foreach box $channels {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            set zone $box
+        }
+    }
+    dict lappend zones $zone $head
+}
+set taps {}
+set index 0
+dict for {zone members} $zones {
+    foreach group [bisect $members 7 400] {
+        lassign [open_point $group] x y
+        lappend taps [list [clock_cell sg13g2_buf_8 clkbuf_tap_$index $x $y [lmap item $group {lindex $item 0}]] $x $y]
+        incr index
+    }
+}
+puts "core clock: [llength $taps] taps in [dict size $zones] zones"
+
+# a trunk node whose centre falls on a rate-buffer bank moves to the middle of the nearest bank channel,
+# where legalizing keeps it in the channel's fence, rather than out to the column's edge
 proc trunk_point {x y} {
     foreach inst [[ord::get_db_block] getInsts] {
         set box [$inst getBBox]
