@@ -486,6 +486,11 @@ Its faults RV-1 and RV-2 lie in front of the reworked path, and RV-3, found with
      - medium
      - The global-route stage takes chains out before each of its setup repairs, as the tree stage does.
      - runs 48 and 49
+   * - LR-42
+     - In run 49 the latest taps were four of one trunk node whose heads, the rate-buffer banks' output gates and their clones, lay on both sides of the bank column, because a tap's heads were chosen within 400 um regardless of the banks between them. Their nets crossed the column, their registers arrived at 3.434 ns on average on the trial global route, and the balance raised every other tap to them with 486 delay stages, for an insertion of 2.73 ns against Release 1.1's 2.65 ns.
+     - medium
+     - The heads of each bank channel, of the column's west side and of its east side go to taps of their own. On run 50's placement the latest tap's registers then came at 2.863 ns, and the balance added 167 stages.
+     - run 51
 
 The cases of the packet path's review that were worked and found clean, each bit-exact against the reference model with no word dropped:
 

@@ -628,7 +628,7 @@ The rate-buffer column splits the registers into a ring of bands and strips arou
      - at the centre of up to four nodes of the level below; a node whose centre falls on a bank moves to the middle of the nearest bank channel
    * - tap
      - ``sg13g2_buf_8``
-     - at the centre of up to seven heads within 400 um
+     - at the centre of up to seven heads within 400 um, all in one bank channel or all on one side of the bank column
    * - head
      - clock gate, or ``sg13g2_buf_1`` over free registers
      - at the centre of up to seven leaves within 200 um
@@ -640,6 +640,7 @@ The rate-buffer column splits the registers into a ring of bands and strips arou
      - at the centre of up to eight register clock pins within 100 um
 
 Each group is made by halving the group above along its longer side until it meets its count and span, so that the groups of one stage carry like loads.
+Heads in a bank channel, west of the column and east of it share no tap, so that no tap net crosses the banks, where only Metal5 is open between the grid's straps.
 A tap, head or leaf whose centre falls on a macro or within its 20 um halo is placed at its member nearest that centre instead, because legalizing would move it off the macro, away from its loads.
 A clock gate sits at the head of its own local tree, so that a closed gate stops every buffer below it.
 A gate is cloned once for every group of up to seven of its leaves within 200 um, which is the least cloning that keeps the head's net as short as a free head's, and each clone drives only its head buffer.
