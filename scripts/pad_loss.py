@@ -8,7 +8,7 @@ import tempfile
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from power_targets import CheckError, configuration, figure, number, read_report, supply_voltage
+from power_targets import CheckError, figure, number, power_sources, read_report, supply_voltage
 
 import odb
 from openroad import Design, Tech
@@ -32,10 +32,7 @@ def arguments():
 
 
 def read_sources(path):
-    sources = {}
-    for document in configuration(path):
-        for net, points in document.get("power", {}).get("sources", {}).items():
-            sources.setdefault(net, points)
+    sources = power_sources(path)
     for net in NETS:
         if not sources.get(net):
             raise CheckError(f"{path} and the files it includes have no power.sources.{net}")

@@ -135,6 +135,15 @@ def configuration(path):
     return documents
 
 
+def power_sources(path):
+    # each rail's feed points, from the first file that gives them
+    sources = {}
+    for document in configuration(path):
+        for net, points in document.get("power", {}).get("sources", {}).items():
+            sources.setdefault(net, points)
+    return sources
+
+
 def configured_corner(path):
     # the corner of [power], or else the typical one, which is the command's default
     documents = configuration(path)
