@@ -470,26 +470,26 @@ Its faults RV-1 and RV-2 lie in front of the reworked path, and RV-3, found with
      - Run 47's tree stage placed taps at the centre of their heads, and the centre of one tap's heads fell on a rate-buffer bank. Legalizing moved the tap 425 um, to the column's edge, its registers arrived at 3.23 ns on average, and the balance raised every other tap to it with 677 delay stages, for an insertion of 3.30 ns and a core skew of 0.64 ns.
      - medium
      - A tap, head or leaf whose centre falls on a macro or its halo is placed at its member nearest the centre. On run 47's placement the latest tap then came 0.36 ns earlier and the balance added 365 stages.
-     - runs 48 and 49
+     - runs 48 to 51
    * - LR-39
      - Of the 740 diodes put beside the loads of trunk and tap nets in run 47, 77 were legalized over 30 um from their load and the farthest 318 um, lengthening those nets. 59 of them belonged to loads in a bank channel, whose fence they did not join because the fence script took cells of type ``CORE`` only.
      - low
      - Antenna cells join a channel's fence like other cells. On run 47's placement no diode then lay over 30 um from its load.
-     - runs 48 and 49
+     - runs 48 to 51
    * - LR-40
      - The transmit divider's feed is chosen before the tap balance, which adds stages below the feed point but not in front of the divider. In run 47 it then led the registers' mean by 1.29 ns, and ``clocks`` failed its port spread in ``shift`` (1.307 ns against 1.2).
      - medium
      - After the balance the divider gets delay stages until its clock arrives 0.9 ns before the latest tap's mean (two stages on run 47's placement).
-     - runs 48 and 49
+     - runs 48 to 51
    * - LR-41
      - The tree stage's last setup repair can leave a chain of rebuffer cells that the global-route stage inherits. On run 47's placement with the tree of LR-38, a chain of 45 ``sg13g2_buf_1`` on a packet-builder path started the global route at -2.10 ns.
      - medium
      - The global-route stage takes chains out before each of its setup repairs, as the tree stage does.
-     - runs 48 and 49
+     - runs 48 to 51
    * - LR-42
      - In run 49 the latest taps were four of one trunk node whose heads, the rate-buffer banks' output gates and their clones, lay on both sides of the bank column, because a tap's heads were chosen within 400 um regardless of the banks between them. Their nets crossed the column, their registers arrived at 3.434 ns on average on the trial global route, and the balance raised every other tap to them with 486 delay stages, for an insertion of 2.73 ns against Release 1.1's 2.65 ns.
      - medium
-     - The heads of each bank channel, of the column's west side and of its east side go to taps of their own. On run 50's placement the latest tap's registers then came at 2.863 ns, and the balance added 167 stages.
+     - The heads of each bank channel, of the column's west side and of its east side go to taps of their own. On run 50's placement the latest tap's registers then came at 2.863 ns, the balance added 167 stages, and the final layout's insertion is 2.43 ns with a core skew of 0.28 ns.
      - run 51
 
 The cases of the packet path's review that were worked and found clean, each bit-exact against the reference model with no word dropped:

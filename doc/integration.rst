@@ -235,7 +235,7 @@ The analysis is static and at the typical corner, and it gives no dynamic drop a
 Open items
 ----------
 
-Release 2.0 is laid out in run 49 and is not signed off, and the README lists what is open with its figures.
+Release 2.0 is laid out in run 51 and is not signed off, and the README lists what is open with its figures.
 Its frames are Release 1.1's for the same input wherever Release 1.1 lost no word.
 A precinct's marker, and with it the controller's decision and the values that ``LAST_CHOICE`` and ``FULLNESS`` capture, come 4 or more core cycles earlier after the precinct's last record than in Release 1.1, and a configuration update is applied in the controller's base stage a cycle earlier after the marker.
 A precinct whose last words are lost is flagged *receive drop* also when the next header opens another precinct, and ``DROPPED_WORDS`` counts a stretch of dropped words past 65,535.

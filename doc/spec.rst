@@ -714,7 +714,7 @@ Unit                   Plan     Synthesized   Note
 ``slope_unit``         2,500    792           two log units, one record every two cycles
 ``tx_link``            600      433
 ``clock_reset``        150      44
-core                   30,000   31,835        38,591 standard cells on run 49's final layout without tree, hold and diode cells
+core                   30,000   31,835        38,545 standard cells on run 51's final layout without tree, hold and diode cells
 =====================  =======  ============  ================================================================================
 
 Synthesized counts include the buffers that synthesis adds, which the floorplan removes.

@@ -1,7 +1,7 @@
 Release 2.0 runs
 ================
 
-Runs 45 to 49 laid out Release 2.0's RTL from synthesis, each at eight threads, runs 45 to 47 with the flow of Release 1.1.
+Runs 45 to 51 laid out Release 2.0's RTL from synthesis, each at eight threads, runs 45 to 47 with the flow of Release 1.1.
 Setup is the worst slack in ``func`` at the slow corner and hold the worst of both modes at the fast corner, at the stage named and with its parasitics.
 
 Run 45: the threshold-latency change in a fresh layout
@@ -143,3 +143,72 @@ utilization without tree, hold, diodes      53.95%        56.1%         56.0%
 
 Run 49 is better than Release 1.1 in setup, hold, power and skew, and worse in insertion, by 0.08 ns, and in utilization.
 The insertion is set by the four taps of LR-38's latest trunk node, whose heads lie across the bank column; grouping heads by bank channel would shorten them, and was not tried.
+
+Run 50: run 49 from a clean checkout
+------------------------------------
+
+Run 50 is ``make signoff`` on a clean checkout with run 49's flow, started at commit b199cde and brought to ab58c7c during placement, which changes no input of any stage.
+Every stage repeated run 48's figures and the ECO run 49's: the latest tap at 3.434 ns with 486 delay stages, the tree at -0.237 ns, the global route at -0.598 ns with 3 overflows, the detailed route at -1.064 ns (TNS -7.09 ns), and +0.135 ns of setup and +0.052 ns of hold after the sixth pass.
+Its sign-off run passed the 22 checks that it reached and was stopped, since run 51 took its place.
+
+Run 51: taps on one side of the bank column
+-------------------------------------------
+
+Run 49's latest taps were four of one trunk node whose heads, the rate-buffer banks' output gates and their clones, lay on both sides of the bank column (design review, LR-42).
+A tap took up to seven heads within 400 um with no regard for the banks between them, so those tap nets crossed the column, and the balance raised every other tap to them.
+The tree stage now groups the heads of each bank channel, of the column's west side and of its east side apart (commit 4a24e7b).
+Run 51 is ``make signoff`` at eight threads on that commit, on the synthesis, floorplan and placement of run 50, whose inputs it keeps, and from the tree stage on in a build of its own.
+
+The tree has 106 taps in 6 groups of heads, against 129.
+On the trial global route the latest tap's registers came at 2.863 ns instead of 3.434 ns, and the balance added 167 delay stages instead of 486; the divider needed no stages of its own (3 in run 49).
+
+==============================  ==========  ==========
+Stage                           Run 49      Run 51
+==============================  ==========  ==========
+tree, setup (ns)                -0.237      -0.020
+global route, setup (ns)        -0.598      -0.362
+global route, overflow          3           0
+detailed route, setup (ns)      -1.064      -0.820
+detailed route, TNS (ns)        -7.09       -4.33
+detailed route, wire (um)       4,190,802   4,147,444
+==============================  ==========  ==========
+
+The detailed route was clean, and its slow extraction read -0.82 ns on the rate buffer's read data (``rsp_data``) and -0.38 ns of hold.
+The ECO's passes read:
+
+========  ==================  ==========  ==============
+Pass      Setup, slow (ns)    TNS (ns)    Hold, fast (ns)
+========  ==================  ==========  ==============
+route     -0.820              -4.33       --
+slow_1    -0.586              -0.66       -0.028
+fast_1    -0.590              -0.67       -0.028
+slow_2    +0.134              0           -0.028
+fast_2    +0.137              0           +0.052
+slow_3    +0.142              0           +0.052
+slow_4    +0.147              0           +0.052
+========  ==================  ==========  ==============
+
+The first pass left two bank read bits, ``rsp_data[16]`` at -0.59 ns and ``rsp_data[13]`` at -0.07 ns, which the second sizing pass closed.
+
+Its sign-off run passes 29 checks and fails only ``record``: setup +0.147 ns, hold +0.052 ns, 42.87 mW on the workload, static drop 0.42% on VDD and 0.45% on VSS, 0 DRC markers, LVS, gate-level simulation, equivalence and 29 of 30 mutants.
+``record`` failed because the power (44.62 to 42.87 mW) and the excepted endpoints (504 to 502) moved from run 49's figures, which were then recorded again with ``--record`` on the checks that give them.
+The run took 128 minutes, nearly all in DRC, and run 50's DRC ran beside it for most of that time.
+The own checks ran at the end of ``make signoff``: ``scan-shift``, ``reset-x``, ``power-targets`` (0.53% and 0.57% at 1.25 times), ``pad-order`` and ``latency-check`` pass, and ``clock-report`` fails its utilization item (55.9%).
+The strict antenna deck found 14 gate shapes over a ratio of 200 and none over 220 (10 and none in run 49).
+
+The grid's worst current density rose to 33.1% of the limit on one VSS Metal1 rail at (997, 817) um, east of centre beside the bank column (28.4% in run 49 and 39.4% in Release 1.0's sign-off run), and no cell's own supply pin reads over 56.1% (75.9% in run 49).
+
+==========================================  ============  ============  ============
+Figure                                      Run 35        Run 49        Run 51
+==========================================  ============  ============  ============
+setup, ``func``, slow (ns)                  +0.090        +0.135        +0.147
+hold, worst (ns)                            +0.034        +0.052        +0.052
+power on the workload (mW)                  45.60         44.62         42.87
+core skew, slow (ns)                        0.41          0.34          0.28
+core insertion, slow (ns)                   2.65          2.73          2.43
+SRAM clock lead over the median (ns)        --            0.59 to 1.04  0.56 to 0.85
+standard cells after routing                --            43,622        43,130
+utilization without tree, hold, diodes      53.95%        56.0%         55.9%
+==========================================  ============  ============  ============
+
+Run 51 is better than Release 1.1 in every figure of the table but utilization, which Release 2.0's added logic sets.

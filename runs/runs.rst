@@ -102,7 +102,7 @@ Run 44's sign-off figures are those of its equivalence, parasitics, electrical, 
 Release 2.0 runs
 ----------------
 
-Runs 45 to 49 laid out Release 2.0's RTL from synthesis (``release_2.rst``).
+Runs 45 to 51 laid out Release 2.0's RTL from synthesis (``release_2.rst``).
 Setup is the worst slack in ``func`` at the slow corner and hold the worst of both modes at the fast corner, at the stage named and with its parasitics: placement and tree estimates, the global route, or the flow's own extraction after the ECO.
 Utilization counts the placed cells without tree, hold and diode cells, from ``clock-report``.
 
@@ -114,9 +114,12 @@ Run  Change                                              Stage    Place (ns)  Se
 47   hull tracker's change                               signoff  -0.904      +0.050      +0.050  0         56.1%
 48   parser, builder reads, clock gates, tree placement  signoff  +0.003      -0.089      +0.051  3         --
 49   run 48 with a second stages pass in the ECO         signoff  +0.003      +0.135      +0.052  3         56.0%
+50   run 49's flow from a clean checkout                 signoff  +0.003      +0.135      +0.052  3         --
+51   taps kept to one side of the bank column            signoff  +0.003      +0.147      +0.052  0         55.9%
 ===  ==================================================  =======  ==========  ==========  ======  ========  ===========
 
 Run 45's setup is that of its detailed route, extracted, and the run was stopped in its first ECO pass.
 Runs 46 and 47 read +0.064 and +0.050 ns in the ECO's last extraction, and sign-off's ``slack`` check passes on both; run 47's sign-off reads +0.050 ns of setup and +0.050 ns of hold.
 Run 48's ECO ended at -0.089 ns, which sign-off's ``slack`` read alike, and its sign-off run was stopped in DRC; run 49's ECO read +0.135 ns, and its sign-off +0.135 ns of setup and +0.052 ns of hold.
-Run 48's overflow is that of its first global route, which the repair's incremental route and the detailed route cleared.
+Run 48's overflow is that of its first global route, which the repair's incremental route and the detailed route cleared; run 50's is the same, and run 51's first global route has none.
+Run 50 repeated every stage figure of runs 48 and 49, and it was stopped in sign-off, since run 51 took its place.
