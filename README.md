@@ -3,95 +3,107 @@
 Gunnel-RC is a JPEG 2000 rate-control and Tier-2 packet-builder chip in IHP SG13G2.
 It takes coding-pass records and pass bytes from a Tier-1 coder on a 16-bit forwarded-clock bus at 100 MHz, computes a log-domain rate-distortion slope for every pass, keeps each code-block's convex hull, totals the kept bytes for 12 candidate thresholds, picks one threshold per precinct with a leaky-bucket model of the channel buffer, and writes one Tier-2 packet per precinct to a 16-bit forwarded-clock output at 67.5 MHz.
 The core runs at 135 MHz.
-The die is the whole chip: 68 pads, 13 SRAMs and 44,365 standard cells after routing, with seal ring and fill.
+The die is the whole chip: 68 pads, 13 SRAMs and 43,130 standard cells after routing, with seal ring and fill.
 The outline is fixed: die 2,352 x 2,672 um (6,284,544 um2), core 1,632.00 x 1,946.70 um.
-Release 2.0 (below) mends Release 1.1's loss of words on short precincts at the full input rate and its threshold latency, and is laid out anew in run 47 (commit `b4aaf13`, with the ECO's pad rule of `2ab32eb`).
-It is not signed off: its sign-off run fails one clock item, the transmit divider's spread among the scan port registers in `shift` (1.307 ns against 1.2), and the own check `clock-report` fails its utilization item (56.1% against 53% within 1.0 point); everything else passes.
+Release 2.0 (below) mends Release 1.1's loss of words at the full input rate and its threshold latency, and is laid out anew in run 51 (commit `4a24e7b`).
+Its sign-off run passes every check but `record`, whose power and excepted endpoints moved from run 49's recorded figures and were then recorded again with `signoff run --record`.
+It is not signed off, because the own check `clock-report` fails its utilization item (55.9% against 53% within 1.0 point), which Release 2.0's added logic causes inside the outline that RTL freeze fixed.
 Release 1.1 (commit `8ce6954`) is the last signed-off release.
 
 <img src="runs/routed.png" width="360" alt="routed die">
 
-The routed die (run 47): receive pads on the west edge, transmit pads on the east, the rate-buffer column of four facing bank pairs east of centre with its buses leaving the channels on Metal5, the two hull banks in the north band, and the receive FIFO, tag-tree memory and output FIFO in the south band.
-`runs/clock_tree.png` shows the core clock tree of the same layout and `runs/clock_trunk.png` its trunk down to the 65 taps.
+The routed die (run 51): receive pads on the west edge, transmit pads on the east, the rate-buffer column of four facing bank pairs east of centre with its buses leaving the channels on Metal5, the two hull banks in the north band, and the receive FIFO, tag-tree memory and output FIFO in the south band.
+`runs/clock_tree.png` shows the core clock tree of the same layout and `runs/clock_trunk.png` its trunk down to the 106 taps.
 
 ## Targets and results
 
-The figures come from run 47, `make signoff` on a clean checkout of Release 2.0's flow (below), and from the project's own checks on its build; run numbers refer to `runs/runs.rst`, and `runs/release_2.rst` records runs 45 to 47.
+The figures come from run 51, `make signoff` at eight threads on commit `4a24e7b` (below), and from the project's own checks on its build; run numbers refer to `runs/runs.rst`, and `runs/release_2.rst` records runs 45 to 51.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Sustained input rate | 1,600 Mb/s, lossless | 1,600 Mb/s with no word dropped and every frame exact: the noise-like workload, 40 precincts of 48 one- to three-pass code-blocks with no idle word (`short_precincts`), and 240 one-record precincts with six idle words each (`single_records`) | bench, run 47 |
-| Output rate inside frames | 135 MB/s link (one byte per core cycle) | 0.998 bytes per core cycle | bench `workload`, run 47 |
-| Core clock, `func`, slow corner | 135 MHz, no negative slack | setup met, worst slack +0.050 ns | run 47 |
-| Hold, both modes, slow to fast corner | no negative slack | met at every corner in both modes, worst slack +0.050 ns (fast corner, `func` and `shift`) | run 47 |
-| Scan shift, `shift` | 25 MHz | setup and hold met (+16.07 and +0.050 ns at the slow and fast corners); every chain shifts | run 47, `scan-shift` |
+| Sustained input rate | 1,600 Mb/s, lossless | 1,600 Mb/s with no word dropped and every frame exact: the noise-like workload, 40 precincts of 48 one- to three-pass code-blocks with no idle word (`short_precincts`), 64 precincts of 48 one-pass records of 4 and 5 words with no idle word (`one_pass_records`), and 240 one-record precincts with six idle words each (`single_records`) | bench, run 51 |
+| Output rate inside frames | 135 MB/s link (one byte per core cycle) | 0.998 bytes per core cycle | bench `workload`, run 51 |
+| Core clock, `func`, slow corner | 135 MHz, no negative slack | setup met, worst slack +0.147 ns | run 51 |
+| Hold, both modes, slow to fast corner | no negative slack | met at every corner in both modes, worst slack +0.052 ns | run 51 |
+| Scan shift, `shift` | 25 MHz | setup and hold met (+2.91 and +0.052 ns at the slow and fast corners); every chain of 827 to 831 flops shifts | run 51, `scan-shift` |
 | Threshold valid after a precinct's last hull point reaches the lanes | at most 8 core cycles | at most 8: 8 after a last survivor, 7 after a null entry, a late `P_END` or a precinct without code-blocks | own latency check (`runs/latency_check.txt`); the RTL asserts the count in every bench run |
 | Hull compare-and-pop | one every two cycles | two cycles apart | RTL assertion in every bench run |
-| One pass record per four core cycles through the slope and hull units | one per four cycles | the hull tracker takes 2 cycles a pass that pops nothing and 5 for a one-pass code-block; the record parser takes 4 cycles for a one-pass record of 4 words, which arrives in 5.4 (design review, RV-2) | specification, Lossless operation |
-| Placed cells | about 31,000 | 39,037 standard cells without the tree, hold and diode cells, 44,365 with them; 31,947 synthesized | run 47, `clock-report` |
-| Core utilization at RTL freeze | 53% | 53.1% placed at RTL freeze; 56.1% on the final layout without tree, hold and diode cells (58.7% with them), missed | run 47, `clock-report` |
-| Coverage of the RTL | 90% of lines and branches | 99.1% of lines, 98.4% of branches | run 47 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 | run 47 |
-| Gate-level simulation, equivalence, crossings, LVS | pass | every gate-level run passes on the synthesized and the final netlist; equivalence, crossings and LVS pass | run 47 |
-| Static IR drop at 1.25 times peak power | at most 2% per rail | 0.53% on VDD and 0.72% on VSS at 1.25 times the workload's 51.2 mW (1.20 V, typical corner) | run 47, `power-targets` |
-| Current density in straps, vias and pad connections | under 70% of the DC limit | at most 27.5% on the grid (VSS Metal1 rails); supply pads carry 4.9 to 9.5 mA at 1.25 times (`runs/power_targets.txt`, run 47); the cells' own supply pins are shown there and not judged, and none reads over 56.7% | run 47, `power-targets` |
-| Clock trees | skew and insertion as the specification budgets | core clock skew 0.64 ns (0.70) and insertion 3.30 ns (4.00) at the slow corner; receive 0.03 and 1.40 ns, ring 0.46 and 1.80 ns, transmit 0.06 and 3.91 ns, all within; the SRAM clocks and the transmit divider are tapped early by plan and listed apart; the divider's toggle flop spreads the `shift` port registers by 1.307 ns against 1.2, missed | `clock-report`, sign-off `clocks`, run 47 |
-| Electrical limits | none over | none over: no slew, capacitance or fanout miss at any corner | run 47 |
-| Routing and antennas | Metal1 to Metal5, no violation | signals on Metal2 to Metal5 and clocks on Metal3 to Metal5, Metal1 only for pin access; 0 violations in the router's check; no signal or clock wire above Metal5; no antenna violation in sign-off's check | run 47 |
-| DRC of the GDS with seal ring and fill | clean | 0 markers in the sign-off run, which leaves out the kit's extra rules above 10,000 cells; every density rule holds | run 47 |
+| One pass record per four core cycles through the slope and hull units | one per four cycles | the record parser takes 4 cycles for a one-pass record of 4 words, which arrives in 5.4, and the hull tracker 2 cycles a pass that pops nothing and 5 for a one-pass code-block | specification, Lossless operation |
+| Placed cells | about 31,000 | 38,545 standard cells without the tree, hold and diode cells, 43,130 with them; 31,835 synthesized | run 51, `clock-report` |
+| Core utilization at RTL freeze | 53% | 53.1% placed at RTL freeze; 55.9% on the final layout without tree, hold and diode cells (58.2% with them), missed | run 51, `clock-report` |
+| Coverage of the RTL | 90% of lines and branches | 99.1% of lines, 98.4% of branches | run 51 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 | run 51 |
+| Gate-level simulation, equivalence, crossings, LVS | pass | every gate-level run passes on the synthesized and the final netlist; equivalence, crossings and LVS pass | run 51 |
+| Static IR drop at 1.25 times peak power | at most 2% per rail | 0.53% on VDD and 0.57% on VSS at 1.25 times the workload's 42.9 mW (1.20 V, typical corner); at most 0.56% on VDD and 0.61% on VSS with any one core supply pad lost (`runs/pad_loss.txt`) | run 51, `power-targets` |
+| Current density in straps, vias and pad connections | under 70% of the DC limit | at most 33.1% on the grid (a VSS Metal1 rail); supply pads carry 4.0 to 8.2 mA at 1.25 times (`runs/power_targets.txt`); the cells' own supply pins are shown there and not judged, and none reads over 56.1% | run 51, `power-targets` |
+| Clock trees | skew and insertion as the specification budgets | core clock skew 0.28 ns (0.70) and insertion 2.43 ns (4.00) at the slow corner; receive 0.02 and 1.36 ns, ring 0.58 and 2.09 ns, transmit 0.03 and 3.81 ns, all within; the SRAM clocks and the transmit divider are tapped early by plan and listed apart, and the divider's toggle flop is within the `shift` port spread | `clock-report`, sign-off `clocks`, run 51 |
+| Electrical limits | none over | none over: no slew, capacitance or fanout miss at any corner | run 51 |
+| Routing and antennas | Metal1 to Metal5, no violation | signals on Metal2 to Metal5 and clocks on Metal3 to Metal5, Metal1 only for pin access; 0 violations in the router's check; no signal or clock wire above Metal5; no antenna violation in sign-off's check, and in the strict deck 14 gate shapes over a ratio of 200, none over 220 (`runs/antenna_strict.txt`) | run 51 |
+| DRC of the GDS with seal ring and fill | clean | 0 markers in the sign-off run (863 rules and density); every density rule holds; 854 markers inside the kit's pad cells, where a bond pad meets its I/O cell, are not counted by sign-off | run 51 |
 
 ## What is open
 
-`signoff/pending` lists two misses of run 47, each with its figure and cause:
+`signoff/pending` lists one miss of run 51 with its figure and cause: the own check `clock-report` finds the final layout's utilization without tree, hold and diode cells at 55.9% against the specification's 53% within 1.0 point (Release 1.1: 53.95%).
+Release 2.0 adds about 50,000 um2 of synthesized cells, nearly all in the packet builder, the truncation scan and the record parser, inside the outline that RTL freeze fixed.
 
-- Sign-off's `clocks` check: the transmit divider's toggle flop, fed early by plan for the transmit clock, is clocked 1.545 ns after the core clock pad in `shift` at the slow corner, against a mean of 2.851 ns for the 6,566 scan port registers, a spread of 1.307 ns against 1.2 (0.922 ns in run 46, whose placement put its feed point later).
-- The own check `clock-report`: the final layout's utilization without tree, hold and diode cells is 56.1% against the specification's 53% within 1.0 point (Release 1.1: 53.95%). Release 2.0 adds 49,100 um2 of synthesized cells, 46,600 of them in the packet builder and the truncation scan, inside the outline that RTL freeze fixed.
+Against Release 1.1 (run 35), run 51 draws less power (42.9 mW against 45.6 mW on the workload), has more setup slack (+0.147 ns against +0.090 ns) and hold slack (+0.052 ns against +0.034 ns), and a smaller core clock skew (0.28 ns against 0.41 ns) and insertion (2.43 ns against 2.65 ns).
+Its utilization, 55.9% against 53.95%, is the one figure that is worse than Release 1.1's.
 
-Figures that are worse than Release 1.1's (run 35), though within their limits: the chip's power on the workload is 51.2 mW against 45.6 mW, with more logic and the packet builder sending 0.998 bytes per core cycle against 0.932; setup slack is +0.050 ns against +0.090 ns; the core clock's skew is 0.64 ns against 0.41 ns and its insertion 3.30 ns against 2.65 ns.
+How run 51 was made:
 
-How run 47 was made, and what did not run on it:
+- Run 49 laid out the present RTL with the ECO's sixth pass (core insertion 2.73 ns), and run 50, a clean `make signoff` with the same flow, repeated every one of its stage figures up to +0.135 ns of setup and +0.052 ns of hold after the ECO. Their latest taps drove heads on both sides of the bank column (design review, LR-42).
+- Run 51 is `make signoff` at eight threads on commit `4a24e7b`, whose tree stage gives the heads of each bank channel and of each side of the bank column taps of their own. It took run 50's synthesis, floorplan and placement, whose inputs are unchanged, and built every later stage anew. The checkout was brought to `63a1ae8` during its sign-off run, which changes only documents.
+- The sign-off run failed only `record`, because the power (44.62 to 42.87 mW) and the excepted endpoints (504 to 502) moved from run 49's recorded figures; they were recorded again with `signoff run --record` on the checks that give them (`runs/signoff.csv`).
+- The hand-off files in `doc/` and `runs/` (pad table, scan map, pad loss, drop maps, pad drive, power grid results, workload activity, power targets, strict antennas and the layout pictures) were generated from run 51's build.
+- `signoff run --release` was not run, since one item is open.
 
-- `make signoff` built run 47 in one piece up to its sign-off run, which passes every check but `clocks` and `record`. `record` failed because the figures moved, and they were recorded afterwards with `signoff run --record` on the checks that give them (`runs/signoff.csv`).
-- A `make image` started during the sign-off run found the ECO stage's stamp changed by the checkout's move to `2ab32eb`, and began the ECO again before it was stopped; the final database, GDS and views that sign-off read were not touched. The own checks then ran by hand on the same build, with `make -o` on the final files, instead of at the end of `make signoff`.
-- The RTL of `b4aaf13` failed `reset-x`, because Icarus refuses a conditional of two enum values without a cast; commit `d415428` writes it as two branches, with no change of logic, and on run 47's netlists sign-off's `equiv` and `rtl` pass against it, and `reset-x` passes.
-- `signoff run --release` was not run, since two items are open.
-- The hand-off figures are not regenerated: `doc/`'s pad table, scan map and power-grid results, and `runs/pad_loss.txt`, `runs/ir_*.png`, `runs/pad_drive.txt` and `runs/workload_activity.txt`, are still those of run 26 or 27, as their own text says, and `runs/clock_power.rst` is Release 1.1's. The strict antenna deck did not run on run 47's GDS.
+These stay open from Release 1.1, with run 51's figures:
 
-These stay open from Release 1.1, with run 47's figures:
-
-- The SRAM clocks lead the median core register by 0.79 to 1.15 ns at the slow corner, against a plan of 0.65 ns within 0.15 ns (design review, CR-5).
-- The detailed route reads -0.82 ns of setup before the ECO, against the aim of about 0.3 ns from closing; the ECO's last pass, which buffers slow one-size stages, closes it. Run 47's placement read -0.90 ns, and the run went on without that report being read (`runs/release_2.rst`).
+- The SRAM clocks lead the median core register by 0.56 to 0.85 ns at the slow corner, against a plan of 0.65 ns within 0.15 ns (design review, CR-5).
+- The detailed route reads -0.82 ns of setup before the ECO, against the aim of about 0.3 ns from closing; the ECO's sizing passes and its two passes that buffer slow one-size stages close it.
 
 These weaknesses are open:
 
 - Two mutants survive with no test, the rate controller's `thr_valid` without a reset and the frame unit's `phase == FRAME_FINISH` with one bit held, neither of which any input can reach (`runs/verification.rst`).
 - No case raises the output FIFO's almost-full in the middle of a kept header, and none resets the core during a full summary ring, a second header pass or a header buffer spill (design review, packet path's review).
-- Every rate-buffer bank and every lane is active during the workload that the power check simulates, but at low duty (`runs/workload_activity.txt`, of run 27).
+- Precincts of 48 one-pass records at the full rate pass with 5 to 8% of the core's cycles to spare, because the hull tracker and the tag-tree memory's single port each take about 240 of the 259 to 267 core cycles in which such a precinct arrives (design review, RV-3).
+- Every rate-buffer bank and every lane is active during the workload that the power check simulates, but at low duty (`runs/workload_activity.txt`).
 - Simultaneous switching on the I/O supplies has not been simulated.
 
 ## Release 2.0
 
-Release 2.0 is Release 1.1's chip with four faults mended and the threshold-latency change in its RTL, laid out anew from synthesis (design review, PR-1 to PR-4, RV-1 and TR-1 to TR-3).
+Release 2.0 is Release 1.1's chip with its faults at the full input rate mended and the threshold-latency change in its RTL, laid out anew from synthesis (design review, PR-1 to PR-4, RV-1 to RV-3 and TR-1 to TR-3).
 
-- The packet path keeps up with short precincts. The truncation scan writes a header word and a body word for each included code-block only, into a ring of 128 pairs in the tag-tree memory. The tag-tree coder steps only over included leaves and over runs of leaves that still send inclusion bits, the bit packer takes a whole step as one field, a header of up to 13 bytes is kept so that its frame needs no second pass, the builder codes the next precinct's header while a frame goes out, and the body reader fetches a precinct ahead. The builder's header unit takes 7 to 16 core cycles for a precinct of one record, where the builder took about 370.
+- The packet path keeps up with short precincts. The truncation scan writes a header word and a body word for each included code-block only, into a ring of 128 pairs in the tag-tree memory. The tag-tree coder steps only over included leaves and over runs of leaves that still send inclusion bits, the bit packer takes a whole step as one field, a header of up to 13 bytes is kept so that its frame needs no second pass, the builder codes the next precinct's header while a frame goes out with four header reads in flight, and the body reader fetches a precinct ahead. The builder's header unit takes 7 to 16 core cycles for a precinct of one record, where the builder took about 370, and both header passes of a 48-block one-pass precinct take about 209.
 - The hull tracker decides a one-entry hull as its level returns, skips the walk for an empty code-block and ends a walk on its last decision, so a one-pass code-block takes 5 core cycles instead of 11 and the end of a precinct 11 from marker to marker instead of 14.
+- The record parser takes the first three header words of a record while it sends the messages of the record before, so a record of `n` words takes `n` core cycles where it took one more for each message.
 - The parser flags the precinct in progress with *receive drop* when it reads a marked word, so a precinct that loses its last words is flagged even when the next header opens another precinct.
 - The receive side's drop count, its held copy and the count sent to the ring are 24 bits, so `DROPPED_WORDS` counts a stretch of more than 65,535 dropped words.
+- The packet path's enabled and pipeline registers, 815 of them, sit behind 32 more clock gates.
 - The hand-off SPEF and Liberty of each corner come from the extraction that sign-off judges at that corner (`flow/views.tcl`).
 - The threshold-latency change, which Release 1.2 made as an ECO on Release 1.1's layout, is part of the RTL: the marker goes out a cycle after a precinct's last survivor, the levels after it read as 0, the hand-off waits behind its own flag, and the rate controller compares the lanes' running totals in the snapshot cycle.
+
+The flow places a tap, head or leaf whose centre falls on a macro at its member nearest that centre, lets antenna diodes join the bank channels' fences, gives the transmit divider delay stages after the tap balance so that it leads the registers by about 0.9 ns, takes rebuffer chains out before each setup repair at the global route, keeps each tap's heads in one bank channel or on one side of the bank column, and repairs setup in the ECO with a margin of 0.1 ns in six passes (design review, LR-38 to LR-42).
 
 | Input | Release 1.1 with the threshold-latency change | Release 2.0 |
 |---|---|---|
 | `short_precincts`: 40 precincts of 48 code-blocks, no idle word | 4,692 of 12,466 words dropped, 38 of 40 frames | none dropped, every frame exact |
+| `one_pass_records`: 64 precincts of 48 one-pass records, no idle word | words dropped from precinct 12 on (269 in 24 precincts) | none dropped, every frame exact |
 | `single_records`: 240 one-record precincts, six idle words each | 60 frames out before the run's limit, then none | every frame exact |
 | receive reset or overflow in a precinct's last record | the cut precinct not flagged receive drop | flagged |
 | 700 us core reset under full-rate traffic | `DROPPED_WORDS` 65,535 of 70,056 | every word counted |
-| synthesized core | 28,738 cells, 501,194 um2 | 31,987 cells, 550,282 um2 |
+| synthesized core | 28,738 cells, 501,194 um2 | 31,835 cells, 551,303 um2 |
 
-Run 47 is `make signoff` in a clean checkout of commit `b4aaf13` at eight threads, with the checkout moved before the first ECO pass to commit `2ab32eb`, which changes only the ECO's rule for pads over their slew limit (`runs/release_2.rst`).
-Its sign-off run gives SIGNOFF FAIL on `clocks`, listed in `signoff/pending`, and on `record`, whose figures were then recorded with `signoff run --record` into `runs/signoff.csv`; the 28 other checks pass, and frozen, rebuilt, levels and faults have nothing to judge.
-Of the own checks, `scan-shift`, `reset-x` (on commit `d415428`), `power-targets`, `pad-order` and `latency-check` pass, and `clock-report` fails its utilization item.
-Run 46, the same flow on the packet path's rework without the hull tracker's change, closed setup at +0.064 ns and passed its sign-off run but for the `test_mode` pad's slew, which the ECO's pad rule now mends, and `record`; it lost 2,599 words on `short_precincts`.
+| Figure | Release 1.1 (run 35) | Run 49 | Release 2.0 (run 51) |
+|---|---|---|---|
+| Setup slack, `func`, slow corner | +0.090 ns | +0.135 ns | +0.147 ns |
+| Hold slack, worst of both modes and corners | +0.034 ns | +0.052 ns | +0.052 ns |
+| Chip power on the workload | 45.60 mW | 44.62 mW | 42.87 mW |
+| Core register skew, slow corner | 0.41 ns | 0.34 ns | 0.28 ns |
+| Core insertion, slow corner | 2.65 ns | 2.73 ns | 2.43 ns |
+| Utilization without tree, hold and diode cells | 53.95% | 56.0% | 55.9% |
+
+Runs 45 to 50 led to Release 2.0's layout: run 45 found the clock diodes' need (GRT-0183), run 46 laid out the packet path's rework without the hull tracker's change, run 47 the RTL of the first Release 2.0 notes (+0.050 ns, 51.2 mW, the divider's spread in `shift` over its limit and a tap 425 um from its heads), run 48 the present RTL and flow but for the ECO's sixth pass, and runs 49 and 50 the present RTL and flow but for the taps' grouping by side of the bank column.
 
 Release 1.2 was the threshold-latency change made as a functional ECO on Release 1.1's routed layout (runs 36 to 44, `runs/eco_latency.rst`), and it was never released.
 Its patch, its cone, place and route scripts and its sign-off configuration stay in `eco/threshold_latency/`, outside the build and CI, and they run at commit `d613bfa`, whose Makefile drives them on Release 1.1's database (`make eco-latency`, `make signoff-eco`).
@@ -160,10 +172,10 @@ It runs the reference model's tests, `signoff run signoff/gunnel_rc.toml --only 
 | `make cts` | the designed core clock distribution (root, trunk, taps, heads with the clock gates and their clones, head buffers, leaves, on a double-width rule for the trunk and taps), the receive, ring and transmit trees by the tree builder, the SRAM clocks, the transmit divider and the test clocks fed ahead of their registers; then, in a session of its own, the taps balanced by delay stages on a trial global route and setup and hold repair at both corners |
 | `make groute` | a diode beside every load of the trunk and tap nets, global route with clock nets on Metal3 to Metal5, repair at both corners and antenna jumpers |
 | `make route` | detailed route on Metal2 to Metal5 (clock nets on Metal3 to Metal5), with Metal1 only for pin access, antenna diodes and fill cells |
-| `make eco` | post-route repair in five passes of one corner each, each on the extraction of its input and keeping every routed wire that it does not change but the trunk's, with antenna diodes and fill: repair at the slow corner, hold repair at the fast corner, sizing at the slow corner, delay cells at the fast corner only where slow setup has room, and a last sizing pass that also buffers slow one-size stages; each database is extracted and judged in a session of its own, scaled as sign-off scales it |
+| `make eco` | post-route repair in six passes of one corner each, each on the extraction of its input and keeping every routed wire that it does not change but the trunk's, with antenna diodes and fill: repair at the slow corner, hold repair at the fast corner, sizing at the slow corner, delay cells at the fast corner only where slow setup has room, and two last sizing passes that also buffer slow one-size stages; each database is extracted and judged in a session of its own, scaled as sign-off scales it |
 | `make final gds` | the final database, netlists and DEF, and the GDS with the kit's cell layouts, seal ring and metal and active fill |
 | `make views` | hand-off views in `build/views/`: abstract LEF, Liberty and SPEF for each corner, each from the extraction that sign-off judges at that corner, netlist, SDC for both modes |
-| `make signoff` | the build, the whole `signoff run signoff/gunnel_rc.toml`, and the own checks (`scan-shift`, `reset-x`, `clock-report`, `power-targets`, `pad-order`, `latency-check`); run 47 built synthesis to the views in 104 minutes on eight threads, and its sign-off run took 76 minutes, nearly all of them in DRC |
+| `make signoff` | the build, the whole `signoff run signoff/gunnel_rc.toml`, and the own checks (`scan-shift`, `reset-x`, `clock-report`, `power-targets`, `pad-order`, `latency-check`); run 48 built synthesis to the end of the ECO in 110 minutes on eight threads, and run 51's sign-off run took 128 minutes, nearly all of them in DRC, which ran beside another run's DRC for most of that time |
 | `make latency-check` | the threshold latency of every precinct in the bench's workload and case runs and in the case `no_code_blocks`, counted by a probe bound into the bench (`runs/latency_check.txt`) |
 | `make handoff RUN=...` | the views, the pad table and scan map in `doc/`, the drop with each supply pad lost (`runs/pad_loss.txt`), the drop maps and their worst places (`runs/ir_vdd.png`, `runs/ir_vss.png`, `runs/ir_places.txt`), the output pads' drive (`runs/pad_drive.txt`) and the power grid's result tables (`doc/power_grid_results.rst`), from the final database and sign-off run |
 | `make antenna-strict` | the kit's antenna deck with diodes counted only on a gate's own net, on the final GDS (`runs/antenna_strict.txt`); over twenty minutes |
