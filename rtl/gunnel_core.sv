@@ -122,6 +122,7 @@ module gunnel_core #(
     logic [2:0]             done_flags;
     logic                   scan_rd_valid;
     logic [7:0]             scan_rd_addr;
+    logic                   scan_hold;
     logic [47:0]            scan_rd_data;
     logic                   scan_release;
 
@@ -292,6 +293,7 @@ module gunnel_core #(
         .done_flags    (done_flags),
         .scan_rd_valid (scan_rd_valid),
         .scan_rd_addr  (scan_rd_addr),
+        .scan_hold     (scan_hold),
         .scan_rd_data  (scan_rd_data),
         .scan_release  (scan_release)
     );
@@ -360,6 +362,7 @@ module gunnel_core #(
         .done_flags      (done_flags),
         .scan_rd_valid   (scan_rd_valid),
         .scan_rd_addr    (scan_rd_addr),
+        .scan_hold       (scan_hold),
         .scan_rd_data    (scan_rd_data),
         .scan_release    (scan_release),
         .choice_valid    (choice_valid),

@@ -13,6 +13,7 @@ module hull_banks (
   input  logic        scan_bank,
   input  logic        scan_rd_valid,
   input  logic [7:0]  scan_rd_addr,
+  input  logic        scan_hold,
   output logic [47:0] scan_rd_data
 );
 
@@ -29,12 +30,27 @@ module hull_banks (
   for (genvar b = 0; b < 2; b++) begin : bank
     logic use_build;
     logic use_scan;
+    logic hold;
+    logic macro_enable;
+    logic pipe_clk;
 
     assign use_build = build_valid && (build_bank == 1'(b));
     assign use_scan = scan_rd_valid && (scan_bank == 1'(b)) && !use_build;
 
-    // macro inputs straight from registers
-    always_ff @(posedge clk or negedge rst_n) begin
+    // a held scan keeps its next read in the request register, its last read in the macro, whose output
+    // stays while it is not enabled, and the entry before in the data register
+    assign hold = scan_hold && (scan_bank == 1'(b));
+    assign macro_enable = request_enable[b] && !hold;
+
+    clock_gate pipe_gate (
+      .clk        (clk),
+      .enable     (!hold),
+      .test_enable(test_mode),
+      .gclk       (pipe_clk)
+    );
+
+    // macro inputs from registers
+    always_ff @(posedge pipe_clk or negedge rst_n) begin
       if (!rst_n) begin
         request_enable[b] <= 1'b0;
         request_write[b] <= 1'b0;
@@ -51,7 +67,7 @@ module hull_banks (
 
     sram_1p_256x48 memory (
       .clk  (clk),
-      .en   (request_enable[b]),
+      .en   (macro_enable),
       .we   (request_write[b]),
       .re   (request_read[b]),
       .addr (request_addr[b]),
@@ -61,7 +77,7 @@ module hull_banks (
     );
 
     // output register next to the macro, ahead of any logic
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pipe_clk or negedge rst_n) begin
       if (!rst_n)
         bank_data[b] <= 48'd0;
       else
@@ -88,8 +104,16 @@ module hull_banks (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       scan_select <= 3'd0;
-    else
+    else if (!scan_hold)
       scan_select <= {scan_select[1:0], scan_bank};
+  end
+
+  // checks
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(scan_hold && build_valid && build_bank == scan_bank));
+      assert (!(scan_hold && scan_rd_valid));
+    end
   end
 
   assign build_rdata = build_bank ? bank_data[1][44:0] : bank_data[0][44:0];

@@ -37,6 +37,7 @@ module hull_tracker #(
   output logic [2:0]  done_flags,
   input  logic        scan_rd_valid,
   input  logic [7:0]  scan_rd_addr,
+  input  logic        scan_hold,
   output logic [47:0] scan_rd_data,
   input  logic        scan_release
 );
@@ -351,6 +352,7 @@ module hull_tracker #(
     .scan_bank    (scan_bank),
     .scan_rd_valid(scan_rd_valid),
     .scan_rd_addr (scan_rd_addr),
+    .scan_hold    (scan_hold),
     .scan_rd_data (scan_rd_data)
   );
 

@@ -11,6 +11,7 @@ module truncation_scan (
 
     output logic         scan_rd_valid,
     output logic [7:0]   scan_rd_addr,
+    output logic         scan_hold,
     input  logic [47:0]  scan_rd_data,
     output logic         scan_release,
 
@@ -50,13 +51,9 @@ module truncation_scan (
   // reader
   logic [8:0]  read_next;
   logic        read_issue;
-  logic [7:0]  read_address;
   logic        flight_valid;
-  logic [7:0]  flight_address;
   logic        middle_valid;
-  logic [7:0]  middle_address;
   logic        arrive_valid;
-  logic [7:0]  arrive_address;
   logic        entries_done;
 
   // entry fields
@@ -69,7 +66,7 @@ module truncation_scan (
   logic [12:0] entry_written;
   logic        entry_hit;
   logic        take;
-  logic        retry;
+  logic        stall;
   logic        block_end;
   logic        entry_final;
 
@@ -87,11 +84,6 @@ module truncation_scan (
 
   // precinct totals
   logic        totals_clk;
-  logic        end_clk;
-  logic        total_valid;
-  logic        total_included;
-  logic [12:0] total_kept;
-  logic [12:0] total_written;
   logic [13:0] written_sum;
   logic [5:0]  next_index;
   logic        tail_open;
@@ -189,17 +181,18 @@ module truncation_scan (
   assign entry_hit = entry_level > pk_lane;
 
   // reader
-  // an included code-block's last entry waits for the writer, and the read pipeline has no room to hold it,
-  // so the entry is dropped and read again, and the reads behind it are discarded; entries are read
-  // every other cycle, as fast as the writer takes the two words of an included code-block
-  assign take = arrive_valid & (~entry_last | writer_free);
-  assign retry = arrive_valid & entry_last & ~writer_free;
+  // one entry a cycle; an included code-block's last entry that finds the writer busy holds the whole read
+  // pipeline, the bank's request register, macro output and data register included, until the writer is free
+  assign stall = arrive_valid & entry_last & result_included & ~writer_free;
+  assign take = arrive_valid & ~stall;
   assign block_end = take & entry_last;
-  assign entry_final = take & ({1'b0, arrive_address} == entry_count - 9'd1);
-  assign read_issue = scanning & (retry | (~flight_valid & (read_next < entry_count)));
-  assign read_address = retry ? arrive_address : read_next[7:0];
+  assign read_issue = scanning & ~stall & (read_next < entry_count);
   assign scan_rd_valid = read_issue;
-  assign scan_rd_addr = read_address;
+  assign scan_rd_addr = read_next[7:0];
+  assign scan_hold = stall;
+
+  // reads come back in order, so the last one is the precinct's last entry
+  assign entry_final = take & ~flight_valid & ~middle_valid & (read_next == entry_count);
 
   logic read_clk;
 
@@ -216,24 +209,18 @@ module truncation_scan (
     else if (start)
       read_next <= '0;
     else if (read_issue)
-      read_next <= {1'b0, read_address} + 9'd1;
+      read_next <= read_next + 9'd1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flight_valid <= 1'b0;
-      flight_address <= '0;
       middle_valid <= 1'b0;
-      middle_address <= '0;
       arrive_valid <= 1'b0;
-      arrive_address <= '0;
-    end else begin
+    end else if (!stall) begin
       flight_valid <= read_issue;
-      flight_address <= read_address;
-      middle_valid <= flight_valid & ~retry;
-      middle_address <= flight_address;
-      arrive_valid <= middle_valid & ~retry;
-      arrive_address <= middle_address;
+      middle_valid <= flight_valid;
+      arrive_valid <= middle_valid;
     end
   end
 
@@ -269,39 +256,12 @@ module truncation_scan (
   assign result_passes = entry_hit ? entry_passes : block_passes;
   assign included_end = entry_last & result_included;
 
-  // precinct totals, a cycle behind the code-block's end, which is always before the next end
-  // because entries arrive every other cycle
-  assign tail_close = tail_open & entries_done & ~total_valid;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      total_valid <= 1'b0;
-    else
-      total_valid <= block_end;
-  end
-
-  clock_gate end_gate (
-      .clk(clk),
-      .enable(block_end),
-      .test_enable(test_mode),
-      .gclk(end_clk)
-  );
-
-  always_ff @(posedge end_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      total_included <= 1'b0;
-      total_kept <= '0;
-      total_written <= '0;
-    end else begin
-      total_included <= result_included;
-      total_kept <= result_kept;
-      total_written <= entry_written;
-    end
-  end
+  // precinct totals
+  assign tail_close = tail_open & entries_done;
 
   clock_gate totals_gate (
       .clk(clk),
-      .enable(start | block_end | total_valid | tail_close),
+      .enable(start | block_end | tail_close),
       .test_enable(test_mode),
       .gclk(totals_clk)
   );
@@ -322,13 +282,12 @@ module truncation_scan (
     end else begin
       if (tail_close)
         tail_open <= 1'b0;
-      if (block_end)
+      if (block_end) begin
         next_index <= entry_cb + 6'd1;
-      if (total_valid) begin
-        written_sum <= written_sum + 14'(total_written);
-        if (total_included) begin
+        written_sum <= written_sum + 14'(entry_written);
+        if (result_included) begin
           pk_count <= pk_count + 6'd1;
-          pk_kept <= pk_kept + 14'(total_kept);
+          pk_kept <= pk_kept + 14'(result_kept);
         end
       end
     end
@@ -341,7 +300,7 @@ module truncation_scan (
   assign write_free = ~tt_wr_valid | tt_wr_ready;
   assign writer_free = write_free & ~hold_valid & ring_room;
   assign hold_move = hold_valid & write_free;
-  assign finish = scanning & entries_done & ~tail_open & ~total_valid & ~tt_wr_valid & ~hold_valid;
+  assign finish = scanning & entries_done & ~tail_open & ~tt_wr_valid & ~hold_valid;
 
   clock_gate write_gate (
       .clk(clk),
@@ -520,8 +479,8 @@ module truncation_scan (
       assert (!block_end || entry_cb < CODE_BLOCKS);
       assert (!entry_final || entry_last);
       assert (!(block_end && tail_close));
-      assert (!(block_end && total_valid));
       assert (!(block_end && result_included) || writer_free);
+      assert (!(stall && read_issue));
     end
   end
 
