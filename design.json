@@ -120,6 +120,9 @@
       "tests/cases/one_pass_records.rx",
       "tests/cases/one_pass_records.tx",
       "tests/cases/one_pass_records.cfg",
+      "tests/cases/large_then_small.rx",
+      "tests/cases/large_then_small.tx",
+      "tests/cases/large_then_small.cfg",
       "tests/cases/overflow_records.rx",
       "tests/cases/overflow_records.tx",
       "tests/cases/overflow_records.cfg",
@@ -131,7 +134,7 @@
     "plusargs": [
       "+test=workload",
       "+test=cases +cases=limits,below_window,empty_precinct,closed_by_number,header_stuffing,short_precincts",
-      "+test=cases +cases=large_then_short,empty_code_block,configuration_update,hull_edges,single_records,one_pass_records",
+      "+test=cases +cases=large_then_short,empty_code_block,configuration_update,hull_edges,single_records,one_pass_records,large_then_small",
       "+test=reset_rx +rx_first_edge=5",
       "+test=reset_core",
       "+test=reset_ring +ring_first_edge=3",

@@ -723,6 +723,29 @@ def one_pass_records_case():
     return case
 
 
+def large_then_small_case():
+    case = Case("large_then_small", 1919, [
+        "reset configuration, full rate with no idle word; precinct 0 has code-blocks 28 to 47, ZBP 0, each",
+        "with twelve 1-byte passes whose slopes lie one in the middle of each level from 12 down to 1,",
+        "so all 240 points are stored; LCB is set on every pass of code-block 47",
+        "then ten precincts of code-blocks 0 to 15 with one 1-byte pass each (80 words)",
+        "the lossless condition of the specification holds for every precinct",
+    ], full_rate=True, paced=False)
+    rng = case.rng
+    distortions = [11264, 9216, 7680, 6656, 5632, 4608, 3840, 3328, 2816, 2304, 1920, 1664]
+    records = []
+    for index in range(28, 48):
+        records += code_block_records(rng, 0, index, 0, [(1, d) for d in distortions], False)
+    for record in records[-len(distortions):]:
+        record.last_code_block = True
+    case.add(records)
+
+    for number in range(1, 11):
+        case.add([short_pass(rng, number, index, 0, rng.randrange(32), True, index == 15, 1)
+                  for index in range(16)])
+    return case
+
+
 def long_record(rng, number, length):
     data = bytes(rng.getrandbits(8) for _ in range(length + length % 2))
     return model.Record(number % 4, True, True, False, rng.randrange(48), 0, rng.randrange(16), length,
@@ -766,7 +789,8 @@ def build_cases():
             large_then_short_case(), closed_by_number_case(), empty_code_block_case(),
             configuration_update_case(), hull_edges_case(), stuffing_case(), keep_all_case(),
             reset_values_case(), no_code_blocks_case(), short_precincts_case(), single_records_case(),
-            one_pass_records_case(), overflow_records_case(), reset_record_case()]
+            one_pass_records_case(), large_then_small_case(), overflow_records_case(),
+            reset_record_case()]
 
 
 def main():
