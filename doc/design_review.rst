@@ -416,6 +416,7 @@ Release 2.0 mends four faults of Release 1.1 with the threshold-latency change, 
 The PR rows give them.
 The packet path's rework (PR-1) changed the architecture between the truncation scan and the packet builder, so it was reviewed against the requirements and the specification alone, with the reviewer's own cases from the reference model played through the bench and a monitor bound into the core.
 Its faults RV-1 and RV-2 lie in front of the reworked path, and RV-3, found with RV-2's case once RV-2 was mended, in the packet builder's header reads.
+RV-4, in the truncation scan's read rate, was found after Release 2.0 was laid out.
 
 .. list-table::
    :header-rows: 1
@@ -461,6 +462,11 @@ Its faults RV-1 and RV-2 lie in front of the reworked path, and RV-3, found with
      - medium
      - Four header reads in flight. The two passes take about 209 cycles, and the hull tracker (about 245 busy cycles a precinct) and the tag memory's port (240, five accesses for each included code-block) set the pace, with 5 to 8% to spare. The probe's 200 precincts lose no word.
      - case ``one_pass_records``
+   * - RV-4
+     - Case ``large_then_small``: a precinct of 20 code-blocks whose 240 one-byte passes all survive, then ten precincts of 16 one-pass code-blocks, at the full rate with no idle word. The scan issued a read only with none in flight, one entry every two cycles, so it held the bank for 482 core cycles while the tracker waited with the next precinct in its other bank, and the receive FIFO overflowed. The fifth small precinct's frame went out closed by number with receive drop, two frames never came, and 87 words were dropped.
+     - high
+     - The scan reads one entry per cycle. An included code-block's last entry that finds the writer busy holds the read pipeline, whose bank request register and data register stop behind a clock gate while the macro, not enabled, keeps its output. The precinct totals add at each code-block's end, so ends can come in consecutive cycles.
+     - case ``large_then_small``
    * - LR-37
      - With the new RTL, 267 nets broke the antenna rule after the first detailed route, among them 15 trunk and tap nets of the core clock, and the router's diode repair routed one of them again under its double-width rule and stopped with GRT-0183 (heap underflow in the maze search, run 45).
      - medium

@@ -26,7 +26,7 @@ Unit                   Clock               Rate
 ``hull_tracker``       ``core_clk``        one compare-and-pop every two cycles
 ``threshold_lanes``    ``core_clk``        one hull point per cycle
 ``rate_controller``    ``core_clk``        once per precinct, within 8 cycles
-``truncation_scan``    ``core_clk``        one hull entry every two cycles
+``truncation_scan``    ``core_clk``        one hull entry per cycle
 ``packet_builder``     ``core_clk``        two bytes per cycle while the output FIFO has room
 ``tx_link``            ``tx_div_clk``      one 16-bit word per cycle
 =====================  ==================  ====================================================
@@ -287,11 +287,6 @@ The design takes 8 cycles when the ``P_END`` is already waiting as the last surv
 After a null entry, or with a ``P_END`` that arrives later, it takes 7.
 The hull tracker asserts the count in every simulation, and the rate controller asserts the 7 cycles from the marker.
 
-Release 1.1 sends the marker only from the state in which the tracker holds the ``P_END``, after the walk has ended and once the truncation scan has taken the precinct before, and its controller starts a cycle after the snapshot.
-It takes exactly 8 cycles from the marker on the broadcast.
-Counted as above, a precinct that ends in a survivor takes 12 or more, one that ends in a null entry 10, one without code-blocks 8 or 9, and one whose marker waits for the truncation scan as many cycles as the scan takes (design review, LR-12).
-Release 2.0 sends the marker a cycle after the last survivor and compares the running totals in the snapshot cycle, as described above.
-
 The tracker hands the bank, its entry count and the precinct's flags to the truncation scan once the marker has gone out and the scan has taken the precinct before, and builds the next precinct in the other bank.
 If the other bank has not been released yet, the tracker stalls.
 A precinct without code-blocks whose ``P_END`` arrives during that stall sends its marker from there.
@@ -332,12 +327,14 @@ After a core reset the controller runs on the reset values until the next update
 Truncation scan
 ---------------
 
-The scan reads the released bank's entries in order, one every two cycles.
+The scan reads the released bank's entries in order, one per cycle, and takes each entry three cycles after its read.
 For each code-block, its kept point is the last entry with a level above ``k*``.
 The code-block is included if it has a kept point, with that point's ``R`` as its kept bytes and its pass count.
 The scan writes one pair of summary words into the tag-tree memory for each included code-block, in index order, and nothing for the others.
 The memory holds 128 pairs as a ring, which the scan fills and the packet builder frees a precinct at a time once its frame has gone out.
-The scan waits while the ring is full.
+A pair takes the memory's single port for two cycles, which the packet builder's reads share.
+When an included code-block's last entry arrives while a word of the pair before is still waiting for the port, or while the ring is full, the scan holds its reads until it can write the new pair.
+The bank's request register, the macro, which keeps its output while it is not enabled, and the bank's data register then keep their entries, so no entry is read twice.
 A code-block's start is the sum of the written bytes ``W`` of the code-blocks received before it in the precinct.
 The scan also sets the tag-tree node values for the packet, counting every index that never arrived as not included with ``ZBP`` 0.
 With the node values go the number of included code-blocks, their kept bytes and the precinct's written bytes.
@@ -454,11 +451,27 @@ A precinct's bytes are freed as the packet builder reads or skips past them.
 
 Let ``W`` be a precinct's written bytes, ``M`` its number of records, ``H`` its header bytes and ``K`` its kept bytes.
 It takes at least ``(W + 8 M)`` bytes at 200 MB/s to arrive, and its frame takes ``(H + K + 4)`` bytes at 135 MB/s to send.
-The chip drops no word when, with every frame sent at the link rate from the later of its precinct's last record and the end of the frame before it, each frame ends within the arrival time of the next three precincts plus 2.56 us, and the bytes written to the rate buffer and not yet read or skipped by the packet builder stay within 16,384.
+The chip drops no word when, with every frame sent at the link rate from the later of its start and the end of the frame before it, each frame ends within the arrival time of the next three precincts plus 2.56 us, and the bytes written to the rate buffer and not yet read or skipped by the packet builder stay within 16,384.
 
-For example, an 8 KB precinct of 48 code-blocks that keeps 6.3 KB, with a header of about 150 bytes, takes about 48 us to send.
+A frame starts once its precinct's last record has passed the units in front of the truncation scan, the scan has read the precinct's hull bank, and the packet builder has coded the header once.
+Let ``E`` be the precinct's stored hull entries and ``I`` its included code-blocks.
+With the packet builder idle, the frame's first word reaches the transmit pins at most ``E + I + 333`` core cycles after the last word of the precinct's last record is on the receive pins:
+
+=========================================================  ====================
+Step                                                       Core cycles, at most
+=========================================================  ====================
+receive FIFO, record parser, slope unit and hull tracker   93
+truncation scan, from its start to the packet builder      ``E + I + 6``
+header's first pass, up to the frame's first word          225
+output FIFO and transmit link                              9
+=========================================================  ====================
+
+With at most 256 entries and 48 code-blocks, that is at most 637 core cycles (4.7 us).
+While the frame before is still going out, the builder's reads can hold each of the scan's summary words for up to two more cycles.
+
+For example, an 8 KB precinct of 48 code-blocks that keeps 6.3 KB, with about 200 stored entries and a header of about 150 bytes, starts its frame at most 581 core cycles (4.3 us) after its last record, and the frame takes about 48 us to send.
 Three following precincts of 2 KB with 60 records each take 3 x 12.6 us, plus 2.56 us, or 40.4 us, so a fourth short precinct overflows the receive FIFO.
-Three following precincts of 3 KB with 80 records each take 3 x 18.6 us plus 2.56 us, or 58.2 us, and nothing is lost.
+Three following precincts of 3 KB with 80 records each take 3 x 18.6 us plus 2.56 us, or 58.2 us, more than the 52.3 us to the frame's end, and nothing is lost.
 The rate buffer then holds the 8 KB precinct, less what has been sent, and the 3 KB precincts that have arrived, so it stays within 16,384 bytes although the four precincts write 17 KB.
 Precincts of 8 KB sent back to back at the full rate lose nothing as long as each frame ends before the next precinct has arrived, because one precinct fills the rate buffer while the other is read.
 One-record precincts sent back to back do not meet the condition, because each frame (60 to 75 ns) is longer than its record (40 to 60 ns), so the frames fall behind and the receive FIFO overflows after about 60 of them.
