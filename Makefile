@@ -57,7 +57,7 @@ build/pdn/gunnel_rc.odb: build/pdn/inputs.sha
 # a constraint that names nothing only warns in the timer, so its warnings fail the stage
 place: build/place/gunnel_rc.odb
 build/place/inputs.sha: build/pdn/gunnel_rc.odb FORCE
-	$(call stamp,build/pdn/gunnel_rc.odb flow/place.tcl flow/stitch.tcl flow/reset_tree.tcl flow/rc.tcl $(LIBERTY) constraints/func.sdc constraints/shift.sdc,PLACE_DENSITY=$(PLACE_DENSITY))
+	$(call stamp,build/pdn/gunnel_rc.odb flow/place.tcl flow/repair.tcl flow/stitch.tcl flow/reset_tree.tcl flow/rc.tcl $(LIBERTY) constraints/func.sdc constraints/shift.sdc,PLACE_DENSITY=$(PLACE_DENSITY))
 build/place/gunnel_rc.odb: build/place/inputs.sha
 	rm -f $@
 	$(OPENROAD) -log build/place/log.txt flow/place.tcl

@@ -34,8 +34,10 @@ foreach {mode value} {func 0 shift 1} {
 }
 
 # setup repair before legalizing, so that the clock tree starts from the logic's own slack
+source flow/repair.tcl
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
+remove_rebuffer_chains $block
 
 # repair buffers that landed in a bank channel join its fence, so that legalizing keeps them there
 foreach region [$block getRegions] {
@@ -58,6 +60,7 @@ detailed_placement -max_displacement {1000 400}
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_last_gasp
+remove_rebuffer_chains $block
 detailed_placement -max_displacement {1000 400}
 optimize_mirroring
 check_placement -verbose
