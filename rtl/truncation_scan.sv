@@ -84,7 +84,13 @@ module truncation_scan (
 
   // precinct totals
   logic        totals_clk;
+  logic        end_clk;
+  logic        total_valid;
+  logic        total_included;
+  logic [12:0] total_kept;
+  logic [12:0] total_written;
   logic [13:0] written_sum;
+  logic [13:0] block_start;
   logic [5:0]  next_index;
   logic        tail_open;
   logic        tail_close;
@@ -256,12 +262,38 @@ module truncation_scan (
   assign result_passes = entry_hit ? entry_passes : block_passes;
   assign included_end = entry_last & result_included;
 
-  // precinct totals
-  assign tail_close = tail_open & entries_done;
+  // precinct totals, a cycle behind each code-block's end
+  assign tail_close = tail_open & entries_done & ~total_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      total_valid <= 1'b0;
+    else
+      total_valid <= block_end;
+  end
+
+  clock_gate end_gate (
+      .clk(clk),
+      .enable(block_end),
+      .test_enable(test_mode),
+      .gclk(end_clk)
+  );
+
+  always_ff @(posedge end_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_included <= 1'b0;
+      total_kept <= '0;
+      total_written <= '0;
+    end else begin
+      total_included <= result_included;
+      total_kept <= result_kept;
+      total_written <= entry_written;
+    end
+  end
 
   clock_gate totals_gate (
       .clk(clk),
-      .enable(start | block_end | tail_close),
+      .enable(start | block_end | total_valid | tail_close),
       .test_enable(test_mode),
       .gclk(totals_clk)
   );
@@ -282,12 +314,13 @@ module truncation_scan (
     end else begin
       if (tail_close)
         tail_open <= 1'b0;
-      if (block_end) begin
+      if (block_end)
         next_index <= entry_cb + 6'd1;
-        written_sum <= written_sum + 14'(entry_written);
-        if (result_included) begin
+      if (total_valid) begin
+        written_sum <= written_sum + 14'(total_written);
+        if (total_included) begin
           pk_count <= pk_count + 6'd1;
-          pk_kept <= pk_kept + 14'(result_kept);
+          pk_kept <= pk_kept + 14'(total_kept);
         end
       end
     end
@@ -295,12 +328,15 @@ module truncation_scan (
 
   assign pk_written = written_sum;
 
+  // a code-block that ends right behind another starts after the bytes still in the totals stage
+  assign block_start = written_sum + (total_valid ? 14'(total_written) : 14'd0);
+
   // writer
   // an included code-block writes its header word and then its body word into the next pair of the ring
   assign write_free = ~tt_wr_valid | tt_wr_ready;
   assign writer_free = write_free & ~hold_valid & ring_room;
   assign hold_move = hold_valid & write_free;
-  assign finish = scanning & entries_done & ~tail_open & ~tt_wr_valid & ~hold_valid;
+  assign finish = scanning & entries_done & ~tail_open & ~total_valid & ~tt_wr_valid & ~hold_valid;
 
   clock_gate write_gate (
       .clk(clk),
@@ -335,7 +371,7 @@ module truncation_scan (
     if (!rst_n)
       hold_data <= '0;
     else
-      hold_data <= {written_sum, result_kept};
+      hold_data <= {block_start, result_kept};
   end
 
   // sequence
