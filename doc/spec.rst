@@ -455,21 +455,21 @@ The chip drops no word when, with every frame sent at the link rate from the lat
 
 A frame starts once its precinct's last record has passed the units in front of the truncation scan, the scan has read the precinct's hull bank, and the packet builder has coded the header once.
 Let ``E`` be the precinct's stored hull entries and ``I`` its included code-blocks.
-With the packet builder idle, the frame's first word reaches the transmit pins at most ``E + I + 333`` core cycles after the last word of the precinct's last record is on the receive pins:
+With the packet builder idle, the frame's first word reaches the transmit pins at most ``E + I + 334`` core cycles after the last word of the precinct's last record is on the receive pins:
 
 =========================================================  ====================
 Step                                                       Core cycles, at most
 =========================================================  ====================
 receive FIFO, record parser, slope unit and hull tracker   93
-truncation scan, from its start to the packet builder      ``E + I + 6``
+truncation scan, from its start to the packet builder      ``E + I + 7``
 header's first pass, up to the frame's first word          225
 output FIFO and transmit link                              9
 =========================================================  ====================
 
-With at most 256 entries and 48 code-blocks, that is at most 637 core cycles (4.7 us).
+With at most 256 entries and 48 code-blocks, that is at most 638 core cycles (4.7 us).
 While the frame before is still going out, the builder's reads can hold each of the scan's summary words for up to two more cycles.
 
-For example, an 8 KB precinct of 48 code-blocks that keeps 6.3 KB, with about 200 stored entries and a header of about 150 bytes, starts its frame at most 581 core cycles (4.3 us) after its last record, and the frame takes about 48 us to send.
+For example, an 8 KB precinct of 48 code-blocks that keeps 6.3 KB, with about 200 stored entries and a header of about 150 bytes, starts its frame at most 582 core cycles (4.3 us) after its last record, and the frame takes about 48 us to send.
 Three following precincts of 2 KB with 60 records each take 3 x 12.6 us, plus 2.56 us, or 40.4 us, so a fourth short precinct overflows the receive FIFO.
 Three following precincts of 3 KB with 80 records each take 3 x 18.6 us plus 2.56 us, or 58.2 us, more than the 52.3 us to the frame's end, and nothing is lost.
 The rate buffer then holds the 8 KB precinct, less what has been sent, and the 3 KB precincts that have arrived, so it stays within 16,384 bytes although the four precincts write 17 KB.
