@@ -112,7 +112,6 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_last_gasp
 remove_rebuffer_chains $block
 repair_timing -setup -skip_last_gasp
-remove_rebuffer_chains $block
 repair_timing -hold -hold_margin 0.05
 set repair_count [llength [$block getInsts]]
 

@@ -60,7 +60,6 @@ detailed_placement -max_displacement {1000 400}
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_last_gasp
-remove_rebuffer_chains $block
 detailed_placement -max_displacement {1000 400}
 optimize_mirroring
 check_placement -verbose

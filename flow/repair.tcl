@@ -1,7 +1,7 @@
 # setup repair can string rebuffer cells one after another on a side branch, which then sits on
 # another endpoint's path (23 of them, 2.5 ns, on the overflow limit in run 10); chains of two or
-# more are taken out before each round of setup repair, and after the last, since a round can end on
-# a chain it strung itself (23 cells, 2.5 ns, on a lane's threshold path after the tree in run 52)
+# more are taken out before each round of setup repair; taken out after the last round, they left a
+# gate driving their loads alone (-1.99 ns on the parser's write data in run 54), so a repair follows
 proc remove_rebuffer_chains {block} {
     set names {}
     foreach inst [$block getInsts] {
