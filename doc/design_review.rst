@@ -497,6 +497,11 @@ RV-4, in the truncation scan's read rate, was found after Release 2.0 was laid o
      - medium
      - The heads of each bank channel, of the column's west side and of its east side go to taps of their own. On run 50's placement the latest tap's registers then came at 2.863 ns, the balance added 167 stages, and the final layout's insertion is 2.43 ns with a core skew of 0.28 ns.
      - run 51
+   * - LR-43
+     - The placement stage repaired setup twice with no step that takes chained rebuffer cells out. Run 52 ended its placement at -2.10 ns on a lane's threshold path behind 22 ``sg13g2_buf_1`` rebuffer cells of fanout one (2.5 ns). Taking chains out after a stage's last repair as well (run 54) left a ``sg13g2_nand3_1`` driving 0.13 pF on the record parser's write data, -1.99 ns, because a chain's cells can isolate real loads.
+     - medium
+     - The placement stage takes chains out between its first setup repair and its second, as the tree and global-route stages do before each of theirs, and no stage takes them out after its last repair. Run 55 placed at -0.03 ns.
+     - run 55
 
 The cases of the packet path's review that were worked and found clean, each bit-exact against the reference model with no word dropped:
 

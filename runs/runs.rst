@@ -123,3 +123,21 @@ Runs 46 and 47 read +0.064 and +0.050 ns in the ECO's last extraction, and sign-
 Run 48's ECO ended at -0.089 ns, which sign-off's ``slack`` read alike, and its sign-off run was stopped in DRC; run 49's ECO read +0.135 ns, and its sign-off +0.135 ns of setup and +0.052 ns of hold.
 Run 48's overflow is that of its first global route, which the repair's incremental route and the detailed route cleared; run 50's is the same, and run 51's first global route has none.
 Run 50 repeated every stage figure of runs 48 and 49, and it was stopped in sign-off, since run 51 took its place.
+
+Truncation scan rate runs
+-------------------------
+
+Runs 52 to 55 laid out the truncation scan's read rate of one entry per cycle from synthesis (``scan_rate.rst``), with the columns of the table above.
+
+===  ==================================================  =======  ==========  ==========  ======  ========  ===========
+Run  Change                                              Stage    Place (ns)  Setup (ns)  Hold    Overflow  Utilization
+===  ==================================================  =======  ==========  ==========  ======  ========  ===========
+52   scan reads an entry a cycle, totals in the end      cts      -2.10       -1.79       --      --        --
+53   chains out after every last setup repair            place    -2.17       --          --      --        --
+54   totals a cycle behind each end again                place    -1.99       --          --      --        --
+55   chains out only where a repair follows              signoff  -0.03       +0.123      +0.051  2         56.0%
+===  ==================================================  =======  ==========  ==========  ======  ========  ===========
+
+Run 52's setup is its tree stage's, on the tree's estimate, and runs 52 to 54 were stopped at the stage named.
+Run 54 read -0.042 ns before its last chain removal, which run 55, with the same inputs, repeated and kept.
+Run 55's overflow is that of its first global route, which the repair's incremental route and the detailed route cleared.
