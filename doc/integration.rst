@@ -187,14 +187,14 @@ The chain lengths below are from the scan map (Gunnel-RC scan chains), which is 
 =====  ==============  ==============  =====
 Chain  Scan in         Scan out        Flops
 =====  ==============  ==============  =====
-0      ``rx_data[0]``  ``tx_data[0]``  827
-1      ``rx_data[1]``  ``tx_data[1]``  829
-2      ``rx_data[2]``  ``tx_data[2]``  828
-3      ``rx_data[3]``  ``tx_data[3]``  829
-4      ``rx_data[4]``  ``tx_data[4]``  827
-5      ``rx_data[5]``  ``tx_data[5]``  830
-6      ``rx_data[6]``  ``tx_data[6]``  827
-7      ``rx_data[7]``  ``tx_data[7]``  831
+0      ``rx_data[0]``  ``tx_data[0]``  824
+1      ``rx_data[1]``  ``tx_data[1]``  826
+2      ``rx_data[2]``  ``tx_data[2]``  825
+3      ``rx_data[3]``  ``tx_data[3]``  826
+4      ``rx_data[4]``  ``tx_data[4]``  824
+5      ``rx_data[5]``  ``tx_data[5]``  827
+6      ``rx_data[6]``  ``tx_data[6]``  824
+7      ``rx_data[7]``  ``tx_data[7]``  828
 =====  ==============  ==============  =====
 
 A chain test runs in these steps.
@@ -202,7 +202,7 @@ A chain test runs in these steps.
 1. Hold ``core_rst_n``, ``rx_rst_n`` and ``ring_rst_n`` high, because in test mode they reach the flops without a synchronizer.
 2. Set ``test_mode`` and ``scan_en`` high and run ``core_clk`` at 25 MHz.
 3. Drive the pattern on ``rx_data[0]`` to ``rx_data[7]`` within 10 ns after each rising edge.
-4. Shift at least as many cycles as the longest chain has flip-flops (831 in Release 2.0; ``doc/scan_map.rst``), and compare ``tx_data[0]`` to ``tx_data[7]``, which are valid 10 ns before each rising edge.
+4. Shift at least as many cycles as the longest chain has flip-flops (828 in run 55; ``doc/scan_map.rst``), and compare ``tx_data[0]`` to ``tx_data[7]``, which are valid 10 ns before each rising edge.
 5. Set ``test_mode`` and ``scan_en`` low and reset all three domains before functional use.
 
 Supply
@@ -235,11 +235,11 @@ The analysis is static and at the typical corner, and it gives no dynamic drop a
 Open items
 ----------
 
-Release 2.0 is laid out in run 51 and is not signed off, and the README lists what is open with its figures.
-Its frames are Release 1.1's for the same input wherever Release 1.1 lost no word.
+Release 2.0 with the truncation scan's read rate of one hull entry per cycle is laid out in run 55 and is not signed off, and the README lists what is open with its figures.
+Its frames are Release 1.1's for the same input wherever Release 1.1 lost no word, and a precinct's frame can start earlier after a precinct of many stored entries.
 A precinct's marker, and with it the controller's decision and the values that ``LAST_CHOICE`` and ``FULLNESS`` capture, come 4 or more core cycles earlier after the precinct's last record than in Release 1.1, and a configuration update is applied in the controller's base stage a cycle earlier after the marker.
 A precinct whose last words are lost is flagged *receive drop* also when the next header opens another precinct, and ``DROPPED_WORDS`` counts a stretch of dropped words past 65,535.
-Its scan chains hold 6,628 flip-flops, against Release 1.1's 6,073, and its longest chain 831.
+Its scan chains hold 6,604 flip-flops, against Release 1.1's 6,073, and its longest chain 828.
 
 Release 1.1 (commit ``8ce6954``, sign-off run 35) gives SIGNOFF PASS in its release run, and every one of the project's own checks passes on its build.
 It loses words on short precincts at the full input rate and misses the threshold latency, which Release 2.0 mends.
