@@ -309,12 +309,20 @@ dict for {zone members} $zones {
 }
 puts "core clock: [llength $taps] taps in [dict size $zones] zones"
 
-# a trunk node whose centre falls on a rate-buffer bank moves to the middle of the nearest bank channel,
-# where legalizing keeps it in the channel's fence, rather than out to the column's edge
+# a trunk node whose centre falls on a rate-buffer bank or its halo moves to the middle of the nearest
+# bank channel, where legalizing keeps it in the channel's fence, rather than out to the column's edge;
+# the 10 um gap between two bank pairs has no rows, and a node there went 377 um west (run 55)
+set bank_boxes {}
+foreach inst [get_cells -hierarchical *u_rate_buffer.bank*.memory.macro] {
+    set box [[$block findInst [get_full_name $inst]] getBBox]
+    set reach [expr {20 * $dbu}]
+    lappend bank_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
 proc trunk_point {x y} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        set box [$inst getBBox]
-        if {![[$inst getMaster] isBlock] || $x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+    foreach box $::bank_boxes {
+        lassign $box left bottom right top
+        if {$x < $left || $x > $right || $y < $bottom || $y > $top} {
             continue
         }
         set best ""
@@ -390,6 +398,84 @@ clock_tree_synthesis -clk_nets $other_nets -sink_clustering_enable -sink_cluster
     -sink_clustering_max_diameter 60 -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -root_buf sg13g2_buf_16 -apply_ndr none -library sg13g2_stdcell_slow_1p08V_125C \
     -dont_use_dummy_load -obstruction_aware -balance_levels
+
+# the tree builder shares the sinks out among its leaves by count and left some up to 1,060 um from
+# their leaf (run 55: both reset synchronizer flops of the transmit domain, at 178 ps of clock slew);
+# a register more than 150 um from its leaf moves to the nearest leaf of the same tree and level that
+# has fewer than eight loads, so that its depth stays the same
+set leaves {}
+foreach net [$block getNets] {
+    if {![regexp {^clknet_(\d+)_\d+_(?:\d+_|_leaf_)(.*)$} [$net getName] all level tree]} {
+        continue
+    }
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal] && ![string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} {
+            lassign [[[$net getFirstOutput] getInst] getLocation] x y
+            dict lappend leaves "$tree $level" [list $net $x $y]
+            break
+        }
+    }
+}
+set rehomed 0
+dict for {key members} $leaves {
+    foreach member $members {
+        lassign $member net x y
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal] || [string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [[$pin getInst] getLocation] sink_x sink_y
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$distance <= 150 * $dbu} {
+                continue
+            }
+            set best $net
+            foreach other $members {
+                lassign $other other_net other_x other_y
+                set other_distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
+                if {$other_distance < $distance && [loads $other_net] < 8} {
+                    set distance $other_distance
+                    set best $other_net
+                }
+            }
+            if {$best ne $net} {
+                $pin disconnect
+                $pin connect $best
+                incr rehomed
+            }
+        }
+    }
+}
+
+# a register still more than 300 um from its leaf gets a sg13g2_buf_8 halfway along the wire, whose
+# two halves each keep the clock slew in bounds
+set repeaters 0
+dict for {key members} $leaves {
+    foreach member $members {
+        lassign $member net x y
+        set far {}
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal] || [string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [[$pin getInst] getLocation] sink_x sink_y
+            if {abs($sink_x - $x) + abs($sink_y - $y) > 300 * $dbu} {
+                lappend far [list $pin $sink_x $sink_y]
+            }
+        }
+        if {[llength $far] == 0} {
+            continue
+        }
+        foreach group [bisect $far 8 100] {
+            lassign [centre $group] far_x far_y
+            set input [clock_cell sg13g2_buf_8 clkbuf_far_$repeaters [expr {($x + $far_x) / 2}] [expr {($y + $far_y) / 2}] \
+                [lmap item $group {lindex $item 0}]]
+            $input connect $net
+            incr repeaters
+        }
+    }
+}
+puts "tree builder's sinks: $rehomed moved to a nearer leaf, $repeaters repeaters"
 set tree_count [llength [$block getInsts]]
 
 # propagated clocks; a mode's constraints are changed through one of its scenes, since set_mode

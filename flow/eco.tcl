@@ -69,19 +69,21 @@ if {$::env(ECO_EDITS)} {
 }
 
 # repair with margins for the routes that the changed nets will take (0.1 ns of setup, since a
-# margin of 0.05 ns ended run 47 at exactly +0.050 ns); a sizing pass (ECO_KIND size)
+# margin of 0.05 ns ended run 47 at exactly +0.050 ns); the sizing passes aim at 0.15 ns and the hold
+# pass at 0.055 ns, because the passes stop at their margin and run 55 ended below Release 2.0's
+# +0.147 and +0.052 ns; a sizing pass (ECO_KIND size)
 # adds no cell and no net, so every net keeps the parasitics of its extraction, and it leaves hold alone;
 # a hold pass (ECO_KIND hold) puts delay cells only where the slow corner's setup has room for them; a
 # last sizing pass (ECO_KIND stages) also buffers slow stages whose driver has no stronger size
 set kind $::env(ECO_KIND)
 if {$kind eq "hold"} {
-    guarded_hold_fix $block $::env(ECO_SETUP) 1.0 0.05 2.5
+    guarded_hold_fix $block $::env(ECO_SETUP) 1.0 0.055 2.5
 } elseif {$kind eq "size" || $kind eq "stages"} {
     puts "eco: [upsize_limit_drivers $block 3] drivers sized up or buffered for slew and capacitance"
     if {$kind eq "stages"} {
         puts "eco: [buffer_slow_stages $block 0.6] slow stages buffered"
     }
-    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -setup_margin 0.1
+    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -setup_margin 0.15
 } else {
     # the nets that the repair adds or splits get placement estimates, and every other net keeps its
     # extraction: with neither, repair_design sized its buffers for the pins alone (a sg13g2_buf_1 drove
