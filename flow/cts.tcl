@@ -314,7 +314,7 @@ puts "core clock: [llength $taps] taps in [dict size $zones] zones"
 # the 10 um gap between two bank pairs has no rows, and a node there went 377 um west (run 55)
 set bank_boxes {}
 foreach inst [get_cells -hierarchical *u_rate_buffer.bank*.memory.macro] {
-    set box [[$block findInst [get_full_name $inst]] getBBox]
+    set box [[sta::sta_to_db_inst $inst] getBBox]
     set reach [expr {20 * $dbu}]
     lappend bank_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
         [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
