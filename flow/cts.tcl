@@ -309,20 +309,12 @@ dict for {zone members} $zones {
 }
 puts "core clock: [llength $taps] taps in [dict size $zones] zones"
 
-# a trunk node whose centre falls on a rate-buffer bank or its halo moves to the middle of the nearest
-# bank channel, where legalizing keeps it in the channel's fence, rather than out to the column's edge;
-# the 10 um gap between two bank pairs has no rows, and a node there went 377 um west (run 55)
-set bank_boxes {}
-foreach inst [get_cells -hierarchical *u_rate_buffer.bank*.memory.macro] {
-    set box [[sta::sta_to_db_inst $inst] getBBox]
-    set reach [expr {20 * $dbu}]
-    lappend bank_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
+# a trunk node whose centre falls on a rate-buffer bank moves to the middle of the nearest bank channel,
+# where legalizing keeps it in the channel's fence, rather than out to the column's edge
 proc trunk_point {x y} {
-    foreach box $::bank_boxes {
-        lassign $box left bottom right top
-        if {$x < $left || $x > $right || $y < $bottom || $y > $top} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        if {![[$inst getMaster] isBlock] || $x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
             continue
         }
         set best ""
