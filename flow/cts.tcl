@@ -440,7 +440,9 @@ dict for {key members} $leaves {
 }
 
 # a register still more than 300 um from its leaf gets a sg13g2_buf_8 halfway along the wire, whose
-# two halves each keep the clock slew in bounds
+# two halves each keep the clock slew in bounds; the repeater hangs on the net above the leaf where that
+# has room, so the register keeps its depth (hung on the leaf's own net in run 59, a stage more gave the
+# receive and transmit clocks 0.22 and 0.35 ns of skew)
 set repeaters 0
 dict for {key members} $leaves {
     foreach member $members {
@@ -458,16 +460,49 @@ dict for {key members} $leaves {
         if {[llength $far] == 0} {
             continue
         }
+        set source $net
+        set upper [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+        if {$upper ne "NULL" && [$upper getFirstOutput] ne "NULL"} {
+            set source $upper
+            lassign [[[$upper getFirstOutput] getInst] getLocation] x y
+        }
         foreach group [bisect $far 8 100] {
+            if {$source ne $net && [loads $source] >= 8} {
+                set source $net
+                lassign [[[$net getFirstOutput] getInst] getLocation] x y
+            }
             lassign [centre $group] far_x far_y
             set input [clock_cell sg13g2_buf_8 clkbuf_far_$repeaters [expr {($x + $far_x) / 2}] [expr {($y + $far_y) / 2}] \
                 [lmap item $group {lindex $item 0}]]
-            $input connect $net
+            $input connect $source
             incr repeaters
         }
     }
 }
-puts "tree builder's sinks: $rehomed moved to a nearer leaf, $repeaters repeaters"
+
+# leaves that the moves left without loads come out, with any buffer above them left the same way;
+# run 59 kept two such receive leaves, which drove nothing
+set removed 0
+set idle [lmap member [concat {*}[dict values $leaves]] {[lindex $member 0] getName}]
+while {[llength $idle] > 0} {
+    set idle [lassign $idle name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [loads $net] > 0 || [$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    set buffer [[$net getFirstOutput] getInst]
+    if {![string match clkbuf_* [$buffer getName]]} {
+        continue
+    }
+    set upper [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+    if {$upper ne "NULL" && [string match clknet_* [$upper getName]]} {
+        lappend idle [$upper getName]
+    }
+}
+puts "tree builder's sinks: $rehomed moved to a nearer leaf, $repeaters repeaters, $removed idle buffers removed"
 set tree_count [llength [$block getInsts]]
 
 # propagated clocks; a mode's constraints are changed through one of its scenes, since set_mode

@@ -93,16 +93,28 @@ if {$spef eq "none"} {
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
         give_up "no parasitic annotation report for $spef"
     }
+    # a clock buffer that drives nothing has no wire to annotate; it is a fault of its own, counted below
     set clock_drivers {}
+    set idle_drivers {}
     foreach line [lrange [split $annotation "\n"] 1 end] {
         set pin [get_pins -quiet [string trim $line]]
-        if {$pin ne "" && [get_property $pin lib_pin_name] ne "pad" && [llength [get_property $pin clocks]] > 0} {
+        if {$pin eq "" || [get_property $pin lib_pin_name] eq "pad" || [llength [get_property $pin clocks]] == 0} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+            lappend idle_drivers [get_full_name $pin]
+        } else {
             lappend clock_drivers [get_full_name $pin]
         }
     }
-    puts "parasitics: $spef, $unannotated drivers unannotated, [llength $clock_drivers] of them on clock nets"
+    puts "parasitics: $spef, $unannotated drivers unannotated, [llength $clock_drivers] of them on clock nets with loads"
     if {[llength $clock_drivers] > 0} {
         give_up "clock nets without parasitics, first [lrange $clock_drivers 0 4]"
+    }
+    if {[llength $idle_drivers] > 0} {
+        incr failed
+        puts "clock buffers that drive nothing: [llength $idle_drivers] ([join $idle_drivers {, }]) FAIL"
     }
 }
 
