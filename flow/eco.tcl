@@ -99,6 +99,14 @@ if {$kind eq "hold"} {
 
         # with buffer removal, setup repair stopped in its first round (GRT-0703)
         repair_timing -setup -skip_buffer_removal -skip_last_gasp -setup_margin 0.1
+    } else {
+        # the SRAM inputs' slew limit is tighter at the fast corner (0.38 ns), where run 59 left a bank
+        # input at 0.383 ns, 564 um from its buffer
+        estimate_parasitics -placement
+        foreach scene [list func_$pass shift_$pass] {
+            read_spef -name $scene $judged
+        }
+        repair_design -slew_margin 10 -cap_margin 10
     }
     repair_timing -hold -hold_margin 0.05
 }
