@@ -502,6 +502,16 @@ RV-4, in the truncation scan's read rate, was found after Release 2.0 was laid o
      - medium
      - The placement stage takes chains out between its first setup repair and its second, as the tree and global-route stages do before each of theirs, and no stage takes them out after its last repair. Run 55 placed at -0.03 ns.
      - run 55
+   * - LR-44
+     - The tree builder shares the sinks of the receive, ring and transmit trees among its leaves by count, not by distance. In run 55 it left 11 registers and lockup latches 600 to 1,060 um from their leaf buffer. The two flops of the transmit reset synchronizer, 1,060 um away, read 177.8 ps of clock slew at the typical corner against 150 ps, and the receive and transmit skews rose to 0.08 and 0.20 ns.
+     - medium
+     - After the tree builder, a register more than 150 um from its leaf moves to the nearest leaf of the same tree and level with fewer than eight loads, and one still more than 300 um away gets a ``sg13g2_buf_8`` halfway. On run 55's placement 54 registers moved and 7 repeaters were added, and in run 59 the clock slew was at most 105 ps. Hung on the leaf's own net, the repeaters added a stage, so run 59's receive and transmit skews rose to 0.22 and 0.35 ns, and two receive leaves were left driving nothing. The repeaters now hang on the net above the leaf and idle leaves are removed (0.14 and 0.25 ns at placement estimates against 0.23 and 0.35), which has not been laid out.
+     - runs 59 and 60
+   * - LR-45
+     - A first-level trunk node whose taps lie in two bank channels has its centre in the gap between two bank pairs, which has no rows. In run 55 legalizing moved it 377 um west of the column, its stage took 0.53 ns, and its four taps were the latest of the tree (3.04 ns on the trial route), so the balance raised the other taps to them.
+     - medium
+     - None. Moving the node into a channel, joining only one zone's taps at the first level and feeding the SRAMs from beside their trunk node each made the latest tap later on run 55's placement (runs 56 to 58).
+     - runs 56 to 58
 
 The cases of the packet path's review that were worked and found clean, each bit-exact against the reference model with no word dropped:
 

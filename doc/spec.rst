@@ -678,6 +678,9 @@ The receive FIFO's write port and the output FIFO's read port are fed in the sam
 The divider and each test input are taken from the point that leads their nearest register by 0.9 ns, so that in ``shift``, where every register is a port register, the transmit, receive and ring trees end near the core registers' mean.
 The balance later adds delay stages below the divider's feed point but not in front of the divider, so after the balance the divider gets ``sg13g2_buf_2`` stages of its own, one for each whole 0.15 ns by which its clock arrives more than 0.9 ns before the latest tap's mean.
 The receive, ring and transmit trees are built by the tree builder below their clock muxes, with the ring's clock gates listed as roots of their own.
+The tree builder shares sinks out among its leaves by count and can leave a register several hundred microns from its leaf.
+A register more than 150 um from its leaf is therefore moved to the nearest leaf of the same tree and level with fewer than eight loads.
+One still more than 300 um away gets a ``sg13g2_buf_8`` halfway along the wire, driven from the net above its leaf so that the register keeps its depth, and a leaf left without loads is removed.
 
 Output pads
 -----------

@@ -127,7 +127,7 @@ Run 50 repeated every stage figure of runs 48 and 49, and it was stopped in sign
 Truncation scan rate runs
 -------------------------
 
-Runs 52 to 55 laid out the truncation scan's read rate of one entry per cycle from synthesis (``scan_rate.rst``), with the columns of the table above.
+Runs 52 to 55 laid out the truncation scan's read rate of one entry per cycle from synthesis, and runs 56 to 60 the tree stage's changes on run 55's placement (``scan_rate.rst``), with the columns of the table above.
 
 ===  ==================================================  =======  ==========  ==========  ======  ========  ===========
 Run  Change                                              Stage    Place (ns)  Setup (ns)  Hold    Overflow  Utilization
@@ -136,8 +136,13 @@ Run  Change                                              Stage    Place (ns)  Se
 53   chains out after every last setup repair            place    -2.17       --          --      --        --
 54   totals a cycle behind each end again                place    -1.99       --          --      --        --
 55   chains out only where a repair follows              signoff  -0.03       +0.123      +0.051  2         56.0%
+56   trunk node in a bank halo goes to a channel         cts      -0.03       --          --      --        --
+57   and the first trunk level by zone                   cts      -0.03       --          --      --        --
+58   and SRAM feeds beside their trunk node              cts      -0.03       --          --      --        --
+59   far sinks of the other trees moved, ECO margins     signoff  -0.03       +0.174      +0.056  1         56.0%
+60   repeaters one level up, idle leaves removed         cts      -0.03       --          --      --        --
 ===  ==================================================  =======  ==========  ==========  ======  ========  ===========
 
-Run 52's setup is its tree stage's, on the tree's estimate, and runs 52 to 54 were stopped at the stage named.
+Run 52's setup is its tree stage's, on the tree's estimate, and runs 52 to 54, 56 to 58 and 60 were stopped at the stage named.
 Run 54 read -0.042 ns before its last chain removal, which run 55, with the same inputs, repeated and kept.
 Run 55's overflow is that of its first global route, which the repair's incremental route and the detailed route cleared.
