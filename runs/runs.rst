@@ -141,8 +141,9 @@ Run  Change                                              Stage    Place (ns)  Se
 58   and SRAM feeds beside their trunk node              cts      -0.03       --          --      --        --
 59   far sinks of the other trees moved, ECO margins     signoff  -0.03       +0.174      +0.056  1         56.0%
 60   repeaters one level up, idle leaves removed         cts      -0.03       --          --      --        --
+61   and the ECO's fast pass repairs slew                eco      -0.03       -0.154      +0.048  3         --
 ===  ==================================================  =======  ==========  ==========  ======  ========  ===========
 
-Run 52's setup is its tree stage's, on the tree's estimate, and runs 52 to 54, 56 to 58 and 60 were stopped at the stage named.
+Run 52's setup is its tree stage's, on the tree's estimate, run 61's is its ECO's last pass, and runs 52 to 54, 56 to 58, 60 and 61 were stopped at the stage named.
 Run 54 read -0.042 ns before its last chain removal, which run 55, with the same inputs, repeated and kept.
 Run 55's overflow is that of its first global route, which the repair's incremental route and the detailed route cleared.

@@ -215,5 +215,19 @@ Run 61: both mends
 
 Run 61 is ``make signoff`` at eight threads on commit d010301, whose tree stage is run 60's and whose ECO's fast pass repairs slew against the fast corner's limits, on run 55's placement.
 On its trial global route the latest tap's registers came at 2.784 ns and the balance added 171 delay stages (run 59: 3.129 ns and 217), with the same core tree; the tree stage read -0.009 ns, the global route -0.371 ns with an overflow of 3, and the detailed route -1.001 ns (TNS -6.01) with 4,216,031 um of wire.
-The ECO's fast pass added 3 buffers for slew at the fast corner.
-The run was stopped in its ECO.
+The ECO's fast pass added 3 buffers for slew at the fast corner, and its passes read:
+
+========  ==================  ==========  ==============
+Pass      Setup, slow (ns)    TNS (ns)    Hold, fast (ns)
+========  ==================  ==========  ==============
+route     -1.001              -6.01       --
+slow_1    -1.003              -4.79       -0.003
+fast_1    -1.003              -5.10       +0.003
+slow_2    -0.655              -2.13       +0.003
+fast_2    -0.654              -2.16       +0.048
+slow_3    -0.179              -0.43       +0.046
+slow_4    -0.154              -0.23       +0.048
+========  ==================  ==========  ==============
+
+It ended on the clock-gate enables of the packet builder's address gate (-0.15 ns) and the truncation scan's block gate (-0.08 ns), and the hold pass left +0.048 ns where setup had no room.
+The ECO did not close, so the run was stopped while it wrote its views, and no sign-off run was made on it.

@@ -47,14 +47,14 @@ The figures come from run 59, `make signoff` at eight threads on commit `f7f43e1
 `signoff/pending` lists two misses of run 59 with their figures and causes:
 
 - The own check `clock-report` finds the final layout's utilization without tree, hold and diode cells at 56.0% against the specification's 53% within 1.0 point (Release 2.0's run 51: 55.9%; Release 1.1: 53.95%). Release 2.0 adds about 50,000 um2 of synthesized cells, nearly all in the packet builder, the truncation scan and the record parser, inside the outline that RTL freeze fixed. It also finds two receive leaf buffers, `clkbuf_5_4_0_u_core.rx_clock` and `clkbuf_5_14_0_u_core.rx_clock`, that drive nothing, because the tree stage moved all their registers to nearer leaves (design review, LR-44). The tree stage removes such leaves from commit `f325e87` on, which has not been laid out through sign-off.
-- Sign-off's `electrical` finds `u_core.u_rate_buffer.bank[2].memory.macro/A_DIN[37]` at 383.1 ps of slew at the fast corner in both modes, against the SRAM's 380 ps. Its driver sits 564 um away across the bank pair below, and the ECO repaired slew at the slow corner only. The ECO's fast pass repairs slew against the fast corner's limits from commit `d010301` on, which has not been laid out through sign-off.
+- Sign-off's `electrical` finds `u_core.u_rate_buffer.bank[2].memory.macro/A_DIN[37]` at 383.1 ps of slew at the fast corner in both modes, against the SRAM's 380 ps. Its driver sits 564 um away across the bank pair below, and the ECO repaired slew at the slow corner only. The ECO's fast pass repairs slew against the fast corner's limits from commit `d010301` on, which has not been laid out through sign-off; in run 61 it added 3 buffers, and that run's ECO did not close.
 
 Against Release 2.0's layout (run 51), run 59 is better in setup slack (+0.174 ns against +0.147 ns), hold slack (+0.056 ns against +0.052 ns), the static drop on VDD (0.49% against 0.53% at 1.25 times) and the grid's worst current density (25.4% against 33.1%).
 It is worse in these stated figures: the chip's power on the workload, 44.12 mW against 42.87 mW, nearly all of it in the clock network (14.93 mW against 13.74 mW); core clock skew 0.31 ns against 0.28 ns and insertion 2.59 ns against 2.43 ns; the receive and transmit skews (0.22 and 0.35 ns against 0.02 and 0.03 ns) and the transmit insertion (4.77 ns against 3.81 ns); utilization 56.0% against 55.9%; the static drop on VSS (0.60% against 0.57% at 1.25 times, and 0.64% against 0.61% with one pad lost); the strict antenna deck, with 2 gate shapes over a ratio of 220 against none; and `electrical`, which run 51 passed.
 So "no figure may get worse" is not met.
 The RTL change removes 1,021 um2 of synthesized cells, and the rest comes from the new placement and its tree: on the tree stage's trial global route the latest tap of run 59's core tree came at 3.129 ns against run 51's 2.863 ns, and the balance added 217 delay stages against 167.
 The receive and transmit skews come from run 59's repeaters, which added a stage in front of the registers they serve; they hang one level up from commit `f325e87` on, which gives 0.14 and 0.25 ns at placement estimates against 0.23 and 0.35 ns (run 60).
-Run 61, `make signoff` on commit `d010301` with both mends in its flow, was not finished: on the same placement its tree stage's latest tap came at 2.784 ns with 171 delay stages, and it was stopped in its ECO (`runs/scan_rate.rst`).
+Run 61, `make signoff` on commit `d010301` with both mends in its flow, was not finished: on the same placement its tree stage's latest tap came at 2.784 ns with 171 delay stages, but its ECO ended at -0.154 ns of setup on two clock-gate enables and +0.048 ns of hold, so it was stopped before sign-off (`runs/scan_rate.rst`).
 
 These stay open from Release 1.1, with run 59's figures:
 
