@@ -106,6 +106,7 @@ The specification's Lossless operation now sends each frame from its start, whic
 | Sign-off misses | none | `clocks`: 2 clock pins over the slew limit at the typical corner | `electrical`: 1 SRAM input over the slew limit at the fast corner |
 
 Run 59 is `make signoff` at eight threads on commit `f7f43e1` (`runs/scan_rate.rst`), on run 55's synthesis, scan insertion, floorplan, power grid and placement, whose inputs it keeps, in a checkout without the locked copy beside it, so its sign-off run marks `lock` not applicable; `signoff run --only lock` in a checkout beside the locked copy passes.
+`make signoff` at commit `f7f43e1` rebuilds it; the flow on main is run 61's, whose ECO did not close.
 Its tree stage moves the registers that the tree builder left far from their leaf and gives those still far a repeater, which took the transmit reset synchronizer's clock slew from 177.8 ps to within the limit, and its ECO sizes to 0.15 ns of setup margin and holds to 0.055 ns (design review, LR-44).
 Its `record` check passes against the figures recorded from run 55 (`runs/signoff.csv`), each within 2%.
 Its own checks ran at commit `f7f43e1`, where `clock-report` stopped on the two receive leaves' nets, which have no parasitics since they drive nothing; `clock-report` at commit `f325e87` counts such a buffer as a failed item and reports the trees, and its figures above come from that run on the same build.
