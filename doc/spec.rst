@@ -118,6 +118,7 @@ After a drop, and after any reset or clear of the receive FIFO, the receive side
 That word is written into the FIFO as usual, and its FIFO address is held in a register.
 A toggle then tells the core side that this address holds a record header, together with the number of words dropped.
 A new resync waits until the core side has read the previous marked word, because the held address and count are single registers, and words dropped during that wait are counted too.
+A core reset restarts the toggle and its acknowledge at 0 on both sides, the toggle while the reset's clear holds the receive side, so no resync from before the reset holds back a record after it.
 After a reset of the receive domain alone, the first word written is marked in the same way, with a count that can be 0.
 After a core reset or power-up, the first word is marked only if words were dropped.
 The write pointer that includes the header word is published to the core side two ``rx_clk`` cycles after the toggle and the held address, so that the parser always sees the toggle first.

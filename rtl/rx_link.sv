@@ -154,11 +154,15 @@ module rx_link (
         end
     end
 
+    // the core side's acknowledge restarts at 0 with its reset, so the toggle restarts at 0
+    // while the fifo is held, and no resync from before a core reset stays pending after it
     always_ff @(posedge rx_clk or negedge rx_rst_n) begin
         if (!rx_rst_n) begin
             resync_toggle <= 1'b0;
             resync_addr <= '0;
             resync_count <= '0;
+        end else if (rx_fifo_clear) begin
+            resync_toggle <= 1'b0;
         end else if (resync) begin
             resync_toggle <= !resync_toggle;
             resync_addr <= write_ptr[7:0];
