@@ -140,7 +140,7 @@
       "+test=reset_ring +ring_first_edge=3",
       "+test=reset_all +seed=3",
       "+test=sweep_rx +rx_first_edge=5 +steps=12",
-      "+test=sweep_core",
+      "+test=sweep_core,core_release",
       "+test=sweep_ring",
       "+test=overflow",
       "+test=ring"

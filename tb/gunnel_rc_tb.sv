@@ -79,6 +79,12 @@ module gunnel_rc_tb;
   localparam int RESUME_CYCLES = 20;
   localparam int RESET_CROSSING_WORDS = 4;
 
+  // core release inside a record
+  localparam int CUT_RECORD_BYTES = 160;
+  localparam int CUT_AFTER_WORDS = 18;
+  localparam int CORE_FIRST_EDGE = 5;
+  localparam real RELEASE_DRAIN_NS = 50000.0;
+
   localparam real WATCHDOG_NS = 5.0e6;
 
   logic rx_clk;
@@ -1586,6 +1592,90 @@ module gunnel_rc_tb;
     finish_stateless("after core reset sweep", 1, 0);
   endtask
 
+  // core release inside a record
+  // the next precinct, of one record, starts on the fifth rx_clk edge after the release and must be received,
+  // flagged receive drop. Each step releases at its own offset from an rx_clk edge and in its own part of the
+  // core_clk period, once after an even and once after an odd number of resyncs since the receive reset. The
+  // clear crosses on the second rx_clk edge after the assertion, so every word launched after it is counted.
+  task automatic run_core_release(string name, int steps);
+    int first;
+    int last;
+    int part;
+    int target;
+    longint fall_words;
+    longint dropped;
+    real rx_offset;
+    real phase;
+    realtime fall_time;
+    string what;
+    start_session(name);
+    if (cfg_initial != 0 || group_line.size() != 0 || precinct_first.size() < 2 || precinct_records(0) != 1
+        || precinct_records(1) != 1) begin
+      fail($sformatf("case %s needs the reset configuration and two precincts of one record to start with", name));
+      finish_run();
+    end
+    skip_idle = 1;
+    pace_numerator = 1;
+    pace_denominator = 1;
+    pace_accumulator = 0;
+
+    // the cut record, a precinct of its own with LP and LCB, after the case's end line
+    first = rx_lines + 1;
+    last = first + 3 + CUT_RECORD_BYTES / 2;
+    rx_memory[first] = {4'b0011, 16'h7000};
+    rx_memory[first + 1] = {4'b0010, 5'd0, 11'(CUT_RECORD_BYTES)};
+    rx_memory[first + 2] = {4'b0010, 16'h0040};
+    rx_memory[first + 3] = {4'b0010, 16'h0000};
+    for (int line = first + 4; line <= last; line++)
+      rx_memory[line] = {4'b0010, 16'(next_random())};
+
+    for (int round = 0; round < 2 * steps; round++) begin
+      rx_offset = (round / 2 + 0.5) * RX_PERIOD_NS / steps;
+      // core_clk parts three apart, so that each pairs with another rx_clk offset
+      part = (round / 2 * 3) % steps;
+      start_check();
+      expect_frame(0, CLASS_FLAGGED);
+      expect_frame(1, CLASS_EXACT);
+      queue_lines(first, last);
+      mark_line = first + CUT_AFTER_WORDS - 1;
+      @(mark_reached);
+      #1.0;
+      core_rst_n = 1'b0;
+      fall_time = $realtime;
+      fall_words = words_sent;
+
+      // release at the step's offsets once the reset has its minimum length
+      do begin
+        @(posedge rx_clk);
+        phase = $realtime + rx_offset - core_rise_time;
+        phase -= core_period_ns * $floor(phase / core_period_ns);
+      end while ($realtime + rx_offset - fall_time < CORE_RESET_NS || int'($floor(phase * steps / core_period_ns)) != part);
+      target = rx_cycle + CORE_FIRST_EDGE;
+      jump_cycle = target;
+      queue_lines(precinct_first[0], precinct_last[0]);
+      queue_lines(precinct_first[1], precinct_last[1]);
+      #(rx_offset);
+      core_rst_n = 1'b1;
+      what = $sformatf("core release %0d, %0.2f ns after rx_clk and %0.2f ns after core_clk", round + 1, rx_offset, phase);
+
+      // words up to the fourth rx_clk edge after the release
+      while (rx_cycle < target - 1)
+        @(launched);
+      if (play_line <= first || play_line > last + 1)
+        fail($sformatf("%s: the cut record ended before the fourth rx_clk edge after the release", what));
+      dropped = words_sent - fall_words;
+
+      wait_frames(RELEASE_DRAIN_NS);
+      read_status(what);
+      if (longint'(status_dropped) != dropped)
+        fail($sformatf("%s: DROPPED_WORDS reads %0d, %0d words were launched after the assertion and before the precinct",
+                       what, status_dropped, dropped));
+      if (!status_flags[1])
+        fail($sformatf("%s: STATUS does not report a receive drop", what));
+    end
+    skip_idle = 0;
+  endtask
+
   logic [23:0] id_seen;
   bit id_known;
 
@@ -1958,6 +2048,7 @@ module gunnel_rc_tb;
   initial begin
     string case_list;
     string names [$];
+    string tests [$];
     string stateless_case;
     int steps;
     error_count = 0;
@@ -2018,41 +2109,45 @@ module gunnel_rc_tb;
       steps = 8;
     $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period_ns);
 
+    // tests run in the order given
+    split_names(test_name, tests);
     #1;
-    case (test_name)
-      "workload": run_workload();
-      "cases": begin
-        if (!$value$plusargs("cases=%s", case_list))
-          fail("+test=cases needs +cases=NAME,NAME");
-        split_names(case_list, names);
-        foreach (names[i])
-          run_case(names[i], 0);
-      end
-      "reset_rx": begin
-        run_reset_rx(stateless_case);
-        run_reset_record("reset_record");
-      end
-      "reset_core": begin
-        run_reset_core(stateless_case);
-        run_reset_values("reset_values", 1);
-        run_reset_values("reset_values", 2);
-        run_long_core_reset(stateless_case);
-      end
-      "reset_ring": run_reset_ring(stateless_case);
-      "reset_all": run_reset_all(stateless_case, 3);
-      "sweep_rx": run_sweep_rx(stateless_case, steps);
-      "sweep_core": run_sweep_core(stateless_case, steps);
-      "sweep_ring": run_sweep_ring(stateless_case, steps);
-      "overflow": begin
-        run_overflow(stateless_case);
-        run_overflow_records("overflow_records");
-      end
-      "ring": begin
-        run_test_mode();
-        run_ring_traffic("workload");
-      end
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[t])
+      case (tests[t])
+        "workload": run_workload();
+        "cases": begin
+          if (!$value$plusargs("cases=%s", case_list))
+            fail("+test=cases needs +cases=NAME,NAME");
+          split_names(case_list, names);
+          foreach (names[i])
+            run_case(names[i], 0);
+        end
+        "reset_rx": begin
+          run_reset_rx(stateless_case);
+          run_reset_record("reset_record");
+        end
+        "reset_core": begin
+          run_reset_core(stateless_case);
+          run_reset_values("reset_values", 1);
+          run_reset_values("reset_values", 2);
+          run_long_core_reset(stateless_case);
+        end
+        "reset_ring": run_reset_ring(stateless_case);
+        "reset_all": run_reset_all(stateless_case, 3);
+        "sweep_rx": run_sweep_rx(stateless_case, steps);
+        "sweep_core": run_sweep_core(stateless_case, steps);
+        "sweep_ring": run_sweep_ring(stateless_case, steps);
+        "core_release": run_core_release("single_records", steps);
+        "overflow": begin
+          run_overflow(stateless_case);
+          run_overflow_records("overflow_records");
+        end
+        "ring": begin
+          run_test_mode();
+          run_ring_traffic("workload");
+        end
+        default: fail($sformatf("unknown test %s", tests[t]));
+      endcase
     finish_run();
   end
 
