@@ -19,8 +19,10 @@ proc remove_rebuffer_chains {block} {
             lappend names [$inst getName]
         }
     }
+    # one cell a call, because a call with the whole list crashed in the global router's net
+    # removal after the first setup repair at global route (run 62)
     puts "rebuffer chains: [llength $names] cells removed"
-    if {[llength $names] > 0} {
-        remove_buffers {*}$names
+    foreach name $names {
+        remove_buffers $name
     }
 }
