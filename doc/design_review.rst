@@ -416,7 +416,7 @@ Release 2.0 mends four faults of Release 1.1 with the threshold-latency change, 
 The PR rows give them.
 The packet path's rework (PR-1) changed the architecture between the truncation scan and the packet builder, so it was reviewed against the requirements and the specification alone, with the reviewer's own cases from the reference model played through the bench and a monitor bound into the core.
 Its faults RV-1 and RV-2 lie in front of the reworked path, and RV-3, found with RV-2's case once RV-2 was mended, in the packet builder's header reads.
-RV-4, in the truncation scan's read rate, was found after Release 2.0 was laid out.
+RV-4, in the truncation scan's read rate, and RV-5, in the receive link's resync handshake after a core reset, were found after Release 2.0 was laid out.
 
 .. list-table::
    :header-rows: 1
@@ -467,6 +467,11 @@ RV-4, in the truncation scan's read rate, was found after Release 2.0 was laid o
      - high
      - The scan reads one entry per cycle. An included code-block's last entry that finds the writer busy holds the read pipeline, whose bank request register and data register stop behind a clock gate while the macro, not enabled, keeps its output. The precinct totals add at each code-block's end, so ends can come in consecutive cycles.
      - case ``large_then_small``
+   * - RV-5
+     - A core reset in mid-traffic after the receive side had made an odd number of resyncs since its own reset. The core reset cleared the core side's acknowledge toggle but not the receive side's resync toggle, so the receive side saw a resync from before the reset as still waiting, and the core side copied the toggle back into its acknowledge only a cycle after the FIFO's clear ended. In about a third of the phases of ``core_clk`` against ``rx_clk`` the record that starts on the fifth ``rx_clk`` edge after the release was refused as a resync start and dropped with every word up to the next header, and ``DROPPED_WORDS`` counted it.
+     - high
+     - The resync toggle restarts at 0 while the FIFO's clear holds the receive side, as the acknowledge does with the core reset. The other state that a core reset clears on the core side only was checked for the same fault: the read pointer's Gray copy and the acknowledge reach the receive side within three ``rx_clk`` cycles, while the clear holds it for the reset's 200 ns at least, and the held resync address and count are read only while a toggle waits. The receive side's count of a drop stretch is not cleared by the core reset, which delays no input, so words dropped before a core reset and not yet reported are counted in ``DROPPED_WORDS`` after it.
+     - test ``core_release``
    * - LR-37
      - With the new RTL, 267 nets broke the antenna rule after the first detailed route, among them 15 trunk and tap nets of the core clock, and the router's diode repair routed one of them again under its double-width rule and stopped with GRT-0183 (heap underflow in the maze search, run 45).
      - medium

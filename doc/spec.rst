@@ -719,19 +719,19 @@ Release 2.0's packet path adds about 2,420 cells to the packet builder and 420 t
 =====================  =======  ============  ================================================================================
 Unit                   Plan     Synthesized   Note
 =====================  =======  ============  ================================================================================
-``packet_builder``     4,500    8,538         tag-tree coder with its step generator, bit packer, header buffer, two word queues
-``hull_tracker``       4,000    5,432         608 flops of slopes and pass counts beside the bank
+``packet_builder``     4,500    8,547         tag-tree coder with its step generator, bit packer, header buffer, two word queues
+``hull_tracker``       4,000    5,436         608 flops of slopes and pass counts beside the bank
 ``threshold_lanes``    4,800    4,241         12 lanes, 16 were planned
-``rate_controller``    2,500    3,166
-``record_parser``      1,800    2,304
+``rate_controller``    2,500    3,163
+``record_parser``      1,800    2,296
 ``rate_buffer``        2,500    2,092
-``control_ring``       3,500    1,604
+``control_ring``       3,500    1,603
 ``truncation_scan``    1,000    1,961
-``rx_link``            600      1,185
+``rx_link``            600      1,182
 ``slope_unit``         2,500    792           two log units, one record every two cycles
 ``tx_link``            600      433
 ``clock_reset``        150      44
-core                   30,000   31,836        38,610 standard cells on run 55's final layout without tree, hold and diode cells
+core                   30,000   31,834        38,610 standard cells on run 55's final layout without tree, hold and diode cells
 =====================  =======  ============  ================================================================================
 
 Synthesized counts include the buffers that synthesis adds, which the floorplan removes.

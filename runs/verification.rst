@@ -20,6 +20,7 @@ Run                                             What it covers
 ``reset_ring``                                  ring reset alone at 200 ns, a frame on the third edge after release
 ``reset_all``                                   all resets together from a random state
 ``sweep_rx``, ``sweep_core``, ``sweep_ring``    each reset started in every phase of a transfer between clocks
+``core_release`` (in the ``sweep_core`` run)     a core reset inside a record, released at eight offsets over the ``rx_clk`` period after an even and after an odd number of resyncs; the record on the fifth ``rx_clk`` edge is received and ``DROPPED_WORDS`` counts the words dropped
 ``overflow``                                    a receive overflow mid-record, framing regained at the next record, the precinct flagged
 ``ring``                                        ring reads and writes during traffic, and a ring frame on ``core_clk`` in test mode
 ==============================================  ==========================================================
@@ -111,3 +112,17 @@ case ``one_pass_records`` in the second cases run  4-word one-pass records at fu
 
 With the packet path's rework alone, ``short_precincts`` still lost 2,599 words on the hull tracker's cost per code-block (design review, RV-1), and it passes with the tracker's change.
 The generated cases are laid out exactly as written, and the generator asserts that each meets the specification's lossless condition.
+
+After Release 2.0
+-----------------
+
+Test ``core_release`` runs after ``sweep_core`` in the same bench run, since sign-off takes at most twelve runs, and ``+test`` takes a list of tests run in order.
+It resets the core 1 ns after the 18th word of an 84-word record and releases it at eight offsets spread over the ``rx_clk`` period, each in its own eighth of the ``core_clk`` period, once after an even and once after an odd number of resyncs since the receive reset.
+At each of the 16 releases, the one-record precinct that starts on the fifth ``rx_clk`` edge after the release must give its exact frame flagged *receive drop*, the next precinct's frame must be exact without the flag, and ``DROPPED_WORDS`` must count every word from the second ``rx_clk`` edge after the assertion to the fourth after the release.
+
+With the receive link before its mend (design review, RV-5) the test fails at three releases, all after an odd number of resyncs.
+At the eighth, 4.37 ns after an ``rx_clk`` edge and 1.31 ns after a ``core_clk`` edge, the precinct on the fifth edge is dropped, its frame never comes, the next frame is flagged *receive drop*, and ``DROPPED_WORDS`` reads 28 where 24 words were dropped before that precinct.
+With the mend all 16 releases pass.
+
+The sources at commit e75fabc pass the bench's twelve runs, 17 items, in about 38 s of simulation, with 99.11% of lines and 98.42% of branches covered.
+The draw catches 29 of 30 mutants over all modules and 19 of 20 in control logic, and its survivors are those of Release 2.0's draw above.

@@ -73,6 +73,18 @@ These weaknesses are open:
 - Every rate-buffer bank and every lane is active during the workload that the power check simulates, but at low duty (`runs/workload_activity.txt`).
 - Simultaneous switching on the I/O supplies has not been simulated.
 
+## Receive link after a core reset
+
+After a core reset in mid-traffic, the receive side must take records again from the fifth `rx_clk` edge after `core_rst_n` rises.
+Until commit `de4785b` it did so only while its resync toggle matched the core side's acknowledge.
+The core reset cleared the acknowledge and not the toggle, so after an odd number of resyncs since the receive side's own reset, a resync from before the reset looked still unanswered.
+In about a third of the phases of `core_clk` against `rx_clk`, the record on the fifth edge was then dropped with every word up to the next header, and counted in `DROPPED_WORDS` (design review, RV-5).
+The toggle now restarts at 0 while the FIFO's clear holds the receive side, as the acknowledge does with the core reset.
+
+| Input | Before (`c2fa3c9`) | Now |
+|---|---|---|
+| `core_release`: a core reset inside a record, released at eight offsets over the `rx_clk` period after an even and after an odd number of resyncs, the next precinct starting on the fifth `rx_clk` edge | 3 of the 16 releases fail, all after an odd number: the precinct is dropped, the next frame is flagged receive drop, and `DROPPED_WORDS` reads 28 where 24 words were dropped before the precinct | all 16 pass: the precinct's frame is exact and flagged receive drop, the next is exact without the flag, and `DROPPED_WORDS` counts the words dropped before the precinct |
+
 ## Truncation scan read rate
 
 Release 2.0's truncation scan issued a read of the hull bank only with no read in flight, so it took one entry every two cycles.
