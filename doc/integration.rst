@@ -235,10 +235,12 @@ The analysis is static and at the typical corner, and it gives no dynamic drop a
 Open items
 ----------
 
-Release 2.0 with the truncation scan's read rate of one hull entry per cycle is laid out in run 55 and is not signed off, and the README lists what is open with its figures.
+Release 2.0 with the truncation scan's read rate of one hull entry per cycle and the receive link's resync mend is laid out in run 63, and the README gives its sign-off result and lists what is open with its figures.
 Its frames are Release 1.1's for the same input wherever Release 1.1 lost no word, and a precinct's frame can start earlier after a precinct of many stored entries.
 A precinct's marker, and with it the controller's decision and the values that ``LAST_CHOICE`` and ``FULLNESS`` capture, come 4 or more core cycles earlier after the precinct's last record than in Release 1.1, and a configuration update is applied in the controller's base stage a cycle earlier after the marker.
 A precinct whose last words are lost is flagged *receive drop* also when the next header opens another precinct, and ``DROPPED_WORDS`` counts a stretch of dropped words past 65,535.
+After a core reset, the record that starts on the fifth ``rx_clk`` edge after the release is received whatever number of resyncs the receive side made before the reset.
+``DROPPED_WORDS`` after a core reset also counts the words of a drop stretch that began before the reset and that no record start had closed, because the core reset does not clear the receive side's stretch count.
 Its scan chains hold 6,604 flip-flops, against Release 1.1's 6,073, and its longest chain 828.
 
 Release 1.1 (commit ``8ce6954``, sign-off run 35) gives SIGNOFF PASS in its release run, and every one of the project's own checks passes on its build.

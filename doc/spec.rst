@@ -731,7 +731,7 @@ Unit                   Plan     Synthesized   Note
 ``slope_unit``         2,500    792           two log units, one record every two cycles
 ``tx_link``            600      433
 ``clock_reset``        150      44
-core                   30,000   31,834        38,610 standard cells on run 55's final layout without tree, hold and diode cells
+core                   30,000   31,834        38,666 standard cells on run 63's final layout without tree, hold and diode cells
 =====================  =======  ============  ================================================================================
 
 Synthesized counts include the buffers that synthesis adds, which the floorplan removes.

@@ -61,3 +61,31 @@ slow_4    +0.158              0           +0.057
 
 The fast pass's slew repair, sized at the fast corner, put a ``sg13g2_buf_1`` (``fanout8760``) on 0.28 pF of a rate-buffer read path, which read 1.78 ns of slew at the slow corner and -1.15 ns of setup on ``rsp_data[33]``.
 The sizing pass after it sized up 22 drivers over their slew or capacitance limits and read +0.074 ns, and the two stages passes ended at +0.158 ns, past their 0.15 ns margin.
+
+Sign-off
+--------
+
+The sign-off run of ``make signoff`` passed 28 checks and failed ``record`` alone, in 78 minutes, 77 of them in DRC::
+
+   FAIL  record       15 of 18 items passed, 0 s
+           fail excepted_endpoints: 504, recorded as 510 (within 0.02)
+           fail power_mw: 45.402, recorded as 44.233 (within 0.885)
+           fail wire_length_um: 4.332e+06, recorded as 4.2249e+06 (within 8.45e+04)
+
+Those figures were recorded again with ``--record`` on the checks that give them (``runs/signoff.csv``).
+``electrical`` passes, so the pending row for run 59's SRAM input went before the run, and ``clocks`` passes with the worst clock-pin slew at 87.2 ps.
+DRC found no marker, LVS passes, and the static drop is 0.41% on VDD and 0.53% on VSS at the workload's 45.40 mW.
+
+The own checks ``scan-shift``, ``reset-x``, ``power-targets``, ``pad-order`` and ``latency-check`` pass.
+``clock-report`` fails on utilization alone, 56.0% against 53% within 1.0 point, and finds no clock buffer that drives nothing:
+
+==========  ===================  ===================
+Clock       Skew, slow (ns)      Insertion, slow (ns)
+==========  ===================  ===================
+core_clk    0.591 (0.70)         2.811 (4.00)
+rx_clk      0.035 (0.50)         1.357 (2.00)
+ring_clk    0.562 (1.00)         2.245 (4.00)
+tx_div_clk  0.096 (0.50)         4.007 (6.00)
+==========  ===================  ===================
+
+The strict antenna deck finds 20 gate shapes over a ratio of 200 and none over 220, the worst at 215.6.

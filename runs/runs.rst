@@ -147,3 +147,18 @@ Run  Change                                              Stage    Place (ns)  Se
 Run 52's setup is its tree stage's, on the tree's estimate, run 61's is its ECO's last pass, and runs 52 to 54, 56 to 58, 60 and 61 were stopped at the stage named.
 Run 54 read -0.042 ns before its last chain removal, which run 55, with the same inputs, repeated and kept.
 Run 55's overflow is that of its first global route, which the repair's incremental route and the detailed route cleared.
+
+Resync mend runs
+----------------
+
+Runs 62 and 63 laid out the receive link's resync mend, with the truncation scan's read rate, from synthesis (``resync.rst``), with the columns of the tables above.
+
+===  ==================================================  =======  ==========  ==========  ======  ========  ===========
+Run  Change                                              Stage    Place (ns)  Setup (ns)  Hold    Overflow  Utilization
+===  ==================================================  =======  ==========  ==========  ======  ========  ===========
+62   resync toggle cleared with the receive FIFO         groute   -0.03       -0.084      --      --        --
+63   rebuffer chains removed one cell a call             signoff  -0.03       +0.158      +0.057  25        56.0%
+===  ==================================================  =======  ==========  ==========  ======  ========  ===========
+
+Run 62's setup is its tree stage's, and it stopped with a crash in the global-route stage.
+Run 63's overflow is that of its first global route, which the repair's incremental route and the detailed route cleared.
