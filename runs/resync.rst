@@ -62,6 +62,12 @@ slow_4    +0.158              0           +0.057
 The fast pass's slew repair, sized at the fast corner, put a ``sg13g2_buf_1`` (``fanout8760``) on 0.28 pF of a rate-buffer read path, which read 1.78 ns of slew at the slow corner and -1.15 ns of setup on ``rsp_data[33]``.
 The sizing pass after it sized up 22 drivers over their slew or capacitance limits and read +0.074 ns, and the two stages passes ended at +0.158 ns, past their 0.15 ns margin.
 
+At the last pass's extraction at the slow corner, the worst endpoints are the rate buffer's read data and a lane's threshold::
+
+   u_core.u_rate_buffer.rsp_data[16]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    9.11    8.95    0.16 (MET)
+   u_core.u_threshold_lanes.lanes[3].lane.threshold[0]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    9.15    8.98    0.17 (MET)
+   u_core.u_rate_buffer.rsp_data[22]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    9.22    9.04    0.18 (MET)
+
 Sign-off
 --------
 
