@@ -202,7 +202,7 @@ A chain test runs in these steps.
 1. Hold ``core_rst_n``, ``rx_rst_n`` and ``ring_rst_n`` high, because in test mode they reach the flops without a synchronizer.
 2. Set ``test_mode`` and ``scan_en`` high and run ``core_clk`` at 25 MHz.
 3. Drive the pattern on ``rx_data[0]`` to ``rx_data[7]`` within 10 ns after each rising edge.
-4. Shift at least as many cycles as the longest chain has flip-flops (828 in run 55; ``doc/scan_map.rst``), and compare ``tx_data[0]`` to ``tx_data[7]``, which are valid 10 ns before each rising edge.
+4. Shift at least as many cycles as the longest chain has flip-flops (828 in run 63; ``doc/scan_map.rst``), and compare ``tx_data[0]`` to ``tx_data[7]``, which are valid 10 ns before each rising edge.
 5. Set ``test_mode`` and ``scan_en`` low and reset all three domains before functional use.
 
 Supply
