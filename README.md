@@ -9,7 +9,7 @@ Release 2.0 (below) mends Release 1.1's loss of words at the full input rate and
 The present RTL is laid out in run 63, `make signoff` at eight threads on commit `3014cbd`.
 Its sign-off run passes 28 checks and fails `record` alone, since the power, the wire length and the excepted endpoints moved from the recorded figures, which were then recorded again (`runs/signoff.csv`).
 A plain sign-off run on the same build at commit `9be6f16`, which holds those figures, in a checkout beside the locked limits, gives SIGNOFF PASS: 30 checks pass, `lock` and `record` among them, and frozen, rebuilt, levels and faults have nothing to judge.
-The own checks `scan-shift`, `reset-x`, `power-targets`, `pad-order` and `latency-check` pass, and `clock-report` fails on utilization alone (56.0% against 53% within 1.0 point), which `signoff/pending` lists.
+The own checks `scan-shift`, `reset-x`, `power-targets`, `pad-order` and `latency-check` pass, and `clock-report` fails on utilization alone (56.0% against 53% within 1.0 point), which `signoff/pending` lists, so the design is not signed off in full.
 Release 1.1 (commit `8ce6954`) is the last signed-off release.
 
 <img src="runs/routed.png" width="360" alt="routed die">
